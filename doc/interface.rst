@@ -1,0 +1,150 @@
+Ilvaite-HRC interface
+=====================
+
+This is what you see at the ports and in the registers of ``ilvaite_hrc``.
+The behaviour behind the registers is described in the specification.
+
+Ports
+-----
+
+=====================  =====  ====  ==========  ======  ============================================
+Port                   Dir    Bits  Clock       Edge    Description
+=====================  =====  ====  ==========  ======  ============================================
+``clk_core``           in     1                 west    core clock, 1.0 GHz
+``clk_cfg``            in     1                 west    register clock, 500 MHz, edge-aligned 2:1
+                                                        with ``clk_core``
+``clk_obs``            in     1                 west    observation clock, 500 MHz, asynchronous
+``scan_clk``           in     1                 west    scan shift clock, 100 MHz
+``rst_core_n``         in     1     async       west    core reset, active low
+``rst_cfg_n``          in     1     async       west    register reset, active low
+``rst_obs_n``          in     1     async       west    observation reset, active low
+``tx_valid``           in     1     clk_core    north   input sample valid
+``tx_i``, ``tx_q``     in     12    clk_core    north   input sample
+``dac_valid``          out    1     clk_core    east    output sample valid
+``dac_i``, ``dac_q``   out    12    clk_core    east    corrected sample
+``obs_valid``          in     1     clk_obs     south   observation sample valid
+``obs_frame``          in     1     clk_obs     south   frame marker, read with ``obs_valid``
+``obs_i``, ``obs_q``   in     14    clk_obs     south   observation sample
+``axi_awaddr``         in     12    clk_cfg     west    write address
+``axi_awvalid``        in     1     clk_cfg     west
+``axi_awready``        out    1     clk_cfg     west
+``axi_wdata``          in     32    clk_cfg     west    write data
+``axi_wstrb``          in     4     clk_cfg     west    byte strobes
+``axi_wvalid``         in     1     clk_cfg     west
+``axi_wready``         out    1     clk_cfg     west
+``axi_bresp``          out    2     clk_cfg     west    write response
+``axi_bvalid``         out    1     clk_cfg     west
+``axi_bready``         in     1     clk_cfg     west
+``axi_araddr``         in     12    clk_cfg     west    read address
+``axi_arvalid``        in     1     clk_cfg     west
+``axi_arready``        out    1     clk_cfg     west
+``axi_rdata``          out    32    clk_cfg     west    read data
+``axi_rresp``          out    2     clk_cfg     west    read response
+``axi_rvalid``         out    1     clk_cfg     west
+``axi_rready``         in     1     clk_cfg     west
+``scan_mode``          in     1     static      west    1 in shift mode
+``scan_en``            in     1     scan_clk    west    scan enable
+``scan_in``            in     12    scan_clk    west    chain inputs
+``scan_out``           out    12    scan_clk    west    chain outputs
+=====================  =====  ====  ==========  ======  ============================================
+
+AXI4-Lite
+---------
+
+The slave handles one write and one read at a time. It raises ``axi_awready``
+and ``axi_wready`` together, for one cycle, once both ``axi_awvalid`` and
+``axi_wvalid`` are high and no write response is waiting. ``axi_arready``
+rises for one cycle once ``axi_arvalid`` is high and no read response is
+waiting. The response comes when the access has taken effect, which for the
+live and stored tap windows and for ``BAND`` and ``TAP_CMD`` can take several
+tens of core cycles.
+
+Addresses are byte addresses of 32-bit words. The two low address bits are
+ignored. The responses are:
+
+* ``OKAY`` (0) for every access to a listed register. A write to a read-only
+  register is ignored.
+* ``SLVERR`` (2) for an address that is not listed, and for a write whose
+  ``axi_wstrb`` is not 0xF. Such a write changes nothing, and such a read
+  returns zero.
+
+The ready outputs are low while the configuration domain or the core domain
+is in reset. ``axi_bvalid`` and ``axi_rvalid`` are low while the
+configuration domain is in reset.
+
+Registers
+---------
+
+``TAPS`` below is the parameter of the top, and ``NC`` is 12 * ``TAPS``, the
+number of live tap components.
+
+==========  ================  ======  ===========  =============================================
+Address     Name              Access  Reset        Description
+==========  ================  ======  ===========  =============================================
+0x000       ``ID``            RO      0x48524300   bits 7:0 hold ``TAPS``
+                                      + TAPS
+0x004       ``CTRL``          RW      0            bit 0 ``CORR_EN``, bit 1 ``ADAPT_EN``
+0x008       ``STATUS``        RO                   bit 0 origin set, bit 1 tap store busy
+0x00C       ``MU``            RW      0            bits 2:0, step size of the LMS
+0x010       ``NCO3_WORD``     RW      0            third-harmonic NCO word
+0x014       ``NCO5_WORD``     RW      0            fifth-harmonic NCO word
+0x018       ``ALIGN_DELAY``   RW      16           bits 9:0, clamped to 16 through 1,000 when
+                                                   written
+0x01C       ``BAND``          RW      0            bits 5:0, selected tap set; a new value
+                                                   saves the old set and restores the new one
+0x020       ``TAP_CMD``       WO      0            bit 0 save, bit 1 restore of set ``BAND``;
+                                                   reads as zero
+0x024       ``ORIGIN``        RO                   bits 9:0 origin mod 1,024, bit 31 origin set
+0x028       ``ORIGIN_STEPS``  RO                   bits 15:0, tracking steps since the origin
+                                                   was last set
+0x02C       ``OBS_WORDS``     RO                   observation words read from the FIFO since
+                                                   the core reset
+0x030       ``OBS_DROPS``     RO                   bits 15:0, samples lost to a full FIFO since
+                                                   the observation reset
+0x034       ``VALID_LO``      RO                   valid flags of sets 31 to 0
+0x038       ``VALID_HI``      RO                   valid flags of sets 63 to 32
+0x03C       ``STORE_SET``     RW      0            bits 5:0, set shown in the stored window
+0x100 +     ``LIVE[c]``       RW      0            accumulator of component c (c < NC),
+4c                                                 bits 23:0, read sign-extended
+0x200 +     ``STORED[w]``     RW                   bits 32w + 31 to 32w of set ``STORE_SET``,
+4w                                                 w = 0 to 11
+==========  ================  ======  ===========  =============================================
+
+The core-domain values (``STATUS``, ``ORIGIN``, ``ORIGIN_STEPS``,
+``OBS_WORDS``, ``OBS_DROPS``, the valid flags and the two windows) are
+sampled when the read reaches the core domain, a few core cycles after
+``axi_arready``.
+
+Where requests meet
+-------------------
+
+=====================================  ==============================================================
+Case                                   Outcome
+=====================================  ==============================================================
+AXI write and read of one address      Both are accepted. The write takes effect first and the read
+accepted in the same cycle             returns the new value.
+AXI write of ``LIVE[c]`` in the cycle  The AXI value is kept and that update is lost, for that
+an LMS update moves component c        component alone.
+Read of ``LIVE[c]`` during updates     The read returns the accumulator as it stood at one core edge.
+                                       All 24 bits come from the same edge.
+AXI access to either tap window, or    The access waits until the save or restore has finished, and
+a write of ``BAND`` or ``TAP_CMD``,    its response waits with it. Requests are served in order of
+while a save or restore is running     arrival, a write before a read in the same cycle.
+``BAND`` written during adaptation     Updates stop while the tap store is busy. Words paired with
+                                       samples that entered before the restore finished, or within 16
+                                       samples after, make no update.
+``BAND`` written with its own value    Nothing is saved or restored. The write completes at once.
+Restore of a set never saved           Every accumulator is loaded with zero.
+Write of one word of a set never       The rest of the set is written as zero first, and the valid
+saved                                  flag is then set.
+``ALIGN_DELAY`` written                The origin is cleared and set again at the next marker.
+FIFO full                              The sample is dropped and ``OBS_DROPS`` counts it. Later words
+                                       keep their pairing, because the count runs freely.
+Observation gap before a marker        No effect on pairing, because the count runs freely.
+Access in the first cycle after the    Accepted as in any other cycle. A read returns the register's
+configuration reset ends               reset value.
+Access in the first cycle after the    Accepted. ``LIVE[c]`` reads zero and ``VALID_LO`` and
+core reset ends                        ``VALID_HI`` read zero.
+First observation sample after the     Taken and counted. It is paired only if it, or a later word
+observation reset ends                 before it is paired, carries a marker.
+=====================================  ==============================================================

@@ -1,0 +1,390 @@
+Ilvaite-HRC specification
+=========================
+
+Ilvaite-HRC removes the harmonic residue from one transmit chain. The third
+and fifth harmonics of the LO fold part of the transmitted signal back into
+band, and the block subtracts an estimate of that residue from each sample
+before it leaves for the DAC. The estimate comes from three widely-linear
+FIRs, one on the conjugate of the input and one on each of two copies of the
+input rotated by programmable NCOs. A sign-data LMS trains every tap from the
+loopback observation minus the time-aligned input, and trained tap sets for
+64 band and LO settings are kept in on-chip memory.
+
+The block runs at one complex sample per ``clk_core`` cycle (1.0 GSa/s) and
+accepts one observation word per ``clk_obs`` cycle. It is one flat level,
+``ilvaite_hrc``, in ASAP7. The ports and registers are listed in the
+interface description.
+
+Units
+-----
+
+=================  ==============================  ===========  ===========================================
+Unit               Module                          Clock        Contents
+=================  ==============================  ===========  ===========================================
+Register file      ``hrc_regs``                    clk_cfg      AXI4-Lite slave and every register
+Basis generator    ``hrc_basis``, ``hrc_nco``      clk_core     input register, rounding, conjugate, two
+                                                                NCOs and rotators
+FIR                ``hrc_wlfir`` (three)           clk_core     ``2*TAPS`` complex taps per basis
+Output stage       ``hrc_residue``                 clk_core     residue sum, delay line, subtraction
+Reference line     ``hrc_refline``                 clk_core     four two-port banks, 1,024 samples
+Observation FIFO   ``hrc_obs_fifo``                clk_obs,     32-word two-clock FIFO with Gray pointers
+                                                   clk_core
+Aligner            ``hrc_align``                   clk_core     pairs observation words with references
+LMS                ``hrc_lms``                     clk_core     error, update terms, 24-bit accumulators
+Tap store          ``hrc_tapstore``                clk_core     save, restore and AXI access to 64 sets
+=================  ==============================  ===========  ===========================================
+
+``TAPS``, a parameter of the top, is the number of taps in each FIR branch.
+It is 1, 2 or 3, and the value built is given in the README.
+
+Number formats
+--------------
+
+Every value is two's complement. A value saturated to plus or minus 511 is
+clamped to the range -511 to 511, so that negation can never overflow.
+
+================  =====  ===========================================
+Signal            Bits   Meaning
+================  =====  ===========================================
+``tx_i``, ``tx_q``  12   input sample, full scale 2,048
+x10               10     input rounded to the basis scale
+basis             10     I and Q of each basis, plus or minus 511
+sine, cosine      10     NCO outputs, 511 stands for 1.0
+tap               10     bits 23 to 14 of a tap accumulator
+accumulator       24     one tap component, LSB 2\ :sup:`-14` of a tap LSB
+``obs_i``, ``obs_q``  14  observation, four times the input scale
+error             16     observation minus four times the reference
+``dac_i``, ``dac_q``  12  corrected sample, -2,048 to 2,047
+================  =====  ===========================================
+
+Sample path
+-----------
+
+Let n be the index of an input sample. Sample 0 is the one on the input pins
+at the first rising edge of ``clk_core`` at which the core domain is out of
+reset, which is the fifth rising edge after ``rst_core_n`` rises. The index
+then advances by one every core cycle, whether ``tx_valid`` is high or not.
+
+Input and rounding
+~~~~~~~~~~~~~~~~~~
+
+An input with ``tx_valid`` low is taken as zero. The 12-bit input x12 is
+rounded to 10 bits by adding 2 and shifting right by two places (arithmetic),
+and the result is saturated to plus or minus 511::
+
+    x10 = sat511((x12 + 2) >>> 2)
+
+Bases
+~~~~~
+
+Three bases are formed from x10.
+
+* Basis 0 is the conjugate, (x10.I, -x10.Q).
+* Basis 1 is x10 rotated by the third-harmonic NCO.
+* Basis 2 is x10 rotated by the fifth-harmonic NCO.
+
+A rotation by sine s and cosine c is::
+
+    b.I = sat511((x.I*c - x.Q*s + 256) >>> 9)
+    b.Q = sat511((x.I*s + x.Q*c + 256) >>> 9)
+
+NCOs
+~~~~
+
+Each NCO has a 32-bit word W (``NCO3_WORD`` and ``NCO5_WORD``). The phase
+applied to sample n is::
+
+    phase(n) = (W * n) mod 2**32
+
+so a frequency always returns to the same phase, whatever words were used in
+between. The phase origin is sample 0 after each core reset. A changed word,
+or an NCO that was idle, takes effect at some sample within 64 core cycles of
+the register write (the phase is reloaded with the product above, computed
+serially). The rotated bases of the samples in between are unspecified.
+
+The phase index p is the top 10 bits of the phase. The tables hold the
+quarter wave with a half-step offset, so that every value is exact by
+symmetry::
+
+    T[a]  = round(511 * sin(2*pi*(a + 0.5)/1024))     a = 0 .. 255
+    sin(p) = +T[a], +T[255-a], -T[a], -T[255-a]      for quadrant p[9:8] = 0, 1, 2, 3
+                                                      with a = p[7:0]
+    cos(p) = sin((p + 256) mod 1024)
+
+``round`` rounds half away from zero. The largest entry is 511.
+
+FIR
+~~~
+
+Each basis k has ``TAPS`` direct taps h[k][t] and ``TAPS`` conjugate taps
+g[k][t], each a complex 10-bit value. Its output for sample n is::
+
+    y[k](n) = sum over t of  h[k][t] * b[k](n-t)  +  g[k][t] * conj(b[k](n-t))
+
+with complex products at full precision. Basis samples from before the last
+core reset are zero. The residue is the sum of the three outputs, brought to
+the 12-bit sample scale::
+
+    S    = y[0] + y[1] + y[2]               (real and imaginary parts apart)
+    r12  = (S + 256) >>> 9
+
+A tap of 512 is therefore a gain of one quarter from the basis to the output
+at 10-bit scale.
+
+Output
+~~~~~~
+
+When correction is enabled (``CTRL.CORR_EN``), each component of the output
+is::
+
+    dac = clamp(x12 - r12, -2048, 2047)
+
+where x12 is the input as it entered (zero when ``tx_valid`` was low). When
+correction is disabled, ``dac`` equals x12. ``dac_valid`` is ``tx_valid``
+delayed by the chain latency, and ``dac_i`` and ``dac_q`` are driven with the
+value above in every cycle, valid or not.
+
+When ``CORR_EN`` goes from 0 to 1, the first 16 outputs that follow may be
+computed from stale basis history, because the FIR clock gates were closed.
+They are not specified.
+
+Latency
+~~~~~~~
+
+The chain latency is exactly 10 core cycles. A sample on the input pins at
+rising edge e is on the output pins from just after edge e + 9, and the DAC
+interface samples it at edge e + 10. The pipeline is:
+
+====  ===========================================================
+Edge  Sample path
+====  ===========================================================
+1     input register at the north pins
+2     rounding to 10 bits and saturation, conjugate basis
+3     rotation products, rounding and saturation of the bases
+4     pipeline register where the bases cross into the FIR zone
+5     tap products
+6     product sums for each tap
+7     adder tree within each basis
+8     sum across the bases
+9     residue rounded to the 12-bit scale
+10    delayed input minus residue, saturated, output register
+====  ===========================================================
+
+Adaptation
+----------
+
+Reference line
+~~~~~~~~~~~~~~
+
+While adaptation is enabled, every input sample is written to the reference
+line as a 32-bit reference word:
+
+=======  ========================================================
+Bits     Field
+=======  ========================================================
+11:0     x12.I (zero when ``tx_valid`` was low)
+23:12    x12.Q
+24, 25   sign bits of basis 0, I then Q
+26, 27   sign bits of basis 1
+28, 29   sign bits of basis 2
+30       ``tx_valid``
+31       zero mark: x10 is zero in both parts
+=======  ========================================================
+
+A sign bit is the top bit of the 10-bit basis value, so a zero basis counts as
+positive. Sample n is kept in bank floor(n/2) mod 4, word floor(n/8) mod 128,
+half n mod 2 (the lower half holds the even sample). Two samples are written
+together into one bank every two cycles. While adaptation is disabled the
+writer is stopped and nothing is written.
+
+Observation FIFO
+~~~~~~~~~~~~~~~~
+
+A 17-bit count in the ``clk_obs`` domain starts at 0 when the observation
+reset ends and advances by one on every ``clk_obs`` cycle, valid or not,
+modulo 2\ :sup:`17`. It is never restarted by a frame marker. Each valid
+observation sample is written to the FIFO as one 46-bit word:
+
+=======  ==================================================
+Bits     Field
+=======  ==================================================
+13:0     ``obs_i``
+27:14    ``obs_q``
+44:28    count of the cycle at which the sample was taken
+45       ``obs_frame``
+=======  ==================================================
+
+A marker counts only on a valid sample. When the FIFO is full, the sample is
+dropped and ``OBS_DROPS`` is incremented. The core side reads one word per
+core cycle whenever the FIFO is not empty, so the FIFO only fills when the
+core domain is held in reset. ``OBS_WORDS`` counts every word read.
+
+Alignment
+~~~~~~~~~
+
+Each word is paired with one reference sample. Let W be the index of the
+sample that the input register captures at the edge at which the aligner
+registers the word, and D the alignment delay (``ALIGN_DELAY``, clamped to
+16 through 1,000 when written). The aligner keeps an origin O, which is a
+sample index, and the count C of the last marker it accepted.
+
+* Setting. When no origin is set, words without a marker are discarded. The
+  first marker word that arrives while setting is allowed sets O = W - D and
+  C = its count.
+* Prediction. At every later marker with count c, the predicted origin is
+  P = O + 2*((c - C) mod 2**17), and the sampled origin is W - D. The origin
+  becomes P, and C becomes c.
+* Tracking. When the sampled origin has been above P at four markers in a
+  row, the origin becomes P + 1 instead, and likewise P - 1 below. The run is
+  then cleared and ``ORIGIN_STEPS`` is incremented. A marker at which the
+  sampled origin equals P, or lies on the other side, clears the run.
+* Pairing. A word with count c is paired with sample
+  m = O + 2*((c - C) mod 2**17), after any update of O and C by that word.
+
+The count runs freely, so neither a gap in ``obs_valid`` nor a word lost to a
+full FIFO moves the pairing of later words. The origin is cleared, and set
+again at the next marker, when adaptation is enabled, when ``ALIGN_DELAY`` is
+written, and after a core or an observation reset. Setting is allowed only
+once at least D + ``TAPS`` + 15 samples have been written since the later of
+the core reset and the rise of ``CTRL.ADAPT_EN``, so that no word is paired
+with a sample from before either.
+
+The cycle at which a word leaves the FIFO is known only to within one core
+cycle, because the pointers cross through synchronizers. A host finds D by
+reading ``ORIGIN`` once, and moves it by the difference.
+
+LMS update
+~~~~~~~~~~
+
+A word paired with sample m gives the error::
+
+    e.I = obs.I - 4 * x12.I(m)
+    e.Q = obs.Q - 4 * x12.Q(m)
+    A   = (e.I + e.Q) << MU
+    B   = (e.I - e.Q) << MU
+
+where ``MU`` is 0 to 7. For each basis k and tap t, the reference word of
+sample u = m - t gives the signs sI and sQ of basis k, where a sign bit of 0
+stands for +1. The four accumulators of that tap are moved by:
+
+==========  =========  =========  =========  =========
+sI, sQ      h.I        h.Q        g.I        g.Q
+==========  =========  =========  =========  =========
++1, +1      +A         -B         +B         +A
++1, -1      +B         +A         +A         -B
+-1, +1      -B         -A         -A         +B
+-1, -1      -A         +B         -B         -A
+==========  =========  =========  =========  =========
+
+This is w = w + e * conj(csgn(u)) for each tap w on its own input u, where
+the conjugate branch sees conj(b). Every sum saturates to the 24-bit range
+(-2\ :sup:`23` to 2\ :sup:`23` - 1).
+
+No update is made to the taps at position t when the reference word of
+sample m - t carries the zero mark, so that silent or invalid input never
+moves a tap. A word makes no update at all when:
+
+* ``CTRL.ADAPT_EN`` is low, or no origin is set;
+* its paired sample m entered the block before the last restore finished,
+  or within 16 samples after it;
+* a tap store operation is in progress.
+
+The adaptation latency is 5 core cycles, from the cycle in which the FIFO
+read data is valid to the edge at which every tap accumulator that the word
+updates has its new value:
+
+====  ================================================
+Edge  Adaptation path
+====  ================================================
+0     FIFO read data valid
+1     word registered, reference index and bank addresses
+2     reference banks sample the addresses
+3     reference samples and basis signs registered
+4     error and the four update terms registered
+5     every tap accumulator updated
+====  ================================================
+
+Live taps
+~~~~~~~~~
+
+Component index c numbers the 12 * ``TAPS`` real components of the live taps
+as::
+
+    c = ((k*2 + j)*TAPS + t)*2 + part
+
+with basis k (0 to 2), branch j (0 direct, 1 conjugate), tap t and part (0
+for I, 1 for Q). The FIR sees bits 23 to 14 of each accumulator, over a tap
+bus that is registered twice, so a change reaches the FIR within 4 core
+cycles.
+
+Tap store
+~~~~~~~~~
+
+The tap store holds 64 sets of 384 bits, set s in words 2s and 2s + 1 of each
+of the three ``fakeram7_128x64`` macros. Bit b of a set is in macro
+floor(b/128), word 2s + floor((b mod 128)/64), bit b mod 64. Component c is
+kept in bits 16c + 15 to 16c as accumulator bits 23 to 8 when ``TAPS`` is 1
+or 2, and in bits 10c + 9 to 10c as accumulator bits 23 to 14 when ``TAPS``
+is 3. Unused bits are written as zero.
+
+* Save of set s writes the live taps to the set and sets its valid flag.
+* Restore of set s loads every accumulator from the set, with the lower
+  accumulator bits zero. If the set's valid flag is clear, every accumulator
+  is loaded with zero instead, because the memory holds arbitrary data after
+  power-up.
+* A write of ``BAND`` with a new value saves the live taps to the set of the
+  old band, then restores the set of the new band.
+* ``TAP_CMD`` starts a save (bit 0) or a restore (bit 1) of the set that
+  ``BAND`` selects. With both bits set, the save is done first.
+
+The valid flags are in flip-flops and are cleared by a core reset. An AXI
+write into the stored window of a set whose flag is clear first writes zero
+to the whole set, then the written word, and then sets the flag, so the rest
+of a partly written set reads as zero. An AXI read of a set whose flag is
+clear returns zero.
+
+Resets
+------
+
+Each domain has its own active-low reset. Its assertion is taken through a
+reset synchronizer followed by two plain flip-flops, so the reset inside the
+domain both starts and ends on a clock edge, two edges after the pin falls
+and four edges after it rises. A domain is in reset from the second rising
+edge of its clock after its reset pin falls until the fourth after it rises.
+While a domain is in reset every clock gate in it is held open.
+
+=============  ============================================================
+Reset alone    Effect
+=============  ============================================================
+``rst_core_n``  Clears every tap accumulator, the valid flags, the basis
+               and FIR history, the reference writer, the aligner and the
+               tap store controller, and restarts n at 0. The FIFO is
+               emptied and its write side restarts too. The AXI port holds
+               ``axi_awready``, ``axi_wready`` and ``axi_arready`` low. An
+               operation on the tap store is abandoned. After the reset the
+               taps are zero, so the input leaves unchanged, and the
+               registers keep their values.
+``rst_cfg_n``  Returns every register to its default, which turns
+               correction and adaptation off. Outstanding AXI transfers are
+               dropped, and ``axi_bvalid`` and ``axi_rvalid`` are low. The
+               taps, the tap store and the valid flags are kept.
+``rst_obs_n``  Restarts the observation count. The FIFO is emptied on both
+               sides, the origin is cleared, and words are discarded until
+               the first marker after the reset.
+=============  ============================================================
+
+A port accepts no transfer while the logic behind it is in reset: the
+observation input takes no sample while the observation domain is in reset,
+and the AXI port accepts nothing while either the configuration or the core
+domain is in reset. The input sample port has no handshake. While the core
+domain is in reset ``dac_valid`` is low.
+
+Modes
+-----
+
+In functional mode ``scan_mode`` and ``scan_en`` are 0. In shift mode both are
+1: the clock mux at each domain root selects ``scan_clk``, every clock gate is
+held open through its test enable, and the reset synchronizers' outputs are
+held released. Every register except the reset synchronizers' asynchronous
+stages is a scan flip-flop on one of twelve chains. ``scan_out`` is low until
+the chains are stitched.
