@@ -88,15 +88,18 @@ Address     Name              Access  Reset        Description
 0x00C       ``MU``            RW      0            bits 2:0, step size of the LMS
 0x010       ``NCO3_WORD``     RW      0            third-harmonic NCO word
 0x014       ``NCO5_WORD``     RW      0            fifth-harmonic NCO word
-0x018       ``ALIGN_DELAY``   RW      16           bits 9:0, clamped to 16 through 1,000 when
-                                                   written
+0x018       ``ALIGN_DELAY``   RW      16           bits 9:0; the value written there is clamped
+                                                   to 16 through 1,000
 0x01C       ``BAND``          RW      0            bits 5:0, selected tap set; a new value
-                                                   saves the old set and restores the new one
+                                                   saves the old set and restores the new one;
+                                                   held in the core domain, reset by the core
+                                                   reset only
 0x020       ``TAP_CMD``       WO      0            bit 0 save, bit 1 restore of set ``BAND``;
                                                    reads as zero
-0x024       ``ORIGIN``        RO                   bits 9:0 origin mod 1,024, bit 31 origin set
+0x024       ``ORIGIN``        RO                   bits 9:0 origin mod 1,024 (zero while none
+                                                   is set), bit 31 origin set
 0x028       ``ORIGIN_STEPS``  RO                   bits 15:0, tracking steps since the origin
-                                                   was last set
+                                                   was last set, modulo 2\ :sup:`16`
 0x02C       ``OBS_WORDS``     RO                   observation words read from the FIFO since
                                                    the core reset
 0x030       ``OBS_DROPS``     RO                   bits 15:0, samples lost to a full FIFO since

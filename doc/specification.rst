@@ -128,7 +128,7 @@ the 12-bit sample scale::
     S    = y[0] + y[1] + y[2]               (real and imaginary parts apart)
     r12  = (S + 256) >>> 9
 
-A tap of 512 is therefore a gain of one quarter from the basis to the output
+A tap of 256 is therefore a gain of one eighth from the basis to the output
 at 10-bit scale.
 
 Output
@@ -236,8 +236,9 @@ sample index, and the count C of the last marker it accepted.
   becomes P, and C becomes c.
 * Tracking. When the sampled origin has been above P at four markers in a
   row, the origin becomes P + 1 instead, and likewise P - 1 below. The run is
-  then cleared and ``ORIGIN_STEPS`` is incremented. A marker at which the
-  sampled origin equals P, or lies on the other side, clears the run.
+  then cleared and ``ORIGIN_STEPS`` is incremented (modulo 2\ :sup:`16`). A
+  marker at which the sampled origin equals P clears the run, and one on the
+  other side starts a new run of one in its own direction.
 * Pairing. A word with count c is paired with sample
   m = O + 2*((c - C) mod 2**17), after any update of O and C by that word.
 
@@ -247,7 +248,8 @@ again at the next marker, when adaptation is enabled, when ``ALIGN_DELAY`` is
 written, and after a core or an observation reset. Setting is allowed only
 once at least D + ``TAPS`` + 15 samples have been written since the later of
 the core reset and the rise of ``CTRL.ADAPT_EN``, so that no word is paired
-with a sample from before either.
+with a sample from before either. While ``CTRL.ADAPT_EN`` is low no origin is
+set. ``ORIGIN_STEPS`` returns to zero whenever the origin is set.
 
 The cycle at which a word leaves the FIFO is known only to within one core
 cycle, because the pointers cross through synchronizers. A host finds D by
@@ -285,8 +287,8 @@ sample m - t carries the zero mark, so that silent or invalid input never
 moves a tap. A word makes no update at all when:
 
 * ``CTRL.ADAPT_EN`` is low, or no origin is set;
-* its paired sample m entered the block before the last restore finished,
-  or within 16 samples after it;
+* its paired sample m entered the block before the sixteenth sample after
+  the end of the last restore;
 * a tap store operation is in progress.
 
 The adaptation latency is 5 core cycles, from the cycle in which the FIFO
@@ -337,7 +339,9 @@ is 3. Unused bits are written as zero.
 * ``TAP_CMD`` starts a save (bit 0) or a restore (bit 1) of the set that
   ``BAND`` selects. With both bits set, the save is done first.
 
-The valid flags are in flip-flops and are cleared by a core reset. An AXI
+The valid flags and the current band are kept in the core domain. A core
+reset clears the flags and returns the band to 0, and a configuration reset
+leaves both, so the live taps always belong to the set that ``BAND`` reads. An AXI
 write into the stored window of a set whose flag is clear first writes zero
 to the whole set, then the written word, and then sets the flag, so the rest
 of a partly written set reads as zero. An AXI read of a set whose flag is
@@ -363,11 +367,13 @@ Reset alone    Effect
                ``axi_awready``, ``axi_wready`` and ``axi_arready`` low. An
                operation on the tap store is abandoned. After the reset the
                taps are zero, so the input leaves unchanged, and the
-               registers keep their values.
-``rst_cfg_n``  Returns every register to its default, which turns
-               correction and adaptation off. Outstanding AXI transfers are
-               dropped, and ``axi_bvalid`` and ``axi_rvalid`` are low. The
-               taps, the tap store and the valid flags are kept.
+               registers of the configuration domain keep their values.
+               ``BAND`` returns to 0.
+``rst_cfg_n``  Returns every register of the configuration domain to its
+               default, which turns correction and adaptation off.
+               Outstanding AXI transfers are dropped, and ``axi_bvalid`` and
+               ``axi_rvalid`` are low. The taps, the tap store, ``BAND`` and
+               the valid flags are kept.
 ``rst_obs_n``  Restarts the observation count. The FIFO is emptied on both
                sides, the origin is cleared, and words are discarded until
                the first marker after the reset.
