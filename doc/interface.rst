@@ -70,7 +70,11 @@ ignored. The responses are:
 
 The ready outputs are low while the configuration domain or the core domain
 is in reset. ``axi_bvalid`` and ``axi_rvalid`` are low while the
-configuration domain is in reset.
+configuration domain is in reset. The ready outputs are registered, so a
+transfer can still be accepted in the ``clk_cfg`` cycle in which a core
+reset begins. Such a transfer, and any that was waiting for the core domain
+when the reset began, is not carried out. It completes with ``SLVERR``, and a
+read returns zero.
 
 Registers
 ---------

@@ -159,14 +159,15 @@ interface samples it at edge e + 10. The pipeline is:
 Edge  Sample path
 ====  ===========================================================
 1     input register at the north pins
-2     rounding to 10 bits and saturation, conjugate basis
-3     rotation products, rounding and saturation of the bases
-4     pipeline register where the bases cross into the FIR zone
-5     tap products
-6     product sums for each tap
-7     adder tree within each basis
-8     sum across the bases
-9     residue rounded to the 12-bit scale
+2     rounding to 10 bits and saturation
+3     rotation products in carry-save form, conjugate basis
+4     rotated bases added, rounded and saturated, registered where
+      the bases leave the basis zone
+5     FIR input registers in the FIR zone, bases Booth-coded
+6     tap products in carry-save form, one sum for each tap
+7     sum across the taps in carry-save form
+8     FIR outputs added
+9     sum across the bases, residue rounded to the 12-bit scale
 10    delayed input minus residue, saturated, output register
 ====  ===========================================================
 
@@ -216,8 +217,10 @@ Bits     Field
 
 A marker counts only on a valid sample. When the FIFO is full, the sample is
 dropped and ``OBS_DROPS`` is incremented. The core side reads one word per
-core cycle whenever the FIFO is not empty, so the FIFO only fills when the
-core domain is held in reset. ``OBS_WORDS`` counts every word read.
+core cycle whenever the FIFO is not empty, and a core reset holds the write
+side too, so the FIFO fills only when ``clk_core`` stops or runs slower than
+``clk_obs`` while the observation side runs. ``OBS_WORDS`` counts every word
+read.
 
 Alignment
 ~~~~~~~~~

@@ -1,0 +1,1374 @@
+// Bench runs
+
+task automatic set_harmonic_residue();
+  residue_h_i[1] = 48;
+  residue_h_q[1] = -32;
+  residue_h_i[2] = -24;
+  residue_h_q[2] = 40;
+  residue_g_i[2] = 16;
+  residue_g_q[2] = 12;
+endtask
+
+// Sustained traffic for the throughput, latency and activity figures
+task automatic test_workload();
+  int unsigned words;
+  real power_start;
+  real power_end;
+  int latency_start;
+  int latency_end;
+
+  bring_up();
+  set_harmonic_residue();
+  tx_amplitude = 1800;
+  tx_gap_percent = 0;
+  tx_mode = TX_RANDOM;
+
+  phase("NCOs running, adaptation on, loopback with frame markers");
+  reg_write(ADDR_NCO3, 32'h1c71c71c);
+  reg_write(ADDR_NCO5, 32'hd5555555);
+  reg_write(ADDR_MU, 0);
+  reg_write(ADDR_CTRL, CTRL_ADAPT);
+  obs_mode = OBS_LOOP;
+  marker_every = 64;
+  calibrate_alignment(24);
+
+  phase("clearing taps");
+  obs_mode = OBS_IDLE;
+  core_cycles(40);
+  zero_all_live();
+  reg_write(ADDR_MU, 5);
+  model_taps_known = 0;
+  reg_write(ADDR_CTRL, CTRL_CORR | CTRL_ADAPT);
+  obs_mode = OBS_LOOP;
+  tolerance_check = 1;
+
+  phase("sustained workload with correction and adaptation");
+  measure_residue(512, power_start);
+  core_cycles(2400);
+  measure_residue(512, power_end);
+  phase($sformatf("residue power %0.1f over the first 512 samples, %0.2f over the last 512", power_start,
+                  power_end));
+
+  // Drop tx_valid to see the latency at the end as well
+  tx_mode = TX_IDLE;
+  obs_mode = OBS_IDLE;
+  core_cycles(60);
+  tolerance_check = 0;
+  reg_read(ADDR_OBS_WORDS, words);
+
+  latency_start = dac_rise_edge - tx_rise_edge;
+  latency_end = dac_fall_edge - tx_fall_edge;
+  phase($sformatf("latency %0d cycles at the first sample, %0d at the last", latency_start, latency_end));
+  if (latency_start != latency_end) error("chain latency varies");
+  if (latency_start != 10) error($sformatf("chain latency %0d, expected 10", latency_start));
+  if (tolerance_failures > 0) error("output left the input path during the workload");
+  if (words != obs_valid_cycles) begin
+    error($sformatf("OBS_WORDS %0d, but %0d words were sent", words, obs_valid_cycles));
+  end
+  $display("FIGURE samples_per_cycle %0.4f", real'(valid_outputs) / real'(last_valid_edge - first_valid_edge + 1));
+  $display("FIGURE obs_samples_per_cycle %0.4f", real'(words) / real'(obs_valid_cycles));
+  $display("FIGURE latency_cycles %0d", latency_start);
+endtask
+
+// Bit-exact sample path against the model
+task automatic test_sample_path();
+  int unsigned words3 [6];
+  int unsigned words5 [6];
+  words3 = '{32'h0, 32'h40000000, 32'h80000000, 32'hffffffff, 32'h00400000, 32'h9e3779b9};
+  words5 = '{32'h0, 32'hc0000000, 32'h00000001, 32'h7fffffff, 32'hffc00000, 32'h3c6ef372};
+
+  bring_up();
+  tx_mode = TX_RANDOM;
+  tx_gap_percent = 10;
+  tx_extreme_percent = 5;
+
+  phase("correction off");
+  run_checked(100, "output equals input");
+
+  phase("taps over the LIVE window, correction on");
+  reg_write(ADDR_NCO3, 32'h12345678);
+  reg_write(ADDR_NCO5, 32'h9abcdef1);
+  write_all_live(48);
+  reg_write(ADDR_CTRL, CTRL_CORR);
+  run_checked(300, "moderate taps");
+
+  phase("full-range taps");
+  write_all_live(512);
+  run_checked(200, "full-range taps");
+
+  write_all_live(40);
+  for (int w = 0; w < 6; w++) begin
+    phase($sformatf("NCO words 0x%08h and 0x%08h", words3[w], words5[w]));
+    reg_write(ADDR_NCO3, words3[w]);
+    reg_write(ADDR_NCO5, words5[w]);
+    run_checked(220, "NCO words");
+  end
+
+  phase("full-scale and saturating inputs");
+  tx_mode = TX_EXTREME;
+  write_all_live(200);
+  run_checked(200, "full-scale inputs");
+
+  phase("tx_valid gaps with junk data");
+  tx_mode = TX_RANDOM;
+  tx_extreme_percent = 0;
+  tx_gap_percent = 50;
+  run_checked(200, "tx_valid gaps");
+
+  phase("one tap per branch");
+  zero_all_live();
+  reg_write(ADDR_LIVE + 4 * component_index(1, 0, 0, 0), 256 << 14);
+  reg_write(ADDR_LIVE + 4 * component_index(0, 1, taps - 1, 1), -(100 << 14));
+  reg_write(ADDR_LIVE + 4 * component_index(2, 1, 0, 0), 511 << 14);
+  reg_write(ADDR_LIVE + 4 * component_index(2, 0, taps - 1, 1), -(512 << 14));
+  tx_gap_percent = 10;
+  run_checked(200, "single taps");
+
+  phase("correction off and on again");
+  write_all_live(100);
+  reg_write(ADDR_CTRL, 0);
+  run_checked(150, "correction off");
+  reg_write(ADDR_CTRL, CTRL_CORR);
+  run_checked(150, "correction on after a stale history");
+  phase($sformatf("%0d output samples compared in all", output_checks));
+endtask
+
+// Exact LMS updates, then convergence on an injected residue
+task automatic test_lms();
+  real power_start;
+  real power_end;
+  real reduction;
+  int unsigned data;
+  int probe_component [3];
+  int probe_expected [3];
+
+  bring_up();
+  set_harmonic_residue();
+  tx_mode = TX_RANDOM;
+  tx_amplitude = 1800;
+  tx_gap_percent = 5;
+  reg_write(ADDR_NCO3, 32'h2aaaaaab);
+  reg_write(ADDR_NCO5, 32'h6e38e38e);
+  reg_write(ADDR_MU, 0);
+  reg_write(ADDR_CTRL, CTRL_ADAPT);
+  obs_mode = OBS_LOOP;
+  marker_every = 32;
+  calibrate_alignment(24);
+
+  lms_exact_frame(3, 0, 12, 6, 200, 1, "lms exact from zero taps");
+  lms_exact_frame(7, 2, 12, 3, 8191, 0, "lms exact near saturation");
+  lms_exact_frame(0, 1, 16, 12, 3000, 1, "lms exact from random taps");
+
+  phase("convergence: zero taps, correction on");
+  obs_mode = OBS_IDLE;
+  core_cycles(40);
+  zero_all_live();
+  reg_write(ADDR_MU, 6);
+  reg_write(ADDR_CTRL, CTRL_CORR | CTRL_ADAPT);
+  core_cycles(40);
+  measure_residue(512, power_start);
+  model_taps_known = 0;
+  obs_mode = OBS_LOOP;
+  core_cycles(3000);
+  measure_residue(512, power_end);
+  reduction = decibels(power_start, power_end);
+  if (power_end < 0.01) begin
+    phase($sformatf("residue power %0.1f before adaptation, below 0.01 after 3000 cycles (more than %0.1f dB)",
+                    power_start, reduction));
+  end else begin
+    phase($sformatf("residue power %0.1f before adaptation, %0.2f after 3000 cycles (%0.1f dB)", power_start,
+                    power_end, reduction));
+  end
+  if (reduction < 20.0) error($sformatf("residue fell by %0.1f dB, less than 20 dB", reduction));
+
+  // Compare the trained taps with the injected residue
+  obs_mode = OBS_IDLE;
+  core_cycles(40);
+  probe_component[0] = component_index(1, 0, 0, 0);
+  probe_expected[0] = residue_h_i[1];
+  probe_component[1] = component_index(2, 0, 0, 1);
+  probe_expected[1] = residue_h_q[2];
+  probe_component[2] = component_index(2, 1, 0, 0);
+  probe_expected[2] = residue_g_i[2];
+  for (int p = 0; p < 3; p++) begin
+    int tap;
+    reg_read(ADDR_LIVE + 4 * probe_component[p], data);
+    tap = int'(data) >>> 14;
+    phase($sformatf("component %0d trained to %0d, residue tap %0d", probe_component[p], tap, probe_expected[p]));
+    if (tap - probe_expected[p] > 4 || tap - probe_expected[p] < -4) begin
+      error($sformatf("component %0d trained to %0d, expected %0d", probe_component[p], tap, probe_expected[p]));
+    end
+  end
+endtask
+
+// Save, restore and band changes through the tap store
+task automatic test_tapstore();
+  bit busy_seen;
+  int unsigned data;
+  int baseline;
+  int same_band;
+  int fence_end;
+  int changed;
+  int probe;
+
+  bring_up();
+  tx_mode = TX_RANDOM;
+  tx_gap_percent = 10;
+  reg_write(ADDR_NCO3, 32'h0a3d70a4);
+  reg_write(ADDR_NCO5, 32'hf5c28f5c);
+  reg_write(ADDR_CTRL, CTRL_CORR);
+
+  phase("fresh tap store");
+  check_valid_flags("after the core reset");
+  check_stored_set(0, "never-saved set");
+
+  phase("save of set 0");
+  write_all_live(60);
+  reg_write(ADDR_TAP_CMD, 1);
+  check_valid_flags("after the save");
+  check_stored_set(0, "saved set");
+  check_all_live("live taps after the save");
+
+  // Restores with STATUS read at staggered offsets, so that one read lands inside the operation
+  phase("restores of set 0 with STATUS read during them");
+  write_all_live(60);
+  busy_seen = 0;
+  for (int offset = 0; offset < 6; offset++) begin
+    fork
+      reg_write(ADDR_TAP_CMD, 2);
+      begin
+        repeat (offset) cfg_drive_point();
+        reg_read(ADDR_STATUS, data);
+        if (data[1]) busy_seen = 1;
+      end
+    join
+  end
+  if (!busy_seen) error("STATUS never showed the tap store busy during a restore");
+  check_all_live("after the restore");
+  run_checked(100, "restored taps");
+
+  // A LIVE read issued during a restore waits for it
+  phase("LIVE read during a restore");
+  write_all_live(60);
+  probe = component_index(1, 1, 0, 1);
+  fork
+    reg_write(ADDR_TAP_CMD, 2);
+    begin
+      repeat (3) cfg_drive_point();
+      reg_read(ADDR_LIVE + 4 * probe, data);
+    end
+  join
+  if (data !== model_live[probe]) begin
+    error($sformatf("LIVE[%0d] read during a restore returns 0x%08h, restored value 0x%08h", probe, data,
+                    model_live[probe]));
+  end
+
+  phase("band change to never-saved set 5");
+  reg_write(ADDR_BAND, 5);
+  check_all_live("after the restore of a never-saved set");
+  check_valid_flags("after the band change");
+  write_all_live(60);
+  reg_write(ADDR_TAP_CMD, 2);
+  check_all_live("TAP_CMD restore of a never-saved set");
+  run_checked(100, "zero taps");
+
+  phase("band changes 5 to 40 and back");
+  write_all_live(60);
+  reg_write(ADDR_BAND, 40);
+  check_all_live("band 40");
+  write_all_live(60);
+  reg_write(ADDR_BAND, 5);
+  check_all_live("band 5 again");
+  check_valid_flags("after the band changes");
+  check_stored_set(40, "set saved by the band change");
+  check_stored_set(5, "set saved by the band change");
+  run_checked(150, "taps restored by a band change");
+
+  phase("BAND written with its own value");
+  write_all_live(60);
+  reg_write(ADDR_CTRL, CTRL_CORR);
+  baseline = b_edge - aw_present_edge;
+  reg_write(ADDR_BAND, 5);
+  same_band = b_edge - aw_present_edge;
+  if (same_band > baseline + 2) begin
+    error($sformatf("BAND written with its own value took %0d cycles, a CTRL write %0d", same_band, baseline));
+  end
+  check_all_live("unchanged band");
+  check_valid_flags("unchanged band");
+  check_stored_set(5, "unchanged band");
+
+  phase("TAP_CMD save and restore together");
+  reg_write(ADDR_TAP_CMD, 3);
+  check_all_live("save then restore");
+  check_stored_set(5, "save then restore");
+  run_checked(100, "truncated taps");
+
+  phase("stored window");
+  check_stored_set(63, "never-saved set");
+  reg_write(ADDR_STORED, random_range(test_seed, 0, 32'h7fffffff));
+  check_stored_set(63, "one word written into a never-saved set");
+  check_valid_flags("after a stored-window write");
+  reg_write(ADDR_STORED + 44, next_random(test_seed));
+  check_stored_set(63, "second word");
+  reg_write(ADDR_STORE_SET, 5);
+  reg_write(ADDR_STORED + 12, next_random(test_seed));
+  check_stored_set(5, "word written into a saved set");
+  reg_write(ADDR_BAND, 63);
+  check_all_live("restore of a set written over AXI");
+  check_stored_set(5, "set saved on the way out");
+  run_checked(150, "taps from the stored window");
+
+  // Check the restore fence, behind which words paired with earlier samples make no update
+  phase("restore during adaptation");
+  reg_write(ADDR_TAP_CMD, 1);
+  reg_write(ADDR_ALIGN, 400);
+  reg_write(ADDR_MU, 2);
+  obs_mode = OBS_RANDOM;
+  obs_amplitude = 6000;
+  marker_every = 32;
+  model_taps_known = 0;
+  reg_write(ADDR_CTRL, CTRL_CORR | CTRL_ADAPT);
+  wait_origin(2000, "restore fence");
+  core_cycles(300);
+  changed = 0;
+  for (int c = 0; c < components; c++) begin
+    reg_read(ADDR_LIVE + 4 * c, data);
+    if (data !== model_live[c]) changed++;
+  end
+  phase($sformatf("%0d components moved by adaptation", changed));
+  if (changed == 0) error("adaptation moved no tap before the restore");
+  reg_write(ADDR_TAP_CMD, 2);
+  fence_end = b_core_edge;
+  for (int c = 0; c < components && c < 16; c++) begin
+    reg_read(ADDR_LIVE + 4 * c, data);
+    if (data !== model_live[c]) begin
+      error($sformatf("LIVE[%0d] reads 0x%08h %0d cycles after the restore, restored 0x%08h", c, data,
+                      core_edge - fence_end, model_live[c]));
+    end
+  end
+  phase($sformatf("restored taps held for %0d cycles after the restore", core_edge - fence_end));
+  if (core_edge - fence_end > 380) error("reads after the restore were too slow to test the fence");
+  core_cycles(700);
+  changed = 0;
+  for (int c = 0; c < components; c++) begin
+    reg_read(ADDR_LIVE + 4 * c, data);
+    if (data !== model_live[c]) changed++;
+  end
+  phase($sformatf("%0d components moved once the fence had passed", changed));
+  if (changed == 0) error("no update after the restore fence");
+endtask
+
+// Registers, responses and the AXI4-Lite handshake
+task automatic test_axi();
+  int unsigned data;
+  int response;
+  int unmapped [12];
+  int align_written [9];
+  int align_read [9];
+  int address;
+  int live_probe [3];
+
+  bring_up();
+
+  phase("reset values");
+  reg_check(ADDR_ID, "ID");
+  reg_expect(ADDR_CTRL, 0, 3, "CTRL");
+  reg_expect(ADDR_STATUS, 0, 3, "STATUS");
+  reg_expect(ADDR_MU, 0, 7, "MU");
+  reg_expect(ADDR_NCO3, 0, 32'hffffffff, "NCO3_WORD");
+  reg_expect(ADDR_NCO5, 0, 32'hffffffff, "NCO5_WORD");
+  reg_expect(ADDR_ALIGN, 16, 1023, "ALIGN_DELAY");
+  reg_expect(ADDR_BAND, 0, 63, "BAND");
+  reg_expect(ADDR_TAP_CMD, 0, 32'hffffffff, "TAP_CMD");
+  reg_expect(ADDR_ORIGIN, 0, 32'h800003ff, "ORIGIN");
+  reg_expect(ADDR_OBS_WORDS, 0, 32'hffffffff, "OBS_WORDS");
+  reg_expect(ADDR_OBS_DROPS, 0, 32'hffff, "OBS_DROPS");
+  reg_expect(ADDR_VALID_LO, 0, 32'hffffffff, "VALID_LO");
+  reg_expect(ADDR_VALID_HI, 0, 32'hffffffff, "VALID_HI");
+  reg_expect(ADDR_STORE_SET, 0, 63, "STORE_SET");
+  check_all_live("reset");
+  check_stored_set(0, "reset");
+
+  phase("read-write registers");
+  for (int v = 0; v < 4; v++) begin
+    reg_write(ADDR_CTRL, v);
+    reg_check(ADDR_CTRL, "CTRL");
+  end
+  for (int v = 0; v < 8; v++) begin
+    reg_write(ADDR_MU, (v * 5) & 7);
+    reg_check(ADDR_MU, "MU");
+  end
+  for (int v = 0; v < 3; v++) begin
+    reg_write(ADDR_NCO3, next_random(test_seed));
+    reg_check(ADDR_NCO3, "NCO3_WORD");
+    reg_write(ADDR_NCO5, next_random(test_seed));
+    reg_check(ADDR_NCO5, "NCO5_WORD");
+  end
+  reg_write(ADDR_STORE_SET, 37);
+  reg_check(ADDR_STORE_SET, "STORE_SET");
+  reg_write(ADDR_STORE_SET, 0);
+  for (int v = 0; v < 3; v++) begin
+    reg_write(ADDR_BAND, random_range(test_seed, 0, 63));
+    reg_check(ADDR_BAND, "BAND");
+  end
+
+  phase("ALIGN_DELAY clamp");
+  align_written = '{0, 15, 16, 17, 999, 1000, 1001, 1023, 32'h5f4};
+  align_read = '{16, 16, 16, 17, 999, 1000, 1000, 1000, 500};
+  for (int v = 0; v < 9; v++) begin
+    reg_write(ADDR_ALIGN, align_written[v]);
+    reg_expect(ADDR_ALIGN, align_read[v], 1023, $sformatf("ALIGN_DELAY written with %0d", align_written[v]));
+  end
+
+  phase("read-only registers ignore writes");
+  reg_write(ADDR_NCO3, 32'h13579bdf);
+  reg_write(ADDR_ID, 32'hffffffff);
+  reg_check(ADDR_ID, "ID after a write");
+  reg_write(ADDR_STATUS, 32'hffffffff);
+  reg_expect(ADDR_STATUS, 0, 3, "STATUS after a write");
+  reg_write(ADDR_ORIGIN, 32'hffffffff);
+  reg_expect(ADDR_ORIGIN, 0, 32'h800003ff, "ORIGIN after a write");
+  reg_write(ADDR_OBS_WORDS, 32'hffffffff);
+  reg_expect(ADDR_OBS_WORDS, 0, 32'hffffffff, "OBS_WORDS after a write");
+  reg_write(ADDR_OBS_DROPS, 32'hffffffff);
+  reg_expect(ADDR_OBS_DROPS, 0, 32'hffff, "OBS_DROPS after a write");
+  reg_write(ADDR_VALID_LO, 32'hffffffff);
+  reg_write(ADDR_VALID_HI, 32'hffffffff);
+  check_valid_flags("after writes to the valid flags");
+  reg_write(ADDR_TAP_CMD, 0);
+  reg_expect(ADDR_TAP_CMD, 0, 32'hffffffff, "TAP_CMD");
+
+  phase("low address bits");
+  reg_write(ADDR_NCO5 + 3, 32'h2468ace0);
+  reg_check(ADDR_NCO5 + 1, "NCO5_WORD at an unaligned address");
+  reg_check(ADDR_NCO5, "NCO5_WORD");
+
+  phase("LIVE sign extension");
+  live_probe = '{32'h00800000, 32'h127fffff, 32'h00123456};
+  for (int v = 0; v < 3; v++) begin
+    reg_write(ADDR_LIVE + 4 * (components - 1), live_probe[v]);
+    reg_check(ADDR_LIVE + 4 * (components - 1), "LIVE sign extension");
+  end
+
+  phase("SLVERR on unmapped addresses");
+  unmapped = '{'h040, 'h044, 'h0fc, 'h100 + 4 * components, 'h1fc, 'h230, 'h2fc, 'h300, 'h400, 'h800, 'hffc, 'h0c0};
+  for (int u = 0; u < 12; u++) begin
+    raw_read(unmapped[u], data, response);
+    if (response != RESP_SLVERR || data != 0) begin
+      error($sformatf("read of unmapped 0x%03h: response %0d, data 0x%08h", unmapped[u], response, data));
+    end
+    raw_write(unmapped[u], 32'hffffffff, 15, response);
+    if (response != RESP_SLVERR) error($sformatf("write to unmapped 0x%03h: response %0d", unmapped[u], response));
+  end
+  reg_check(ADDR_CTRL, "CTRL after unmapped writes");
+  reg_check(ADDR_NCO3, "NCO3_WORD after unmapped writes");
+  reg_check(ADDR_ALIGN, "ALIGN_DELAY after unmapped writes");
+  check_all_live("after unmapped writes");
+
+  phase("SLVERR on partial strobes");
+  for (int s = 0; s < 15; s++) begin
+    address = (s % 5 == 0) ? ADDR_CTRL : (s % 5 == 1) ? ADDR_NCO3 : (s % 5 == 2) ? ADDR_LIVE + 4 :
+              (s % 5 == 3) ? ADDR_STORED + 8 : ADDR_TAP_CMD;
+    raw_write(address, 32'hffffffff, s, response);
+    if (response != RESP_SLVERR) error($sformatf("write with strobe 0x%0h to 0x%03h: response %0d", s, address,
+                                                 response));
+  end
+  raw_write(ADDR_BAND, 32'h0000002a, 1, response);
+  if (response != RESP_SLVERR) error("BAND write with a partial strobe was not SLVERR");
+  reg_check(ADDR_CTRL, "CTRL after partial writes");
+  reg_check(ADDR_NCO3, "NCO3_WORD after partial writes");
+  reg_check(ADDR_BAND, "BAND after a partial write");
+  check_valid_flags("after partial writes to the stored window and TAP_CMD");
+  check_all_live("after partial writes");
+  check_stored_set(0, "after partial writes");
+
+  phase("write and read of one address in the same cycle");
+  test_same_cycle(ADDR_NCO5, next_random(test_seed));
+  test_same_cycle(ADDR_LIVE + 8, random_range(test_seed, -8388608, 8388607));
+  test_same_cycle(ADDR_STORED + 20, next_random(test_seed));
+
+  phase("held write and read responses");
+  test_backpressure();
+
+  phase("live tap writes while adaptation runs");
+  tx_mode = TX_RANDOM;
+  tx_amplitude = 100;
+  obs_mode = OBS_DC;
+  obs_dc_i = 300;
+  obs_dc_q = -200;
+  marker_every = 16;
+  reg_write(ADDR_MU, 0);
+  reg_write(ADDR_ALIGN, 16);
+  model_taps_known = 0;
+  reg_write(ADDR_CTRL, CTRL_ADAPT);
+  wait_origin(2000, "live writes");
+  for (int p = 0; p < 3; p++) begin
+    int component = component_index(p, p % 2, 0, p % 2);
+    int written = 32'h300000 - p * 32'h240000;
+    int unsigned later;
+    int difference;
+    core_cycles(100);
+    reg_write(ADDR_LIVE + 4 * component, written);
+    reg_read(ADDR_LIVE + 4 * component, later);
+    difference = int'(later) - written;
+    phase($sformatf("LIVE[%0d] written with %0d during adaptation reads %0d", component, written, int'(later)));
+    if (difference > 20000 || difference < -20000) begin
+      error($sformatf("LIVE[%0d] reads %0d right after a write of %0d", component, int'(later), written));
+    end
+  end
+  core_cycles(200);
+  reg_read(ADDR_LIVE + 4 * component_index(0, 0, 0, 0), data);
+  if (data == 32'h300000) error("adaptation did not move a tap after the live write");
+endtask
+
+task automatic test_same_cycle(input int address, input int unsigned value);
+  int window;
+  bit accepted_write;
+  bit accepted_read;
+  bit received;
+  int response;
+  int unsigned data;
+  int write_edge;
+  int read_edge;
+
+  model_register_write(address, value, window);
+  settle_hold++;
+  fork
+    begin
+      aw_present(address, value, 15);
+      aw_accept(accepted_write);
+      write_edge = aw_accept_edge;
+      b_wait(received, response);
+      if (response != RESP_OKAY) error($sformatf("same-cycle write to 0x%03h: response %0d", address, response));
+    end
+    begin
+      ar_present(address);
+      ar_accept(accepted_read);
+      read_edge = ar_accept_edge;
+      r_wait(received, data, response);
+    end
+  join
+  settle_hold--;
+  if (core_edge + window > settle_until) settle_until = core_edge + window;
+  if (write_edge != read_edge) begin
+    error($sformatf("write and read of 0x%03h accepted at different clk_cfg edges (%0d, %0d)", address,
+                    write_edge, read_edge));
+  end
+  if (address >= ADDR_LIVE && address < ADDR_STORED) value = sign_extend24(int'(value));
+  if (data !== value) error($sformatf("same-cycle read of 0x%03h returns 0x%08h, written 0x%08h", address, data,
+                                      value));
+  else phase($sformatf("same-cycle write and read of 0x%03h agree", address));
+endtask
+
+task automatic test_backpressure();
+  bit accepted;
+  bit held;
+  int unsigned data;
+  int unsigned first_data;
+
+  // Write response held by axi_bready
+  cfg_drive_point();
+  axi_bready = 0;
+  aw_present(ADDR_MU, 5, 15);
+  model_mu = 5;
+  aw_accept(accepted);
+  held = 0;
+  repeat (40) begin
+    @(cfg_sample_point);
+    if (axi_bvalid === 1'b1) held = 1;
+    if (held && axi_bvalid !== 1'b1) error("axi_bvalid dropped before axi_bready");
+  end
+  if (!held) error("no write response while axi_bready was low");
+  cfg_drive_point();
+  axi_bready = 1;
+  @(cfg_sample_point);
+  if (axi_bvalid !== 1'b1 || axi_bresp !== 2'd0) error("write response lost while held");
+  cfg_drive_point();
+  @(cfg_sample_point);
+  if (axi_bvalid === 1'b1) error("axi_bvalid still high after the response was taken");
+
+  // Read data held by axi_rready
+  cfg_drive_point();
+  axi_rready = 0;
+  ar_present(ADDR_NCO3);
+  ar_accept(accepted);
+  held = 0;
+  repeat (40) begin
+    @(cfg_sample_point);
+    if (axi_rvalid === 1'b1) begin
+      if (!held) first_data = axi_rdata;
+      else if (axi_rdata !== first_data) error("axi_rdata changed while axi_rready was low");
+      held = 1;
+    end else if (held) error("axi_rvalid dropped before axi_rready");
+  end
+  if (!held) error("no read response while axi_rready was low");
+  cfg_drive_point();
+  axi_rready = 1;
+  @(cfg_sample_point);
+  data = axi_rdata;
+  if (axi_rvalid !== 1'b1 || data !== model_nco3) error($sformatf("held read returns 0x%08h", data));
+  cfg_drive_point();
+  reg_check(ADDR_MU, "MU after the held response");
+endtask
+
+// Core reset alone in mid-traffic
+task automatic test_reset_core();
+  bit accepted;
+  bit received;
+  int response;
+  int unsigned data;
+  int window;
+  int first_edge;
+  int read_latency;
+  int latency;
+  int threshold;
+  int targets [3];
+  int marker_samples [3];
+  int word_latency;
+  int origin;
+
+  bring_up();
+  tx_mode = TX_RANDOM;
+  tx_gap_percent = 10;
+  obs_mode = OBS_RANDOM;
+  marker_every = 16;
+
+  phase("traffic with taps, a saved set and BAND 3");
+  reg_write(ADDR_NCO3, 32'h11111111);
+  reg_write(ADDR_NCO5, 32'hdeadbeef);
+  reg_write(ADDR_MU, 3);
+  reg_write(ADDR_ALIGN, 77);
+  reg_write(ADDR_STORE_SET, 9);
+  write_all_live(60);
+  reg_write(ADDR_TAP_CMD, 1);
+  reg_write(ADDR_BAND, 3);
+  write_all_live(60);
+  reg_write(ADDR_CTRL, CTRL_CORR);
+  run_checked(200, "before the reset");
+  check_valid_flags("before the reset");
+
+  // Normal read latency, for the access after the reset
+  ar_present(ADDR_NCO3);
+  ar_accept(accepted);
+  read_latency = ar_accept_edge - ar_present_edge;
+  r_wait(received, data, response);
+
+  phase("correction and adaptation off, so every clock gate is closed");
+  reg_write(ADDR_CTRL, 0);
+  run_checked(200, "gates closed");
+
+  phase("core reset in mid-traffic, with a write held off");
+  core_reset_pin(0);
+  core_cycles(4);
+  model_register_write(ADDR_CTRL, CTRL_CORR, window);
+  settle_hold++;
+  fork
+    begin
+      aw_present(ADDR_CTRL, CTRL_CORR, 15);
+      aw_accept(accepted);
+      b_wait(received, response);
+      if (response != RESP_OKAY) error($sformatf("held write: response %0d", response));
+    end
+    begin
+      core_cycles(30);
+      core_reset_pin(1);
+
+      // Read presented in the first clk_cfg cycle with the core out of reset
+      first_edge = next_cfg_core_edge(core_rise + 5);
+      while (cfg_core_edge < first_edge - 4) @(posedge clk_cfg);
+      ar_present(ADDR_LIVE + 4);
+      if (core_edge + 2 != first_edge) error("bench: read not presented in the first cycle after the reset");
+      ar_accept(accepted);
+      latency = ar_accept_edge - ar_present_edge;
+      if (latency != read_latency) begin
+        error($sformatf("read in the first cycle after the core reset accepted after %0d cycles, normally %0d",
+                        latency, read_latency));
+      end
+      r_wait(received, data, response);
+      if (data !== 0) error($sformatf("LIVE[1] reads 0x%08h in the first cycle after the core reset", data));
+    end
+  join
+  settle_hold--;
+  settle_until = core_edge + NCO_WINDOW;
+  phase($sformatf("held write accepted at core edge %0d, the core domain left reset at edge %0d",
+                  aw_accept_core_edge, core_rise + 5));
+  if (aw_accept_core_edge < core_rise + 5) error("held write accepted while the core domain was in reset");
+  if (aw_accept_core_edge > first_edge + 2 * read_latency + 2) error("held write accepted late after the reset");
+
+  phase("state after the core reset");
+  check_valid_flags("after the core reset");
+  check_all_live("after the core reset");
+  reg_check(ADDR_CTRL, "CTRL written during the reset");
+  reg_check(ADDR_NCO3, "NCO3_WORD kept");
+  reg_check(ADDR_NCO5, "NCO5_WORD kept");
+  reg_check(ADDR_MU, "MU kept");
+  reg_check(ADDR_ALIGN, "ALIGN_DELAY kept");
+  reg_check(ADDR_STORE_SET, "STORE_SET kept");
+  reg_check(ADDR_BAND, "BAND after the core reset");
+  check_stored_set(9, "never-saved set after the core reset");
+  run_checked(300, "output passes the input");
+
+  // Word latency, so that markers can be placed at chosen samples
+  phase("origin held back after the core reset");
+  marker_every = 0;
+  reg_write(ADDR_ALIGN, 16);
+  reg_write(ADDR_CTRL, CTRL_ADAPT);
+  core_cycles(100);
+  marker_request = 1;
+  @(marker_sent);
+  core_cycles(40);
+  reg_read(ADDR_ORIGIN, data);
+  if (!data[31]) error("no origin after a marker");
+  origin = full_index(int'(data & 1023), log_edge[slot_of(last_marker_count)] - sample_zero_edge + 40);
+  word_latency = origin + 16 - (log_edge[slot_of(last_marker_count)] - sample_zero_edge);
+  phase($sformatf("a marker sent at sample %0d is registered at sample %0d", origin + 16 - word_latency,
+                  origin + 16));
+
+  // Markers below the threshold, then one just above it, each after its own core reset
+  reg_write(ADDR_ALIGN, 200);
+  threshold = 200 + taps + 15;
+  targets = '{40, threshold - 3, threshold + 6};
+  for (int t = 0; t < 3; t++) begin
+    if (t != 1) begin
+      core_reset_pin(0);
+      core_cycles(20);
+      core_reset_pin(1);
+    end
+    wait_sample(targets[t] - word_latency - 2);
+    marker_request = 1;
+    @(marker_sent);
+    marker_samples[t] = log_edge[slot_of(last_marker_count)] - sample_zero_edge + word_latency;
+    core_cycles(20);
+    reg_read(ADDR_STATUS, data);
+    phase($sformatf("marker registered at sample %0d (setting allowed from %0d): origin set %0b",
+                    marker_samples[t], threshold, data[0]));
+    if (marker_samples[t] < threshold && data[0]) begin
+      error($sformatf("origin set by a marker at sample %0d, before D + TAPS + 15 = %0d samples", marker_samples[t],
+                      threshold));
+    end
+    if (marker_samples[t] >= threshold + 4 && !data[0]) error("no origin after an allowed marker");
+  end
+  reg_expect(ADDR_ORIGIN, (1 << 31) | ((marker_samples[2] - 200) & 1023), 32'h800003ff,
+             "ORIGIN set by the allowed marker");
+endtask
+
+// Configuration reset alone in mid-traffic
+task automatic test_reset_cfg();
+  bit accepted;
+  bit received;
+  int response;
+  int unsigned data;
+  int read_latency;
+  int write_latency;
+  int first_edge;
+
+  bring_up();
+  tx_mode = TX_RANDOM;
+  tx_gap_percent = 10;
+
+  phase("traffic with taps and two saved sets");
+  reg_write(ADDR_NCO3, 32'h31415926);
+  reg_write(ADDR_NCO5, 32'h27182818);
+  reg_write(ADDR_MU, 5);
+  reg_write(ADDR_ALIGN, 300);
+  write_all_live(60);
+  reg_write(ADDR_TAP_CMD, 1);
+  reg_write(ADDR_BAND, 2);
+  write_all_live(60);
+  reg_write(ADDR_TAP_CMD, 1);
+  reg_write(ADDR_STORE_SET, 7);
+  reg_write(ADDR_CTRL, CTRL_CORR);
+  run_checked(200, "before the reset");
+
+  ar_present(ADDR_NCO3);
+  ar_accept(accepted);
+  read_latency = ar_accept_edge - ar_present_edge;
+  r_wait(received, data, response);
+  aw_present(ADDR_MU, 5, 15);
+  aw_accept(accepted);
+  write_latency = aw_accept_edge - aw_present_edge;
+  b_wait(received, response);
+
+  // Save of the set that already holds the live taps, so its outcome does not matter
+  phase("configuration reset with a save and a stored-window read outstanding");
+  fork
+    begin
+      aw_present(ADDR_TAP_CMD, 1, 15);
+      aw_accept(accepted);
+    end
+    begin
+      ar_present(ADDR_STORED + 8);
+      ar_accept(accepted);
+    end
+  join
+  cfg_reset_pin(0);
+  repeat (8) begin
+    @(cfg_sample_point);
+    if (axi_bvalid === 1'b1 || axi_rvalid === 1'b1) error("response given for a transfer dropped by the reset");
+  end
+
+  // Write and read presented in the first cycle after the reset
+  cfg_drive_point();
+  cfg_reset_pin(1);
+  first_edge = cfg_rise + 5;
+  while (cfg_edge < first_edge - 2) @(posedge clk_cfg);
+  model_mu = 6;
+  fork
+    begin
+      aw_present(ADDR_MU, 6, 15);
+      if (aw_present_edge != first_edge) error("bench: write not presented in the first cycle after the reset");
+      aw_accept(accepted);
+      if (aw_accept_edge - aw_present_edge != write_latency) begin
+        error($sformatf("write in the first cycle after the reset accepted after %0d cycles, normally %0d",
+                        aw_accept_edge - aw_present_edge, write_latency));
+      end
+      b_wait(received, response);
+    end
+    begin
+      ar_present(ADDR_NCO3);
+      ar_accept(accepted);
+      if (ar_accept_edge - ar_present_edge != read_latency) begin
+        error($sformatf("read in the first cycle after the reset accepted after %0d cycles, normally %0d",
+                        ar_accept_edge - ar_present_edge, read_latency));
+      end
+      r_wait(received, data, response);
+      if (data !== 0) error($sformatf("NCO3_WORD reads 0x%08h in the first cycle after the reset", data));
+    end
+  join
+  repeat (40) begin
+    @(cfg_sample_point);
+    if (axi_bvalid === 1'b1 || axi_rvalid === 1'b1) error("response given for a transfer dropped by the reset");
+  end
+
+  phase("registers back at their defaults, taps and tap store kept");
+  reg_expect(ADDR_CTRL, 0, 3, "CTRL");
+  reg_check(ADDR_MU, "MU written after the reset");
+  reg_expect(ADDR_NCO3, 0, 32'hffffffff, "NCO3_WORD");
+  reg_expect(ADDR_NCO5, 0, 32'hffffffff, "NCO5_WORD");
+  reg_expect(ADDR_ALIGN, 16, 1023, "ALIGN_DELAY");
+  reg_expect(ADDR_STORE_SET, 0, 63, "STORE_SET");
+  reg_check(ADDR_BAND, "BAND kept");
+  check_all_live("after the configuration reset");
+  check_valid_flags("after the configuration reset");
+  check_stored_set(0, "after the configuration reset");
+  check_stored_set(2, "after the configuration reset");
+  run_checked(200, "correction off after the reset");
+
+  phase("correction on with the kept taps");
+  reg_write(ADDR_NCO3, 32'h31415926);
+  reg_write(ADDR_NCO5, 32'h27182818);
+  reg_write(ADDR_CTRL, CTRL_CORR);
+  run_checked(200, "kept taps");
+endtask
+
+// Observation reset alone in mid-traffic
+task automatic test_reset_obs();
+  int unsigned words_before;
+  int unsigned data;
+  int marker_word [2];
+
+  bring_up();
+  tx_mode = TX_RANDOM;
+  tx_gap_percent = 10;
+  reg_write(ADDR_NCO3, 32'h5851f42d);
+  reg_write(ADDR_NCO5, 32'h4c957f2d);
+  reg_write(ADDR_MU, 4);
+  reg_write(ADDR_CTRL, CTRL_ADAPT);
+  obs_mode = OBS_LOOP;
+  marker_every = 16;
+  calibrate_alignment(24);
+
+  // With zero taps and a loopback of the output, a word paired with the wrong sample moves a tap
+  phase("zero-error loopback with correction on and gaps in obs_valid");
+  obs_mode = OBS_IDLE;
+  core_cycles(40);
+  zero_all_live();
+  reg_write(ADDR_CTRL, CTRL_CORR | CTRL_ADAPT);
+  obs_gap_percent = 10;
+  obs_mode = OBS_LOOP;
+  run_checked(300, "zero-error loopback");
+
+  marker_word = '{0, 5};
+  for (int r = 0; r < 2; r++) begin
+    phase($sformatf("observation reset in mid-traffic, first marker on word %0d after it", marker_word[r]));
+    for (int p = 0; p < 40; p++) begin
+      script_valid[p] = 1;
+      script_frame[p] = (p == marker_word[r]);
+      script_loop[p] = 1;
+      script_i[p] = 0;
+      script_q[p] = 0;
+    end
+    script_length = 40;
+    script_position = 0;
+    script_wait_taken = 1;
+    obs_reset_pin(0);
+    obs_cycles(4);
+    obs_mode = OBS_SCRIPT;
+    core_cycles(20);
+    reg_expect(ADDR_STATUS, 0, 1, "origin during the observation reset");
+    reg_expect(ADDR_ORIGIN, 0, 32'h800003ff, "ORIGIN during the observation reset");
+    reg_read(ADDR_OBS_WORDS, words_before);
+    obs_cycles(4);
+    obs_reset_pin(1);
+    wait (obs_mode == OBS_IDLE);
+    core_cycles(60);
+    if (script_count[0] != 0) error($sformatf("bench: first word sent at count %0d", script_count[0]));
+    reg_expect(ADDR_OBS_WORDS, words_before + 40, 32'hffffffff, "OBS_WORDS after 40 words");
+    reg_expect(ADDR_OBS_DROPS, 0, 32'hffff, "OBS_DROPS after the observation reset");
+    reg_expect(ADDR_ORIGIN, (1 << 31) | (log_sample[slot_of(marker_word[r])] & 1023), 32'h800003ff,
+               "ORIGIN set by the first marker after the reset");
+    check_all_live("taps after the observation reset");
+    obs_mode = OBS_LOOP;
+    run_checked(200, "zero-error loopback after the reset");
+  end
+
+  phase("observation reset with markers running");
+  obs_reset_pin(0);
+  obs_cycles(6);
+  obs_reset_pin(1);
+  run_checked(400, "zero-error loopback");
+  obs_mode = OBS_IDLE;
+  core_cycles(40);
+  check_all_live("taps at the end");
+  reg_read(ADDR_ORIGIN, data);
+  if (data[31] && (data & 1023) != (log_sample[slot_of(last_marker_count)] & 1023)) begin
+    error($sformatf("ORIGIN 0x%08h, last marker carried sample %0d", data, log_sample[slot_of(last_marker_count)]));
+  end
+  if (!data[31]) error("no origin after markers resumed");
+endtask
+
+// Origin tracking, gaps, delays of 16 and 1,000
+task automatic test_align();
+  int origin;
+  int steps;
+  int count;
+  int origin_last;
+  int count_last;
+  int steps_last;
+  int expected;
+  int latency16;
+  int latency1000;
+  int first_count;
+  int adapt_sample;
+  int last_step;
+  int total_steps;
+  int drift;
+  int deviation;
+
+  bring_up();
+  tx_mode = TX_RANDOM;
+  tx_gap_percent = 10;
+  reg_write(ADDR_NCO3, 32'h3243f6a8);
+  reg_write(ADDR_NCO5, 32'h85a308d3);
+  reg_write(ADDR_MU, 2);
+  obs_mode = OBS_RANDOM;
+  obs_amplitude = 6000;
+  marker_every = 32;
+  reg_write(ADDR_CTRL, CTRL_ADAPT);
+
+  phase("delay 16");
+  wait_origin(2000, "delay 16");
+  origin_after_marker(origin, steps, count);
+  if (steps != 0) error($sformatf("ORIGIN_STEPS %0d with a fixed clock ratio", steps));
+  latency16 = full_index(origin, log_edge[slot_of(count)] - sample_zero_edge + 40) + 16 -
+              (log_edge[slot_of(count)] - sample_zero_edge);
+  lms_exact_frame(2, 1, 14, 40, 6000, 0, "gap of 40 cycles before a marker");
+  lms_exact_frame(5, 0, 10, 200, 2000, 0, "gap of 200 cycles before a marker");
+
+  phase("no origin while ADAPT_EN is low");
+  marker_every = 64;
+  reg_write(ADDR_CTRL, 0);
+  core_cycles(200);
+  reg_expect(ADDR_STATUS, 0, 1, "origin with adaptation off");
+  reg_expect(ADDR_ORIGIN, 0, 32'h800003ff, "ORIGIN with adaptation off");
+
+  phase("delay 1000");
+  reg_write(ADDR_ALIGN, 1000);
+  adapt_sample = current_sample();
+  reg_write(ADDR_CTRL, CTRL_ADAPT);
+  wait_sample(adapt_sample + 900);
+  reg_expect(ADDR_STATUS, 0, 1, "origin 900 samples after ADAPT_EN rose, delay 1000");
+  wait_origin(2000, "delay 1000");
+  origin_after_marker(origin, steps, count);
+  if (steps != 0) error($sformatf("ORIGIN_STEPS %0d after the origin was set", steps));
+  latency1000 = full_index(origin, log_edge[slot_of(count)] - sample_zero_edge + 10) + 1000 -
+                (log_edge[slot_of(count)] - sample_zero_edge);
+  phase($sformatf("marker to aligner: %0d samples at delay 16, %0d at delay 1000", latency16, latency1000));
+  if (latency1000 - latency16 > 1 || latency1000 - latency16 < -1) begin
+    error("origin at delay 1000 is not 984 samples below the one at delay 16");
+  end
+  lms_exact_frame(3, 1, 10, 30, 4000, 0, "delay 1000");
+
+  // A stop of two core periods moves the sampled origin two samples below the prediction
+  phase("tracking after the core clock lost two cycles");
+  origin_after_marker(origin_last, steps_last, count_last);
+  stop_core_clocks(2);
+  for (int k = 1; k <= 10; k++) begin
+    int step = (k == 4 || k == 8) ? -1 : 0;
+    origin_after_marker(origin, steps, count);
+    expected = (origin_last + 2 * (count - count_last) + step) & 1023;
+    if (origin != expected || steps != steps_last - step) begin
+      error($sformatf("marker %0d after the stop: ORIGIN %0d steps %0d, expected %0d steps %0d", k, origin, steps,
+                      expected, steps_last - step));
+    end
+    origin_last = origin;
+    count_last = count;
+    steps_last = steps;
+  end
+  phase($sformatf("origin stepped down at the 4th and 8th markers, ORIGIN_STEPS %0d", steps));
+
+  phase("ALIGN_DELAY write clears the origin");
+  markers_enabled = 0;
+  reg_write(ADDR_ALIGN, 1000);
+  reg_expect(ADDR_STATUS, 0, 1, "origin after an ALIGN_DELAY write");
+  reg_expect(ADDR_ORIGIN, 0, 32'h800003ff, "ORIGIN after an ALIGN_DELAY write");
+  markers_enabled = 1;
+  origin_after_marker(origin, steps, count);
+  if (steps != 0) error($sformatf("ORIGIN_STEPS %0d after the origin was set again", steps));
+
+  // Slow the observation clock by 0.2 %, so that the sampled origin drifts up by 0.192 sample per marker
+  phase("drifting observation clock");
+  marker_every = 48;
+  obs_half_next = core_period * 1.002;
+  origin_after_marker(origin_last, steps_last, count_last);
+  first_count = count_last;
+  last_step = -10;
+  total_steps = 0;
+  for (int k = 1; k <= 40; k++) begin
+    origin_after_marker(origin, steps, count);
+    deviation = wrap1024(origin - (origin_last + 2 * (count - count_last)));
+    if (deviation != 0 && deviation != 1) error($sformatf("marker %0d: origin moved by %0d", k, deviation));
+    if (((steps - steps_last) & 16'hffff) != (deviation == 1 ? 1 : 0)) begin
+      error($sformatf("marker %0d: ORIGIN_STEPS %0d after %0d with a step of %0d", k, steps, steps_last, deviation));
+    end
+    if (deviation == 1) begin
+      if (k - last_step < 4) error($sformatf("origin stepped at markers %0d and %0d", last_step, k));
+      last_step = k;
+      total_steps++;
+    end
+    origin_last = origin;
+    count_last = count;
+    steps_last = steps;
+  end
+  drift = (log_edge[slot_of(count)] - log_edge[slot_of(first_count)]) - 2 * (count - first_count);
+  phase($sformatf("%0d steps while the sampled origin drifted by %0d samples", total_steps, drift));
+  if (total_steps < drift - 2 || total_steps > drift + 1 || total_steps < 3) begin
+    error($sformatf("%0d tracking steps for a drift of %0d samples", total_steps, drift));
+  end
+  obs_half_next = core_period;
+endtask
+
+// FIFO overflow with the core clock stopped
+task automatic test_overflow();
+  int origin;
+  int steps;
+  int count;
+  int origin_last;
+  int count_last;
+  int steps_last;
+  int expected;
+  int unsigned words_before;
+  int unsigned drops_before;
+  int unsigned words_after;
+  int unsigned drops_after;
+  int sent_before;
+  int sent;
+  int read;
+  int dropped;
+
+  bring_up();
+  tx_mode = TX_RANDOM;
+  tx_gap_percent = 10;
+  reg_write(ADDR_NCO3, 32'h0f0f0f0f);
+  reg_write(ADDR_NCO5, 32'h33333333);
+  reg_write(ADDR_MU, 0);
+  reg_write(ADDR_ALIGN, 1000);
+  obs_mode = OBS_RANDOM;
+  obs_amplitude = 6000;
+  marker_every = 48;
+  reg_write(ADDR_CTRL, CTRL_ADAPT);
+  wait_origin(3000, "overflow");
+  origin_after_marker(origin_last, steps_last, count_last);
+
+  phase("counters at a quiet point");
+  markers_enabled = 0;
+  obs_mode = OBS_IDLE;
+  core_cycles(60);
+  reg_read(ADDR_OBS_WORDS, words_before);
+  reg_read(ADDR_OBS_DROPS, drops_before);
+  if ((drops_before & 16'hffff) != 0) error($sformatf("OBS_DROPS %0d before any overflow", drops_before));
+  sent_before = words_sent;
+  obs_mode = OBS_RANDOM;
+  core_cycles(20);
+
+  phase("clk_core and clk_cfg stopped for 300 ns with a word every clk_obs cycle");
+  stop_core_clocks(300);
+  core_cycles(100);
+  markers_enabled = 1;
+
+  // The sampled origin is now far below the prediction, so the origin steps at every fourth marker
+  for (int k = 1; k <= 9; k++) begin
+    int step = (k % 4 == 0) ? -1 : 0;
+    origin_after_marker(origin, steps, count);
+    expected = (origin_last + 2 * (count - count_last) + step) & 1023;
+    if (origin != expected || steps != steps_last - step) begin
+      error($sformatf("marker %0d after the overflow: ORIGIN %0d steps %0d, expected %0d steps %0d", k, origin,
+                      steps, expected, steps_last - step));
+    end
+    origin_last = origin;
+    count_last = count;
+    steps_last = steps;
+  end
+  phase($sformatf("origin followed the free-running count, ORIGIN_STEPS %0d", steps));
+
+  obs_mode = OBS_IDLE;
+  core_cycles(60);
+  reg_read(ADDR_OBS_WORDS, words_after);
+  reg_read(ADDR_OBS_DROPS, drops_after);
+  sent = words_sent - sent_before;
+  read = int'(words_after - words_before);
+  dropped = int'((drops_after - drops_before) & 16'hffff);
+  phase($sformatf("%0d words sent, %0d read, %0d dropped", sent, read, dropped));
+  if (read + dropped != sent) error("words read and dropped do not add up to the words sent");
+  if (dropped < 110 || dropped > 130) error($sformatf("%0d words dropped for 150 sent into a stopped core", dropped));
+
+  lms_exact_frame(1, 1, 12, 40, 4000, 0, "pairing after the overflow");
+
+  phase("observation reset clears OBS_DROPS");
+  obs_mode = OBS_IDLE;
+  obs_reset_pin(0);
+  obs_cycles(8);
+  obs_reset_pin(1);
+  obs_cycles(10);
+  core_cycles(20);
+  reg_expect(ADDR_OBS_DROPS, 0, 32'hffff, "OBS_DROPS after the observation reset");
+
+  // Words flow again after the reset
+  reg_read(ADDR_OBS_WORDS, words_before);
+  sent_before = words_sent;
+  obs_mode = OBS_RANDOM;
+  core_cycles(200);
+  obs_mode = OBS_IDLE;
+  core_cycles(60);
+  reg_read(ADDR_OBS_WORDS, words_after);
+  sent = words_sent - sent_before;
+  phase($sformatf("%0d words sent after the observation reset, %0d read", sent, words_after - words_before));
+  if (int'(words_after - words_before) != sent) error("words lost after the observation reset");
+endtask
+
+// Directed cases
+task automatic test_directed();
+  int unsigned data;
+  int changed;
+  int target;
+  int word;
+  int unsigned value;
+  int unsigned old_value;
+  bit accepted;
+  bit flag;
+
+  bring_up();
+
+  // Silent input must not move a tap, whatever the observation holds (zero mark)
+  phase("silent input with a DC observation");
+  tx_mode = TX_SILENT;
+  reg_write(ADDR_NCO3, 32'h6a09e667);
+  reg_write(ADDR_NCO5, 32'hbb67ae85);
+  reg_write(ADDR_MU, 7);
+  write_all_live(60);
+  obs_mode = OBS_DC;
+  obs_dc_i = 400;
+  obs_dc_q = -300;
+  marker_every = 16;
+  reg_write(ADDR_CTRL, CTRL_CORR | CTRL_ADAPT);
+  wait_origin(1000, "silent input");
+  run_checked(600, "silent input");
+  obs_mode = OBS_IDLE;
+  core_cycles(40);
+  check_all_live("after silent input");
+  model_taps_known = 0;
+  tx_mode = TX_RANDOM;
+  obs_mode = OBS_DC;
+  core_cycles(300);
+  obs_mode = OBS_IDLE;
+  core_cycles(40);
+  changed = 0;
+  for (int c = 0; c < components; c++) begin
+    reg_read(ADDR_LIVE + 4 * c, data);
+    if (data !== model_live[c]) changed++;
+  end
+  phase($sformatf("%0d components moved once the input was live", changed));
+  if (changed == 0) error("taps did not move with live input either");
+
+  // A restored set must be right at once after the NCO words went away and came back
+  phase("restored set after NCO words changed and changed back");
+  reg_write(ADDR_CTRL, CTRL_CORR);
+  model_taps_known = 1;
+  write_all_live(60);
+  run_checked(200, "taps for set 0");
+  reg_write(ADDR_TAP_CMD, 1);
+  reg_write(ADDR_NCO3, 32'h3c6ef372);
+  reg_write(ADDR_NCO5, 32'ha54ff53a);
+  write_all_live(60);
+  run_checked(200, "other NCO words and taps");
+  reg_write(ADDR_NCO3, 32'h6a09e667);
+  reg_write(ADDR_NCO5, 32'hbb67ae85);
+  run_checked(150, "NCO words changed back");
+  reg_write(ADDR_TAP_CMD, 2);
+  run_checked(150, "restored set");
+
+  // Configuration reset during a stored-window write
+  phase("configuration reset during stored-window writes");
+  reg_write(ADDR_TAP_CMD, 1);
+  reg_write(ADDR_STORE_SET, 9);
+  for (int w = 0; w < SET_WORDS; w++) reg_write(ADDR_STORED + 4 * w, next_random(test_seed));
+  for (int k = 0; k < 10; k++) begin
+    target = (k < 5) ? 9 : 15 + k;
+    word = 1 + (k % 5) * 2;
+    value = next_random(test_seed);
+    old_value = store_read_word(target, word);
+    reg_write(ADDR_STORE_SET, target);
+    aw_present(ADDR_STORED + 4 * word, value, 15);
+    aw_accept(accepted);
+    repeat (k % 5) cfg_drive_point();
+    cfg_reset_pin(0);
+    repeat (6) begin
+      @(cfg_sample_point);
+      if (axi_bvalid === 1'b1) error("response given for a write dropped by the reset");
+    end
+    cfg_drive_point();
+    cfg_reset_pin(1);
+    repeat (20) begin
+      @(cfg_sample_point);
+      if (axi_bvalid === 1'b1) error("response given for a write dropped by the reset");
+    end
+
+    // Either outcome is allowed for the target, and no other set may change
+    reg_read(ADDR_VALID_LO, data);
+    flag = (target < 32) ? data[target] : 1'b0;
+    if (!store_valid[target] && flag) store_write_word(target, word, value);
+    if (store_valid[target]) begin
+      reg_write(ADDR_STORE_SET, target);
+      reg_read(ADDR_STORED + 4 * word, data);
+      if (data == value) store_write_word(target, word, value);
+      else if (data != old_value) error($sformatf("set %0d word %0d reads 0x%08h", target, word, data));
+      phase($sformatf("reset %0d cycles after the write to set %0d: write %0s", k % 5, target,
+                      (data == value) ? "done" : "dropped"));
+    end else begin
+      phase($sformatf("reset %0d cycles after the write to never-saved set %0d: write dropped", k % 5, target));
+    end
+    check_valid_flags("after the reset");
+    reg_write(ADDR_STORE_SET, 0);
+    reg_read(ADDR_STORED + 4 * word, data);
+    if (data != store_read_word(0, word)) error($sformatf("set 0 word %0d changed to 0x%08h", word, data));
+  end
+  check_stored_set(0, "set 0 after the resets");
+  check_stored_set(9, "set 9 after the resets");
+  for (int s = 20; s < 25; s++) check_stored_set(s, "target set");
+
+  // One word into a never-saved set, then a restore of that set
+  phase("one word into never-saved set 13, then a restore");
+  reg_write(ADDR_NCO3, 32'h6a09e667);
+  reg_write(ADDR_NCO5, 32'hbb67ae85);
+  reg_write(ADDR_CTRL, CTRL_CORR);
+  reg_write(ADDR_STORE_SET, 13);
+  reg_write(ADDR_STORED + 16, next_random(test_seed));
+  check_stored_set(13, "partly written set");
+  check_valid_flags("after one word");
+  reg_write(ADDR_BAND, 13);
+  check_all_live("restore of the partly written set");
+  check_stored_set(0, "set saved by the band change");
+  run_checked(150, "taps of the partly written set");
+endtask
+
+// Each run is its own process, so that the compiler sees eleven moderate functions
+bit test_started = 0;
+bit test_finished = 0;
+
+initial begin : workload_run
+  wait (test_started);
+  if (test_name == "workload") begin
+    test_workload();
+    test_finished = 1;
+  end
+end
+
+initial begin : sample_path_run
+  wait (test_started);
+  if (test_name == "sample_path") begin
+    test_sample_path();
+    test_finished = 1;
+  end
+end
+
+initial begin : lms_run
+  wait (test_started);
+  if (test_name == "lms") begin
+    test_lms();
+    test_finished = 1;
+  end
+end
+
+initial begin : tapstore_run
+  wait (test_started);
+  if (test_name == "tapstore") begin
+    test_tapstore();
+    test_finished = 1;
+  end
+end
+
+initial begin : axi_run
+  wait (test_started);
+  if (test_name == "axi") begin
+    test_axi();
+    test_finished = 1;
+  end
+end
+
+initial begin : reset_core_run
+  wait (test_started);
+  if (test_name == "reset_core") begin
+    test_reset_core();
+    test_finished = 1;
+  end
+end
+
+initial begin : reset_cfg_run
+  wait (test_started);
+  if (test_name == "reset_cfg") begin
+    test_reset_cfg();
+    test_finished = 1;
+  end
+end
+
+initial begin : reset_obs_run
+  wait (test_started);
+  if (test_name == "reset_obs") begin
+    test_reset_obs();
+    test_finished = 1;
+  end
+end
+
+initial begin : align_run
+  wait (test_started);
+  if (test_name == "align") begin
+    test_align();
+    test_finished = 1;
+  end
+end
+
+initial begin : overflow_run
+  wait (test_started);
+  if (test_name == "overflow") begin
+    test_overflow();
+    test_finished = 1;
+  end
+end
+
+initial begin : directed_run
+  wait (test_started);
+  if (test_name == "directed") begin
+    test_directed();
+    test_finished = 1;
+  end
+end
