@@ -144,6 +144,9 @@ correction is disabled, ``dac`` equals x12. ``dac_valid`` is ``tx_valid``
 delayed by the chain latency, and ``dac_i`` and ``dac_q`` are driven with the
 value above in every cycle, valid or not.
 
+During a core reset and for the 10 cycles after it, ``dac_valid`` is low
+and the values on ``dac_i`` and ``dac_q`` are not specified.
+
 When ``CORR_EN`` goes from 0 to 1, the first 16 outputs that follow may be
 computed from stale basis history, because the FIR clock gates were closed.
 They are not specified.

@@ -1,0 +1,103 @@
+# Ilvaite-HRC build
+
+TAPS ?= 2
+NUM_CORES ?= 8
+FLOW_DIR ?= build/flow$(if $(filter-out 2,$(TAPS)),/taps$(TAPS))
+export TAPS FLOW_DIR
+export TMPDIR = /tmp
+
+.DEFAULT_GOAL := flow
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+
+YOSYS = yosys
+OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
+OPENROAD_PYTHON = openroad -python -no_splash -threads $(NUM_CORES)
+LOG_DIR = $(FLOW_DIR)/logs
+REPORT_DIR = $(FLOW_DIR)/reports
+
+# RTL, from design.json once it exists
+RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
+export RTL_FILES
+
+SETTINGS = flow/settings.tcl
+FLOW_SDC = constraints/ilvaite_hrc_flow.sdc
+
+# Liberty copies, unpacked from the kit
+KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIB_DATE_AO = 211120
+LIB_DATE_INVBUF = 220122
+LIB_DATE_OA = 211120
+LIB_DATE_SEQ = 220123
+LIB_DATE_SIMPLE = 211120
+LIBS = $(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(FLOW_DIR)/lib/asap7sc7p5t_$(group)_$(flavour)_SS.lib))
+
+$(FLOW_DIR)/lib/asap7sc7p5t_%.lib:
+	@mkdir -p $(@D)
+	zcat -f $(firstword $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$*_nldm_$(LIB_DATE_$(firstword $(subst _, ,$*))).lib*)) > $@
+
+.PHONY: libs
+libs: $(LIBS)
+
+# Stages
+.PHONY: synth floorplan pdn scan global_place place check_floorplan flow clean_flow
+
+synth: $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_4_tapcell.odb
+pdn: $(FLOW_DIR)/2_5_pdn.odb
+scan: $(FLOW_DIR)/2_6_scan.odb $(REPORT_DIR)/sdc_func.txt $(REPORT_DIR)/sdc_shift.txt
+global_place: $(FLOW_DIR)/3_1_global_place.odb
+place: $(FLOW_DIR)/3_place.odb $(REPORT_DIR)/3_place.png
+check_floorplan: $(REPORT_DIR)/floorplan_check.txt
+flow: place check_floorplan
+
+PYTHON_STAGE = flow/flow_settings.py $(SETTINGS)
+
+$(LOG_DIR) $(REPORT_DIR):
+	mkdir -p $@
+
+$(FLOW_DIR)/1_synth.v: flow/synth.tcl $(SETTINGS) $(RTL_FILES) | $(LIBS) $(LOG_DIR) $(REPORT_DIR)
+	$(YOSYS) -c flow/synth.tcl -l $(LOG_DIR)/1_synth.log > /dev/null
+
+$(FLOW_DIR)/2_1_floorplan.odb: flow/floorplan.tcl $(SETTINGS) $(FLOW_DIR)/1_synth.v
+	$(OPENROAD) -log $(LOG_DIR)/2_1_floorplan.log flow/floorplan.tcl
+
+$(FLOW_DIR)/2_2_macros.odb: flow/macros.py $(PYTHON_STAGE) $(FLOW_DIR)/2_1_floorplan.odb
+	$(OPENROAD_PYTHON) flow/macros.py 2>&1 | tee $(LOG_DIR)/2_2_macros.log
+
+$(FLOW_DIR)/2_3_pins.odb: flow/pins.py $(PYTHON_STAGE) $(FLOW_DIR)/2_2_macros.odb
+	$(OPENROAD_PYTHON) flow/pins.py 2>&1 | tee $(LOG_DIR)/2_3_pins.log
+
+$(FLOW_DIR)/2_4_tapcell.odb: flow/tapcell.tcl $(SETTINGS) $(FLOW_DIR)/2_3_pins.odb
+	$(OPENROAD) -log $(LOG_DIR)/2_4_tapcell.log flow/tapcell.tcl
+
+$(FLOW_DIR)/2_5_pdn.odb: flow/pdn.tcl $(SETTINGS) $(FLOW_DIR)/2_4_tapcell.odb
+	$(OPENROAD) -log $(LOG_DIR)/2_5_pdn.log flow/pdn.tcl
+
+$(FLOW_DIR)/2_6_scan.odb: flow/scan_swap.py $(PYTHON_STAGE) $(FLOW_DIR)/2_5_pdn.odb | $(LIBS)
+	$(OPENROAD_PYTHON) flow/scan_swap.py 2>&1 | tee $(LOG_DIR)/2_6_scan.log
+
+# Sign-off modes' constraints, and scan_clk at every scan flop in shift mode
+$(REPORT_DIR)/sdc_%.txt: flow/check_sdc.tcl flow/common.tcl $(SETTINGS) constraints/ilvaite_hrc_%.sdc $(FLOW_DIR)/2_6_scan.odb
+	MODE=$* $(OPENROAD) -log $(LOG_DIR)/2_7_sdc_$*.log flow/check_sdc.tcl
+
+$(FLOW_DIR)/3_1_global_place.odb: flow/global_place.tcl flow/common.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/2_6_scan.odb $(REPORT_DIR)/sdc_func.txt $(REPORT_DIR)/sdc_shift.txt
+	$(OPENROAD) -log $(LOG_DIR)/3_1_global_place.log flow/global_place.tcl
+
+$(FLOW_DIR)/3_place.odb: flow/place.tcl flow/common.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/3_1_global_place.odb
+	$(OPENROAD) -log $(LOG_DIR)/3_2_place.log flow/place.tcl
+
+$(REPORT_DIR)/floorplan_check.txt: flow/check_floorplan.py $(PYTHON_STAGE) $(FLOW_DIR)/3_place.odb
+	$(OPENROAD_PYTHON) flow/check_floorplan.py $(FLOW_DIR)/3_place.odb $@ 2>&1 | tee $(LOG_DIR)/check_floorplan.log
+
+$(REPORT_DIR)/3_place.png: flow/picture.py $(PYTHON_STAGE) $(FLOW_DIR)/3_place.odb
+	$(OPENROAD_PYTHON) flow/picture.py $(FLOW_DIR)/3_place.odb $@ 2>&1 | tee $(LOG_DIR)/picture.log
+
+# Sign-off's early check of the constraints and taps on the placed design
+.PHONY: early
+early: $(FLOW_DIR)/3_place.odb
+	signoff run signoff/ilvaite_hrc.toml --early $(FLOW_DIR)/3_place.odb
+
+clean_flow:
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.v $(LOG_DIR) $(REPORT_DIR)

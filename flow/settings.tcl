@@ -1,0 +1,113 @@
+# Ilvaite-HRC flow settings
+
+# Design
+set design ilvaite_hrc
+set taps [expr {[info exists ::env(TAPS)] ? $::env(TAPS) : 2}]
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set threads 8
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set kit_lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macros {fakeram7_128x64 fakeregfile_128x64 fakeregfile_32x46}
+set macro_lefs [lmap macro $macros { string cat $platform_dir/lef/$macro.lef }]
+set macro_libs [lmap macro $macros { string cat $kit_lib_dir/$macro.lib }]
+
+# Liberty copies, unpacked into the build folder because ABC reads no gzip
+set lib_groups {AO INVBUF OA SEQ SIMPLE}
+proc cell_libs {corner flavours} {
+  set files {}
+  foreach flavour $flavours {
+    foreach group $::lib_groups {
+      lappend files [file join $::flow_dir lib asap7sc7p5t_${group}_${flavour}_${corner}.lib]
+    }
+  }
+  return $files
+}
+
+# Cells kept out of synthesis. DFFHQx4 has no scan twin, and scan flops and
+# clock gates enter only through the scan swap and the RTL.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
+
+# Synthesis
+set synth_corner SS
+set synth_flavours {LVT RVT}
+set synth_period 1000
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load 3.898
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set min_buffer {BUFx2_ASAP7_75t_L A Y}
+
+# Floorplan
+set site asap7sc7p5t
+set utilization 0.54
+set utilization_tolerance 0.02
+set aspect_ratio 4.0
+set core_margin 2.16
+set core_step_x 0.432
+set core_step_y 2.16
+
+# Placement repair added 5% to the scan netlist's cell area at TAPS 2 and 4% at TAPS 3. The
+# outline frozen below replaces this estimate at TAPS 2.
+set placement_growth 0.05
+
+# Outline frozen from the first placement at TAPS 2, derived from the netlist otherwise
+set core_size [expr {$taps == 2 ? {259.200 64.800} : {}}]
+if {[info exists ::env(CORE_SIZE)]} {
+  set core_size $::env(CORE_SIZE)
+}
+
+# Zones, as fractions of the core width from the west edge
+set zones {
+  control    {0.00 0.08}
+  tapstore   {0.08 0.34}
+  adaptation {0.34 0.57}
+  basis      {0.57 0.66}
+  fir        {0.66 0.96}
+  output     {0.96 1.00}
+}
+
+# Macro rows
+set macro_rows {
+  tapstore  {master fakeram7_128x64    count 3 zone tapstore   edge south orient MY}
+  reference {master fakeregfile_128x64 count 4 zone adaptation edge north orient MY}
+  fifo      {master fakeregfile_32x46  count 1 zone adaptation edge south orient MY}
+}
+set macro_channel 5.0
+set macro_halo 1.08
+set channel_mouth 2.16
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_length 0.24
+set pin_min_pitch 0.192
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# Power grid
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.096 pitch 10.8 offset 1.0}
+set via_cut_pitch_m6_m7 {0.08 0.08}
+
+# Scan
+set scan_flop_family SDFH
+set scan_enable_port scan_en
+
+# Placement, with SLVT open to setup repair alone
+set place_flavours {LVT RVT}
+set repair_flavours {LVT RVT SLVT}
+set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
+set place_density 0.60
+set setup_margin 0
+set top_routing_layer M7
+set bottom_routing_layer M2
