@@ -395,8 +395,10 @@ Modes
 -----
 
 In functional mode ``scan_mode`` and ``scan_en`` are 0. In shift mode both are
-1: the clock mux at each domain root selects ``scan_clk``, every clock gate is
-held open through its test enable, and the reset synchronizers' outputs are
-held released. Every register except the reset synchronizers' asynchronous
+1. ``scan_mode`` alone makes the clock mux at each domain root select
+``scan_clk`` and holds the reset synchronizers' outputs released, so with
+``scan_en`` at 0 every domain runs its normal function on ``scan_clk``
+(capture). ``scan_en`` holds every clock gate open through its test enable
+and selects the scan input of every scan flip-flop. Every register except the reset synchronizers' asynchronous
 stages is a scan flip-flop on one of twelve chains. ``scan_out`` is low until
 the chains are stitched.

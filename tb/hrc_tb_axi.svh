@@ -54,6 +54,14 @@ initial begin : axi_monitor
       if (cfg_in_reset(cfg_edge + 1) && (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)) begin
         error("axi_bvalid or axi_rvalid high during the configuration reset");
       end
+
+      // Only OKAY and SLVERR are ever given
+      if (axi_bvalid === 1'b1 && axi_bresp !== 2'd0 && axi_bresp !== 2'd2) begin
+        error($sformatf("axi_bresp is %b with axi_bvalid high", axi_bresp));
+      end
+      if (axi_rvalid === 1'b1 && axi_rresp !== 2'd0 && axi_rresp !== 2'd2) begin
+        error($sformatf("axi_rresp is %b with axi_rvalid high", axi_rresp));
+      end
     end
   end
 end
@@ -153,6 +161,10 @@ task automatic r_wait(output bit received, output int unsigned data, output int 
   if (!received) error("no read response");
 endtask
 
+task automatic expect_okay(input int response, input string label);
+  if (response != RESP_OKAY) error($sformatf("%s: response %0d", label, response));
+endtask
+
 task automatic axi_write(input int address, input int unsigned data, input int strobe, output int response);
   bit done;
   aw_present(address, data, strobe);
@@ -168,6 +180,70 @@ task automatic axi_read(input int address, output int unsigned data, output int 
   data = 0;
   response = -1;
   if (done) r_wait(done, data, response);
+endtask
+
+// AXI transfers on scan_clk, for scan mode. Inputs change and outputs are sampled at its falling edge.
+task automatic scan_axi_write(input int address, input int unsigned data, output int response);
+  int waited = 0;
+  response = -1;
+  @(negedge scan_clk);
+  axi_awaddr = address[11:0];
+  axi_wdata = data;
+  axi_wstrb = 4'hF;
+  axi_awvalid = 1;
+  axi_wvalid = 1;
+  while (!(axi_awready === 1'b1 && axi_wready === 1'b1) && waited < 40) begin
+    @(negedge scan_clk);
+    waited++;
+  end
+  @(negedge scan_clk);
+  axi_awvalid = 0;
+  axi_wvalid = 0;
+  if (waited >= 40) begin
+    error($sformatf("scan mode: write to 0x%03h not accepted", address));
+    return;
+  end
+
+  waited = 0;
+  while (axi_bvalid !== 1'b1 && waited < 40) begin
+    @(negedge scan_clk);
+    waited++;
+  end
+  if (axi_bvalid !== 1'b1) error($sformatf("scan mode: no response to the write to 0x%03h", address));
+  else response = int'(axi_bresp);
+  @(negedge scan_clk);
+endtask
+
+task automatic scan_axi_read(input int address, output int unsigned data, output int response);
+  int waited = 0;
+  data = 0;
+  response = -1;
+  @(negedge scan_clk);
+  axi_araddr = address[11:0];
+  axi_arvalid = 1;
+  while (axi_arready !== 1'b1 && waited < 40) begin
+    @(negedge scan_clk);
+    waited++;
+  end
+  @(negedge scan_clk);
+  axi_arvalid = 0;
+  if (waited >= 40) begin
+    error($sformatf("scan mode: read of 0x%03h not accepted", address));
+    return;
+  end
+
+  waited = 0;
+  while (axi_rvalid !== 1'b1 && waited < 40) begin
+    @(negedge scan_clk);
+    waited++;
+  end
+  if (axi_rvalid !== 1'b1) begin
+    error($sformatf("scan mode: no response to the read of 0x%03h", address));
+  end else begin
+    data = axi_rdata;
+    response = int'(axi_rresp);
+  end
+  @(negedge scan_clk);
 endtask
 
 // Update the model for a register write and return its settling window

@@ -66,6 +66,7 @@ localparam int OBS_LOOP = 1;
 localparam int OBS_RANDOM = 2;
 localparam int OBS_DC = 3;
 localparam int OBS_SCRIPT = 4;
+localparam int OBS_MANUAL = 5;
 localparam int SCRIPT_MAX = 256;
 int obs_mode = OBS_IDLE;
 int obs_gap_percent = 0;
@@ -86,6 +87,8 @@ int script_i [SCRIPT_MAX];
 int script_q [SCRIPT_MAX];
 bit script_loop [SCRIPT_MAX];
 int script_count [SCRIPT_MAX];
+int steer_magnitude = 0;
+int steer_positions = 0;
 
 // Observation words by count slot
 int log_i [HISTORY];
@@ -431,6 +434,9 @@ task automatic drive_observation(input int clock_edge);
   int value_i = 0;
   int value_q = 0;
 
+  // Leave the pins to the test, which drives them on scan_clk
+  if (obs_mode == OBS_MANUAL) return;
+
   case (obs_mode)
     OBS_LOOP: begin
       valid = random_range(obs_seed, 0, 99) >= obs_gap_percent;
@@ -457,8 +463,16 @@ task automatic drive_observation(input int clock_edge);
         frame = script_frame[script_position];
         if (script_loop[script_position]) begin
           loop_value(sample, value_i, value_q);
+          if (steer_magnitude > 0) begin
+            steer_offsets(sample, steer_magnitude, script_i[script_position], script_q[script_position]);
+          end
           value_i = clamp14(value_i + script_i[script_position]);
           value_q = clamp14(value_q + script_q[script_position]);
+
+          // Follow the taps on a copy, so that the next word is steered from where they now stand
+          if (steer_magnitude > 0 && valid) begin
+            model_lms_word(sample, value_i, value_q, model_mu, 1, steer_positions);
+          end
         end else begin
           value_i = script_i[script_position];
           value_q = script_q[script_position];

@@ -77,7 +77,9 @@ function automatic int start_value(int kind, int component);
   case (kind)
     0: return 0;
     1: return random_range(test_seed, -2000000, 2000000);
-    default: return (component % 2 == 0) ? 8388607 - random_range(test_seed, 0, 300000)
+    2: return (component % 2 == 0) ? 8388607 - random_range(test_seed, 0, 300000)
+                                   : -8388608 + random_range(test_seed, 0, 300000);
+    default: return (component % 2 == 1) ? 8388607 - random_range(test_seed, 0, 300000)
                                          : -8388608 + random_range(test_seed, 0, 300000);
   endcase
 endfunction
@@ -106,6 +108,10 @@ task automatic perform_exact_frame(input int mu, input int start_kind, input int
 
   for (int c = 0; c < components; c++) reg_write(ADDR_LIVE + 4 * c, start_value(start_kind, c));
   reg_write(ADDR_MU, mu);
+  for (int c = 0; c < components; c++) begin
+    steer_live[c] = model_live[c];
+    steer_clipped[c] = 0;
+  end
 
   // Build the frame, with a gap just before its marker
   for (int w = 0; w < word_count; w++) begin
@@ -161,7 +167,7 @@ task automatic perform_exact_frame(input int mu, input int start_kind, input int
       error($sformatf("%s: word of count %0d pairs with sample %0d but carries sample %0d", label, count, sample,
                       log_sample[slot_of(count)]));
     end
-    model_lms_word(sample, log_i[slot_of(count)], log_q[slot_of(count)], mu, positions);
+    model_lms_word(sample, log_i[slot_of(count)], log_q[slot_of(count)], mu, 0, positions);
     updates += positions;
     paired++;
   end

@@ -23,6 +23,15 @@ int model_band = 0;
 int model_store_set = 0;
 bit model_taps_known = 1;
 
+// Saturation seen by the model, by component
+bit rail_high [MAX_COMPONENTS];
+bit rail_low [MAX_COMPONENTS];
+
+// Frames steered towards the rails
+int rail_target [MAX_COMPONENTS];
+int steer_live [MAX_COMPONENTS];
+bit steer_clipped [MAX_COMPONENTS];
+
 // Tap store model
 int unsigned store_words [SETS][SET_WORDS];
 bit store_valid [SETS];
@@ -207,9 +216,82 @@ task automatic model_sample(input int sample, input bit valid, input int in_i, i
   history_residue_q[slot] = (residue_q + 256) >>> 9;
 endtask
 
+// Move one accumulator and note which rail it was clipped at
+task automatic move_component(input int component, input int delta, input bit shadow);
+  int sum;
+  if (shadow) begin
+    sum = steer_live[component] + delta;
+    if (sum * rail_target[component] > 8388607) steer_clipped[component] = 1;
+    steer_live[component] = sat24(sum);
+  end else begin
+    sum = model_live[component] + delta;
+    if (sum > 8388607) rail_high[component] = 1;
+    if (sum < -8388608) rail_low[component] = 1;
+    model_live[component] = sat24(sum);
+  end
+endtask
+
+task automatic clear_rails();
+  for (int c = 0; c < MAX_COMPONENTS; c++) begin
+    rail_high[c] = 0;
+    rail_low[c] = 0;
+  end
+endtask
+
+// Update table of one tap for the signs of its basis sample
+task automatic update_terms(input bit negative_i, input bit negative_q, input int term_a, input int term_b,
+                            output int dh_i, output int dh_q, output int dg_i, output int dg_q);
+  case ({negative_i, negative_q})
+    2'b00: begin dh_i =  term_a; dh_q = -term_b; dg_i =  term_b; dg_q =  term_a; end
+    2'b01: begin dh_i =  term_b; dh_q =  term_a; dg_i =  term_a; dg_q = -term_b; end
+    2'b10: begin dh_i = -term_b; dh_q = -term_a; dg_i = -term_a; dg_q =  term_b; end
+    default: begin dh_i = -term_a; dh_q =  term_b; dg_i = -term_b; dg_q = -term_a; end
+  endcase
+endtask
+
+// Weigh a push by the distance that is left to the rail, for components not clipped there yet
+function automatic int steer_gain(int component, int direction);
+  int weight = 1 + (8388607 - steer_live[component] * rail_target[component]) / 1048576;
+  if (steer_clipped[component]) return 0;
+  return direction * rail_target[component] * weight * weight;
+endfunction
+
+// Pick the signs of A and B that push most components of sample m towards their own rail
+task automatic steer_offsets(input int sample, input int magnitude, output int offset_i, output int offset_q);
+  int best = -1;
+  int best_a = 1;
+  int best_b = 1;
+  for (int choice = 0; choice < 4; choice++) begin
+    int a = (choice & 2) ? -1 : 1;
+    int b = (choice & 1) ? -1 : 1;
+    int score = 0;
+    for (int t = 0; t < taps; t++) begin
+      int u = slot_of(sample - t);
+      if (history_zero[u]) continue;
+      for (int k = 0; k < 3; k++) begin
+        int dh_i, dh_q, dg_i, dg_q;
+        update_terms(history_basis_i[k][u] < 0, history_basis_q[k][u] < 0, a, b, dh_i, dh_q, dg_i, dg_q);
+        score += steer_gain(component_index(k, 0, t, 0), dh_i);
+        score += steer_gain(component_index(k, 0, t, 1), dh_q);
+        score += steer_gain(component_index(k, 1, t, 0), dg_i);
+        score += steer_gain(component_index(k, 1, t, 1), dg_q);
+      end
+    end
+    if (score > best) begin
+      best = score;
+      best_a = a;
+      best_b = b;
+    end
+  end
+
+  // A = e.I + e.Q and B = e.I - e.Q
+  offset_i = magnitude * (best_a + best_b) / 2;
+  offset_q = magnitude * (best_a - best_b) / 2;
+endtask
+
 // Apply one LMS word paired with sample m
 task automatic model_lms_word(input int sample, input int observed_i, input int observed_q, input int mu,
-                              output int positions);
+                              input bit shadow, output int positions);
   int slot = slot_of(sample);
   int error_i = observed_i - 4 * history_x12_i[slot];
   int error_q = observed_q - 4 * history_x12_q[slot];
@@ -224,16 +306,11 @@ task automatic model_lms_word(input int sample, input int observed_i, input int 
       bit negative_i = history_basis_i[k][u] < 0;
       bit negative_q = history_basis_q[k][u] < 0;
       int dh_i, dh_q, dg_i, dg_q;
-      case ({negative_i, negative_q})
-        2'b00: begin dh_i =  term_a; dh_q = -term_b; dg_i =  term_b; dg_q =  term_a; end
-        2'b01: begin dh_i =  term_b; dh_q =  term_a; dg_i =  term_a; dg_q = -term_b; end
-        2'b10: begin dh_i = -term_b; dh_q = -term_a; dg_i = -term_a; dg_q =  term_b; end
-        default: begin dh_i = -term_a; dh_q =  term_b; dg_i = -term_b; dg_q = -term_a; end
-      endcase
-      model_live[component_index(k, 0, t, 0)] = sat24(model_live[component_index(k, 0, t, 0)] + dh_i);
-      model_live[component_index(k, 0, t, 1)] = sat24(model_live[component_index(k, 0, t, 1)] + dh_q);
-      model_live[component_index(k, 1, t, 0)] = sat24(model_live[component_index(k, 1, t, 0)] + dg_i);
-      model_live[component_index(k, 1, t, 1)] = sat24(model_live[component_index(k, 1, t, 1)] + dg_q);
+      update_terms(negative_i, negative_q, term_a, term_b, dh_i, dh_q, dg_i, dg_q);
+      move_component(component_index(k, 0, t, 0), dh_i, shadow);
+      move_component(component_index(k, 0, t, 1), dh_q, shadow);
+      move_component(component_index(k, 1, t, 0), dg_i, shadow);
+      move_component(component_index(k, 1, t, 1), dg_q, shadow);
     end
   end
 endtask

@@ -133,6 +133,23 @@ task automatic test_sample_path();
   phase($sformatf("%0d output samples compared in all", output_checks));
 endtask
 
+// Make sure the exact frames drove every component past both rails
+task automatic check_rails(input string label);
+  int both = 0;
+  int high = 0;
+  int low = 0;
+  for (int c = 0; c < components; c++) begin
+    if (rail_high[c]) high++;
+    if (rail_low[c]) low++;
+    if (rail_high[c] && rail_low[c]) both++;
+  end
+  phase($sformatf("%s: %0d components clipped at the upper rail, %0d at the lower, %0d at both", label, high, low,
+                  both));
+  for (int c = 0; c < components; c++) begin
+    if (!(rail_high[c] && rail_low[c])) error($sformatf("%s: component %0d was not clipped at both rails", label, c));
+  end
+endtask
+
 // Exact LMS updates, then convergence on an injected residue
 task automatic test_lms();
   real power_start;
@@ -156,7 +173,19 @@ task automatic test_lms();
   calibrate_alignment(24);
 
   lms_exact_frame(3, 0, 12, 6, 200, 1, "lms exact from zero taps");
+
   lms_exact_frame(7, 2, 12, 3, 8191, 0, "lms exact near saturation");
+
+  // Start every component next to one rail and push it there, then do the same at the other rail
+  clear_rails();
+  steer_magnitude = 6000;
+  for (int c = 0; c < components; c++) rail_target[c] = (c % 2 == 0) ? 1 : -1;
+  lms_exact_frame(7, 2, 20, 3, 0, 1, "lms exact pushed into saturation");
+  for (int c = 0; c < components; c++) rail_target[c] = -rail_target[c];
+  lms_exact_frame(7, 3, 20, 3, 0, 1, "lms exact pushed into the opposite rails");
+  steer_magnitude = 0;
+  check_rails("saturation");
+
   lms_exact_frame(0, 1, 16, 12, 3000, 1, "lms exact from random taps");
 
   phase("convergence: zero taps, correction on");
@@ -204,6 +233,12 @@ endtask
 // Save, restore and band changes through the tap store
 task automatic test_tapstore();
   bit busy_seen;
+  bit accepted;
+  bit received;
+  int response;
+  int window;
+  int overlapped;
+  int unsigned value;
   int unsigned data;
   int baseline;
   int same_band;
@@ -262,6 +297,54 @@ task automatic test_tapstore();
     error($sformatf("LIVE[%0d] read during a restore returns 0x%08h, restored value 0x%08h", probe, data,
                     model_live[probe]));
   end
+
+  // Stored-window accesses that arrive while a save or restore runs wait for it, in order of arrival
+  phase("stored-window reads during saves, restores and band changes");
+  reg_write(ADDR_STORE_SET, 0);
+  overlapped = 0;
+  for (int attempt = 0; attempt < 12; attempt++) begin
+    int command = attempt / 4;
+    int word = attempt % 6;
+    if (model_band != 0) reg_write(ADDR_BAND, 0);
+    write_all_live(60);
+    fork
+      begin
+        if (command == 2) reg_write(ADDR_BAND, 7);
+        else reg_write(ADDR_TAP_CMD, (command == 0) ? 1 : 3);
+      end
+      begin
+        repeat (attempt % 4) cfg_drive_point();
+        raw_read(ADDR_STORED + 4 * word, data, response);
+      end
+    join
+    if (ar_accept_edge >= aw_accept_edge && ar_accept_edge <= b_edge) overlapped++;
+    if (response != RESP_OKAY || data !== store_read_word(0, word)) begin
+      error($sformatf("set 0 word %0d read during %0s reads 0x%08h with response %0d, saved 0x%08h", word,
+                      (command == 0) ? "a save" : (command == 1) ? "a save and restore" : "a band change", data,
+                      response, store_read_word(0, word)));
+    end
+  end
+  phase($sformatf("%0d of 12 stored-window reads were accepted before the command's response", overlapped));
+  if (overlapped < 6) error("too few stored-window reads arrived while the tap store was busy");
+  check_all_live("after the band changes");
+  if (model_band != 0) reg_write(ADDR_BAND, 0);
+
+  // A stored-window write presented while a save runs is taken after it
+  phase("stored-window write presented during a save");
+  write_all_live(60);
+  model_register_write(ADDR_TAP_CMD, 1, window);
+  aw_present(ADDR_TAP_CMD, 1, 15);
+  aw_accept(accepted);
+  value = next_random(test_seed);
+  model_register_write(ADDR_STORED + 16, value, window);
+  aw_present(ADDR_STORED + 16, value, 15);
+  b_wait(received, response);
+  expect_okay(response, "TAP_CMD save");
+  if (aw_present_edge > b_edge) error("bench: stored-window write presented after the save had finished");
+  aw_accept(accepted);
+  b_wait(received, response);
+  expect_okay(response, "stored-window write after the save");
+  check_stored_set(0, "saved set with one word written after the save");
 
   phase("band change to never-saved set 5");
   reg_write(ADDR_BAND, 5);
@@ -546,6 +629,7 @@ task automatic test_same_cycle(input int address, input int unsigned value);
       ar_accept(accepted_read);
       read_edge = ar_accept_edge;
       r_wait(received, data, response);
+      if (response != RESP_OKAY) error($sformatf("same-cycle read of 0x%03h: response %0d", address, response));
     end
   join
   settle_hold--;
@@ -606,7 +690,9 @@ task automatic test_backpressure();
   axi_rready = 1;
   @(cfg_sample_point);
   data = axi_rdata;
-  if (axi_rvalid !== 1'b1 || data !== model_nco3) error($sformatf("held read returns 0x%08h", data));
+  if (axi_rvalid !== 1'b1 || data !== model_nco3 || axi_rresp !== 2'd0) begin
+    error($sformatf("held read returns 0x%08h with response %0d", data, axi_rresp));
+  end
   cfg_drive_point();
   reg_check(ADDR_MU, "MU after the held response");
 endtask
@@ -652,6 +738,7 @@ task automatic test_reset_core();
   ar_accept(accepted);
   read_latency = ar_accept_edge - ar_present_edge;
   r_wait(received, data, response);
+  expect_okay(response, "NCO3_WORD read");
 
   phase("correction and adaptation off, so every clock gate is closed");
   reg_write(ADDR_CTRL, 0);
@@ -685,6 +772,7 @@ task automatic test_reset_core();
                         latency, read_latency));
       end
       r_wait(received, data, response);
+      expect_okay(response, "LIVE[1] read in the first cycle after the core reset");
       if (data !== 0) error($sformatf("LIVE[1] reads 0x%08h in the first cycle after the core reset", data));
     end
   join
@@ -784,10 +872,12 @@ task automatic test_reset_cfg();
   ar_accept(accepted);
   read_latency = ar_accept_edge - ar_present_edge;
   r_wait(received, data, response);
+  expect_okay(response, "NCO3_WORD read");
   aw_present(ADDR_MU, 5, 15);
   aw_accept(accepted);
   write_latency = aw_accept_edge - aw_present_edge;
   b_wait(received, response);
+  expect_okay(response, "MU write");
 
   // Save of the set that already holds the live taps, so its outcome does not matter
   phase("configuration reset with a save and a stored-window read outstanding");
@@ -823,6 +913,7 @@ task automatic test_reset_cfg();
                         aw_accept_edge - aw_present_edge, write_latency));
       end
       b_wait(received, response);
+      expect_okay(response, "MU write in the first cycle after the reset");
     end
     begin
       ar_present(ADDR_NCO3);
@@ -832,6 +923,7 @@ task automatic test_reset_cfg();
                         ar_accept_edge - ar_present_edge, read_latency));
       end
       r_wait(received, data, response);
+      expect_okay(response, "NCO3_WORD read in the first cycle after the reset");
       if (data !== 0) error($sformatf("NCO3_WORD reads 0x%08h in the first cycle after the reset", data));
     end
   join
@@ -1026,34 +1118,56 @@ task automatic test_align();
   origin_after_marker(origin, steps, count);
   if (steps != 0) error($sformatf("ORIGIN_STEPS %0d after the origin was set again", steps));
 
-  // Slow the observation clock by 0.2 %, so that the sampled origin drifts up by 0.192 sample per marker
-  phase("drifting observation clock");
-  marker_every = 48;
-  obs_half_next = core_period * 1.002;
-  origin_after_marker(origin_last, steps_last, count_last);
-  first_count = count_last;
-  last_step = -10;
-  total_steps = 0;
-  for (int k = 1; k <= 40; k++) begin
-    origin_after_marker(origin, steps, count);
-    deviation = wrap1024(origin - (origin_last + 2 * (count - count_last)));
-    if (deviation != 0 && deviation != 1) error($sformatf("marker %0d: origin moved by %0d", k, deviation));
-    if (((steps - steps_last) & 16'hffff) != (deviation == 1 ? 1 : 0)) begin
-      error($sformatf("marker %0d: ORIGIN_STEPS %0d after %0d with a step of %0d", k, steps, steps_last, deviation));
+  // Slow the observation clock by 0.2 %, then speed it up by as much, so that the sampled origin drifts up by
+  // 0.148 sample per marker and then down by 0.164. The odd marker spacings make the origin's low bits differ
+  // from one step to the next.
+  for (int pass = 0; pass < 2; pass++) begin
+    int direction = (pass == 0) ? 1 : -1;
+    int low_values = 0;
+    int landed = 0;
+    marker_every = (pass == 0) ? 37 : 41;
+    obs_half_next = core_period * ((pass == 0) ? 1.002 : 0.998);
+    phase($sformatf("observation clock %0s, a marker every %0d cycles", (pass == 0) ? "0.2 % slow" : "0.2 % fast",
+                    marker_every));
+
+    // Let a run left from the previous rate finish
+    repeat (6) origin_after_marker(origin_last, steps_last, count_last);
+    first_count = count_last;
+    last_step = -10;
+    total_steps = 0;
+    for (int k = 1; k <= 40; k++) begin
+      origin_after_marker(origin, steps, count);
+      deviation = wrap1024(origin - (origin_last + 2 * (count - count_last)));
+      if (deviation != 0 && deviation != direction) error($sformatf("marker %0d: origin moved by %0d", k, deviation));
+      if (((steps - steps_last) & 16'hffff) != (deviation != 0 ? 1 : 0)) begin
+        error($sformatf("marker %0d: ORIGIN_STEPS %0d after %0d with a step of %0d", k, steps, steps_last, deviation));
+      end
+      if (deviation != 0) begin
+        if (k - last_step < 4) error($sformatf("origin stepped at markers %0d and %0d", last_step, k));
+        last_step = k;
+        total_steps++;
+        low_values |= 1 << (origin & 15);
+      end
+      origin_last = origin;
+      count_last = count;
+      steps_last = steps;
     end
-    if (deviation == 1) begin
-      if (k - last_step < 4) error($sformatf("origin stepped at markers %0d and %0d", last_step, k));
-      last_step = k;
-      total_steps++;
+    drift = (log_edge[slot_of(count)] - log_edge[slot_of(first_count)]) - 2 * (count - first_count);
+    for (int v = 0; v < 16; v++) landed += (low_values >> v) & 1;
+    phase($sformatf("%0d steps while the sampled origin drifted by %0d samples, onto %0d values of ORIGIN mod 16",
+                    total_steps, drift, landed));
+    if (total_steps < direction * drift - 2 || total_steps > direction * drift + 1 || total_steps < 3) begin
+      error($sformatf("%0d tracking steps for a drift of %0d samples", total_steps, drift));
     end
-    origin_last = origin;
-    count_last = count;
-    steps_last = steps;
-  end
-  drift = (log_edge[slot_of(count)] - log_edge[slot_of(first_count)]) - 2 * (count - first_count);
-  phase($sformatf("%0d steps while the sampled origin drifted by %0d samples", total_steps, drift));
-  if (total_steps < drift - 2 || total_steps > drift + 1 || total_steps < 3) begin
-    error($sformatf("%0d tracking steps for a drift of %0d samples", total_steps, drift));
+
+    // Each of the four low bits must have been seen both set and clear in an ORIGIN read after a step
+    for (int b = 0; b < 4; b++) begin
+      int set_mask = 0;
+      for (int v = 0; v < 16; v++) if ((v >> b) & 1) set_mask |= 1 << v;
+      if ((low_values & set_mask) == 0 || (low_values & ~set_mask) == 0) begin
+        error($sformatf("steps landed on ORIGIN mod 16 values 0x%04h only, so bit %0d never changed", low_values, b));
+      end
+    end
   end
   obs_half_next = core_period;
 endtask
@@ -1279,6 +1393,110 @@ task automatic test_directed();
   check_all_live("restore of the partly written set");
   check_stored_set(0, "set saved by the band change");
   run_checked(150, "taps of the partly written set");
+
+  check_scan_mode();
+endtask
+
+// Scan mode with scan_en low, where every domain runs on scan_clk, then back to functional mode
+task automatic check_scan_mode();
+  int unsigned words_before;
+  int unsigned words_after;
+  int unsigned data;
+  int response;
+  int window;
+  int checks_before;
+  int scan_edges = 0;
+  int words_driven = 0;
+  bit transfers_done = 0;
+  real stopped_at;
+  real elapsed;
+
+  phase("scan mode: correction and adaptation off, observation quiet");
+  reg_write(ADDR_CTRL, 0);
+  obs_mode = OBS_IDLE;
+  core_cycles(NCO_WINDOW + 20);
+  reg_read(ADDR_OBS_WORDS, words_before);
+  obs_mode = OBS_MANUAL;
+
+  // Stop clk_core with clk_cfg low and switch while every clock at the muxes is low, so that no root glitches
+  @(posedge clk_core);
+  #(core_period * 0.2);
+  if (clk_cfg) begin
+    @(posedge clk_core);
+    #(core_period * 0.2);
+  end
+  core_stop = 1;
+  stopped_at = $realtime;
+  wait (clk_core == 0);
+  @(negedge scan_clk);
+  if (clk_obs) @(negedge clk_obs);
+  #(0.05);
+  scan_mode = 1;
+  obs_valid = 0;
+  phase("scan_mode high, scan_en low");
+
+  // Run the sample path on scan_clk while AXI and the observation port are used on it too
+  checks_before = output_checks;
+  fork
+    begin
+      while (!transfers_done || scan_edges < 40) begin
+        check_output(core_edge + 1);
+        @(posedge scan_clk);
+        sample_zero_edge--;
+        scan_edges++;
+        #(1.0);
+        drive_sample(core_edge + 1);
+        @(negedge scan_clk);
+      end
+    end
+    begin
+      scan_axi_read(ADDR_ID, data, response);
+      if (response != RESP_OKAY || data != 32'h48524300 + taps) begin
+        error($sformatf("scan mode: ID reads 0x%08h with response %0d", data, response));
+      end
+      model_register_write(ADDR_MU, 3, window);
+      scan_axi_write(ADDR_MU, 3, response);
+      if (response != RESP_OKAY) error($sformatf("scan mode: MU write response %0d", response));
+      scan_axi_read(ADDR_MU, data, response);
+      if (response != RESP_OKAY || (data & 7) != 3) begin
+        error($sformatf("scan mode: MU reads 0x%08h with response %0d after a write of 3", data, response));
+      end
+
+      // Send observation words, then give them time to cross the FIFO
+      repeat (12) begin
+        @(negedge scan_clk);
+        obs_valid = 1;
+        obs_frame = 0;
+        obs_i = 14'(random_range(obs_seed, -8192, 8191));
+        obs_q = 14'(random_range(obs_seed, -8192, 8191));
+        words_driven++;
+      end
+      @(negedge scan_clk);
+      obs_valid = 0;
+      repeat (12) @(negedge scan_clk);
+      transfers_done = 1;
+    end
+  join
+  phase($sformatf("scan mode: %0d scan_clk cycles, %0d output samples compared", scan_edges,
+                  output_checks - checks_before));
+  if (output_checks - checks_before < scan_edges) error("scan mode: outputs were not compared in every cycle");
+
+  // Return at the core clock phase at which it stopped
+  if (clk_obs) @(negedge clk_obs);
+  #(0.05);
+  scan_mode = 0;
+  elapsed = $realtime - stopped_at;
+  #(core_period * $ceil(elapsed / core_period) - elapsed);
+  core_stop = 0;
+  obs_mode = OBS_IDLE;
+  phase("functional mode again");
+
+  run_checked(150, "output after scan mode");
+  reg_check(ADDR_MU, "MU written in scan mode");
+  reg_read(ADDR_OBS_WORDS, words_after);
+  phase($sformatf("OBS_WORDS moved by %0d for %0d words sent in scan mode", words_after - words_before,
+                  words_driven));
+  if (words_after - words_before != words_driven) error("observation words lost in scan mode");
 endtask
 
 // Each run is its own process, so that the compiler sees eleven moderate functions
