@@ -12,86 +12,123 @@ the reference model.
 First review
 ------------
 
-===  ========  ==========================================  ==========================================  ==========================================
-No.  Severity  Failing case                                Fix                                         Covered by
-===  ========  ==========================================  ==========================================  ==========================================
-1    serious   The origin was taken again at every frame   The origin is predicted from the previous   Bench run ``align`` with a drifting
-               marker. A synchronizer that resolves one    one and the count since the last marker,    ``clk_obs``. Model test of the four-marker
-               cycle later pairs a whole frame with        and moves by one sample only after four     tracking.
-               x(n+1), and with a 125 MHz tone the error   markers in a row disagree the same way.
-               is only 2 dB below the signal.              Steps are counted in ``ORIGIN_STEPS``.
-2    serious   Band 0 is trained and band 1 selected. The  A valid flag for each set, in flip-flops,   Bench run ``tapstore``.
-               restore reads words that nothing wrote, so  cleared by the core reset. A set whose
-               the taps take arbitrary values.             flag is clear restores as zero taps.
-3    serious   ``rst_core_n`` alone falls during a write   The AXI ready outputs are low while the     Bench run ``reset_core``.
-               to the tap window. The ``clk_cfg`` slave    core domain is in reset.
-               accepts it, and the write is lost.
-4    serious   During ``rst_core_n`` the LMS clock gate    Every clock gate is open while its domain   Bench run ``reset_core``, with correction
-               is shut, so the accumulators see no edge    is in reset.                                and adaptation off so that every gate is
-               and keep their taps.                                                                    shut when the reset comes.
-5    serious   With a delay of 300, a marker 100 cycles    No origin is set until the delay plus       Bench run ``reset_core``.
-               after a core reset pairs words with         ``TAPS`` + 15 samples have been written
-               samples that were never written.            since the reset.
-6    serious   Three tap store macros with pins on one     The zones are sized from the macro rows,    Placement run, and the floorplan check
-               edge and a 5 um channel each need 65 um,    each macro with its own channel.            script.
-               but the zone gave 52 um.
-7    serious   A clock spine fed from the west reaches     One-dimensional H-tree on M6 with equal     Clock tree run (not yet made).
-               the east taps about 90 ps after the west    wire to every tap, matching delay under
-               ones, against a skew limit of 80 ps.        ungated taps, ``clk_cfg`` matched to the
-                                                           balanced ``clk_core`` insertion.
-8    moderate  The count was of valid samples, so a gap    The count advances on every ``clk_obs``     Bench run ``align`` with gaps. Model test.
-               of 10 cycles moved every later word of the  cycle, and only valid samples are written.
-               frame by 20 samples.
-9    moderate  At a delay of 1,022 and ``TAPS`` = 3 the    The delay is clamped to 16 through 1,000.   Bench runs ``axi`` (clamping) and
-               oldest tap sample is overwritten before it                                              ``align`` (delays of 16 and 1,000).
-               is read.
-10   moderate  With ``scan_en`` held at 1 in the flow,     The flow's SDC leaves ``scan_en`` free.     Flow SDC. Sign-off timing in shift mode.
-               no clock edge passes the gates, so most
-               shift paths get no hold repair.
-11   moderate  ``tx_i`` = 2047 rounds to 512 and wraps to  Every rounding, the conjugate and the       Bench run ``sample_path`` with full-scale
-               -512, and a rotated (450, 450) gives 636.   rotator outputs saturate to plus or minus   inputs. Model tests.
-                                                           511.
-12   moderate  With a delay of 300, about 150 words after  Words paired with samples that entered     Bench run ``tapstore`` (band change during
-               a restore pair with samples sent under the  before the restore finished, or within 16   adaptation).
-               old taps and NCO words.                     samples after, make no update.
-13   minor     1,000 outputs on cycles 200 to 1,199        The figure divides by the cycles from the   Bench run ``workload``.
-               divided by the 999 cycles between them      first output to the last, both included.
-               give 1.001.
-===  ========  ==========================================  ==========================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 4 9 30 30 27
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 1
+     - serious
+     - The origin was taken again at every frame marker. A synchronizer that resolves one cycle later pairs a whole frame with x(n+1), and with a 125 MHz tone the error is only 2 dB below the signal.
+     - The origin is predicted from the previous one and the count since the last marker, and moves by one sample only after four markers in a row disagree the same way. Steps are counted in ``ORIGIN_STEPS``.
+     - Bench run ``align``, with ``clk_obs`` 0.2% slow and then 0.2% fast so that the origin steps both ways. Model test of the four-marker tracking.
+   * - 2
+     - serious
+     - Band 0 is trained and band 1 selected. The restore reads words that nothing wrote, so the taps take arbitrary values.
+     - A valid flag for each set, in flip-flops, cleared by the core reset. A set whose flag is clear restores as zero taps.
+     - Bench run ``tapstore``.
+   * - 3
+     - serious
+     - ``rst_core_n`` alone falls during a write to the tap window. The ``clk_cfg`` slave accepts it, and the write is lost.
+     - The AXI ready outputs are low while the core domain is in reset.
+     - Bench run ``reset_core``.
+   * - 4
+     - serious
+     - During ``rst_core_n`` the LMS clock gate is shut, so the accumulators see no edge and keep their taps.
+     - Every clock gate is open while its domain is in reset.
+     - Bench run ``reset_core``, with correction and adaptation off so that every gate is shut when the reset comes.
+   * - 5
+     - serious
+     - With a delay of 300, a marker 100 cycles after a core reset pairs words with samples that were never written.
+     - No origin is set until the delay plus ``TAPS`` + 15 samples have been written since the reset.
+     - Bench run ``reset_core``.
+   * - 6
+     - serious
+     - Three tap store macros with pins on one edge and a 5 um channel each need 65 um, but the zone gave 52 um.
+     - The zones are sized from the macro rows, each macro with its own channel.
+     - Placement run, and the floorplan check script.
+   * - 7
+     - serious
+     - A clock spine fed from the west reaches the east taps about 90 ps after the west ones, against a skew limit of 80 ps.
+     - One-dimensional H-tree on M6 with equal wire to every tap, matching delay under ungated taps, ``clk_cfg`` matched to the balanced ``clk_core`` insertion.
+     - The clock tree run that follows placement (not yet made).
+   * - 8
+     - moderate
+     - The count was of valid samples, so a gap of 10 cycles moved every later word of the frame by 20 samples.
+     - The count advances on every ``clk_obs`` cycle, and only valid samples are written.
+     - Bench run ``align`` with gaps. Model test.
+   * - 9
+     - moderate
+     - At a delay of 1,022 and ``TAPS`` = 3 the oldest tap sample is overwritten before it is read.
+     - The delay is clamped to 16 through 1,000.
+     - Bench runs ``axi`` (clamping) and ``align`` (delays of 16 and 1,000).
+   * - 10
+     - moderate
+     - With ``scan_en`` held at 1 in the flow, no clock edge passes the gates, so most shift paths get no hold repair.
+     - The flow's SDC leaves ``scan_en`` free.
+     - Flow SDC. Sign-off timing in shift mode.
+   * - 11
+     - moderate
+     - ``tx_i`` = 2047 rounds to 512 and wraps to -512, and a rotated (450, 450) gives 636.
+     - Every rounding, the conjugate and the rotator outputs saturate to plus or minus 511.
+     - Bench run ``sample_path`` with full-scale inputs. Model tests.
+   * - 12
+     - moderate
+     - With a delay of 300, about 150 words after a restore pair with samples sent under the old taps and NCO words.
+     - Words paired with samples that entered before the restore finished, or within 16 samples after, make no update.
+     - ench run ``tapstore`` (band change during adaptation).
+   * - 13
+     - minor
+     - 1,000 outputs on cycles 200 to 1,199 divided by the 999 cycles between them give 1.001.
+     - The figure divides by the cycles from the first output to the last, both included.
+     - Bench run ``workload``.
 
 Second review
 -------------
 
-===  ========  ==========================================  ==========================================  ==========================================
-No.  Severity  Failing case                                Fix                                         Covered by
-===  ========  ==========================================  ==========================================  ==========================================
-14   serious   A 1,000-cycle frame ends with 10 cycles of  The 17-bit count runs freely and is never   Bench run ``align`` (gap just before a
-               ``obs_valid`` low. The marked word had      restarted. Words are paired, and the next   marker). Model test.
-               count 0 and the last word 989, so the       origin predicted, from the difference of
-               aligner could infer only 990 cycles and     counts since the last marker.
-               moved the origin by 1,980 samples, not
-               2,000. Tracking never caught up.
-15   serious   The transmitter sends zeros with            The reference word marks a sample whose     Bench run ``directed`` (silent input).
-               adaptation on and a DC offset in the        10-bit input is zero, and no tap at that    Model test.
-               observation. A zero basis reads as          position is updated from it.
-               positive, so every update has the same
-               sign and the taps saturate in about 17 ms.
-16   serious   Shift-mode sign-off held ``scan_en`` at 1,  The shift SDC applies the case value at     Shift-mode SDC, and a flow check that
-               so the flops behind the clock gates got no  the scan flops' SE pins and leaves the      every scan flop's clock pin receives
-               ``scan_clk`` and their hold was never       gates' test enables free.                   ``scan_clk``.
-               checked.
-17   serious   A set trained at NCO word A is restored     The phase of sample n is always W times n   Bench run ``directed`` (word changed and
-               after 1,000,008 samples at word B. The      modulo 2\ :sup:`32`, reloaded serially on   changed back). Model test.
-               phase has moved by half a turn, so the      a word change.
-               taps add the residue.
-18   serious   ``rst_cfg_n`` falls during a write to the   Each reset synchronizer is followed by two  Bench run ``directed`` (configuration
-               stored window. The address flops clear but  plain flip-flops, so that reset assertion   reset during a stored-window write).
-               the strobe is captured, and the core        is aligned to the clock and timed.
-               overwrites set 0.
-19   serious   One AXI word written to a never-saved set   A write into a set whose flag is clear      Bench run ``tapstore``. Model test.
-               sets its valid flag, and a restore then     first writes zero to the whole set.
-               loads 22 arbitrary components.
-===  ========  ==========================================  ==========================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 4 9 30 30 27
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 14
+     - serious
+     - A 1,000-cycle frame ends with 10 cycles of ``obs_valid`` low. The marked word had count 0 and the last word 989, so the aligner could infer only 990 cycles and moved the origin by 1,980 samples, not 2,000. Tracking never caught up.
+     - The 17-bit count runs freely and is never restarted. Words are paired, and the next origin predicted, from the difference of counts since the last marker.
+     - Bench run ``align`` (gap just before a marker). Model test.
+   * - 15
+     - serious
+     - The transmitter sends zeros with adaptation on and a DC offset in the observation. A zero basis reads as positive, so every update has the same sign and the taps saturate in about 17 ms.
+     - The reference word marks a sample whose 10-bit input is zero, and no tap at that position is updated from it.
+     - Bench run ``directed`` (silent input). Model test.
+   * - 16
+     - serious
+     - Shift-mode sign-off held ``scan_en`` at 1, so the flops behind the clock gates got no ``scan_clk`` and their hold was never checked.
+     - The shift SDC applies the case value at the scan flops' SE pins and leaves the gates' test enables free.
+     - Shift-mode SDC, and a flow check that every scan flop's clock pin receives ``scan_clk``.
+   * - 17
+     - serious
+     - A set trained at NCO word A is restored after 1,000,008 samples at word B. The phase has moved by half a turn, so the taps add the residue.
+     - The phase of sample n is always W times n modulo 2\ :sup:`32`, reloaded serially on a word change.
+     - Bench run ``directed`` (word changed and changed back). Model test.
+   * - 18
+     - serious
+     - ``rst_cfg_n`` falls during a write to the stored window. The address flops clear but the strobe is captured, and the core overwrites set 0.
+     - Each reset synchronizer is followed by two plain flip-flops, so that reset assertion is aligned to the clock and timed.
+     - Bench run ``directed`` (configuration reset during a stored-window write).
+   * - 19
+     - serious
+     - One AXI word written to a never-saved set sets its valid flag, and a restore then loads 22 arbitrary components.
+     - A write into a set whose flag is clear first writes zero to the whole set.
+     - Bench run ``directed`` (one word into a never-saved set, then a restore of it). Model test.
 
 Findings 14 to 19 were taken into the specification before the RTL was
 written.

@@ -43,19 +43,19 @@ Number formats
 Every value is two's complement. A value saturated to plus or minus 511 is
 clamped to the range -511 to 511, so that negation can never overflow.
 
-================  =====  ===========================================
-Signal            Bits   Meaning
-================  =====  ===========================================
-``tx_i``, ``tx_q``  12   input sample, full scale 2,048
-x10               10     input rounded to the basis scale
-basis             10     I and Q of each basis, plus or minus 511
-sine, cosine      10     NCO outputs, 511 stands for 1.0
-tap               10     bits 23 to 14 of a tap accumulator
-accumulator       24     one tap component, LSB 2\ :sup:`-14` of a tap LSB
-``obs_i``, ``obs_q``  14  observation, four times the input scale
-error             16     observation minus four times the reference
-``dac_i``, ``dac_q``  12  corrected sample, -2,048 to 2,047
-================  =====  ===========================================
+========================  =====  ===============================================
+Signal                    Bits   Meaning
+========================  =====  ===============================================
+``tx_i``, ``tx_q``        12     input sample, full scale 2,048
+x10                       10     input rounded to the basis scale
+basis                     10     I and Q of each basis, plus or minus 511
+sine, cosine              10     NCO outputs, 511 stands for 1.0
+tap                       10     bits 23 to 14 of a tap accumulator
+accumulator               24     one tap component, LSB 2\ :sup:`-14` of a tap LSB
+``obs_i``, ``obs_q``      14     observation, four times the input scale
+error                     16     observation minus four times the reference
+``dac_i``, ``dac_q``      12     corrected sample, -2,048 to 2,047
+========================  =====  ===============================================
 
 Sample path
 -----------
@@ -358,32 +358,33 @@ Resets
 
 Each domain has its own active-low reset. Its assertion is taken through a
 reset synchronizer followed by two plain flip-flops, so the reset inside the
-domain both starts and ends on a clock edge, two edges after the pin falls
-and four edges after it rises. A domain is in reset from the second rising
-edge of its clock after its reset pin falls until the fourth after it rises.
-While a domain is in reset every clock gate in it is held open.
+domain both starts and ends on a clock edge. It rises just after the second
+rising edge of the domain's clock after the pin falls, so registers are first
+held at the third, and it falls just after the fourth rising edge after the
+pin rises, so registers run again from the fifth. While a domain is in reset
+every clock gate in it is held open.
 
-=============  ============================================================
-Reset alone    Effect
-=============  ============================================================
+==============  ============================================================
+Reset alone     Effect
+==============  ============================================================
 ``rst_core_n``  Clears every tap accumulator, the valid flags, the basis
-               and FIR history, the reference writer, the aligner and the
-               tap store controller, and restarts n at 0. The FIFO is
-               emptied and its write side restarts too. The AXI port holds
-               ``axi_awready``, ``axi_wready`` and ``axi_arready`` low. An
-               operation on the tap store is abandoned. After the reset the
-               taps are zero, so the input leaves unchanged, and the
-               registers of the configuration domain keep their values.
-               ``BAND`` returns to 0.
-``rst_cfg_n``  Returns every register of the configuration domain to its
-               default, which turns correction and adaptation off.
-               Outstanding AXI transfers are dropped, and ``axi_bvalid`` and
-               ``axi_rvalid`` are low. The taps, the tap store, ``BAND`` and
-               the valid flags are kept.
-``rst_obs_n``  Restarts the observation count. The FIFO is emptied on both
-               sides, the origin is cleared, and words are discarded until
-               the first marker after the reset.
-=============  ============================================================
+                and FIR history, the reference writer, the aligner and the
+                tap store controller, and restarts n at 0. The FIFO is
+                emptied and its write side restarts too. The AXI port holds
+                ``axi_awready``, ``axi_wready`` and ``axi_arready`` low. An
+                operation on the tap store is abandoned. After the reset the
+                taps are zero, so the input leaves unchanged, and the
+                registers of the configuration domain keep their values.
+                ``BAND`` returns to 0.
+``rst_cfg_n``   Returns every register of the configuration domain to its
+                default, which turns correction and adaptation off.
+                Outstanding AXI transfers are dropped, and ``axi_bvalid`` and
+                ``axi_rvalid`` are low. The taps, the tap store, ``BAND`` and
+                the valid flags are kept.
+``rst_obs_n``   Restarts the observation count. The FIFO is emptied on both
+                sides, the origin is cleared, and words are discarded until
+                the first marker after the reset.
+==============  ============================================================
 
 A port accepts no transfer while the logic behind it is in reset: the
 observation input takes no sample while the observation domain is in reset,
@@ -402,3 +403,113 @@ In functional mode ``scan_mode`` and ``scan_en`` are 0. In shift mode both are
 and selects the scan input of every scan flip-flop. Every register except the reset synchronizers' asynchronous
 stages is a scan flip-flop on one of twelve chains. ``scan_out`` is low until
 the chains are stitched.
+
+Floorplan
+---------
+
+The block is a strip with a 4:1 aspect ratio, long side east to west, between
+the transmit DFE to the north and the observation receiver to the south. Its
+size follows from the placed design at ``TAPS`` = 2:
+
+===========================================  ================
+Item                                         Value
+===========================================  ================
+Standard cells after placement repair        6,599 um\ :sup:`2`
+Macros (4 + 1 + 3)                           2,309 um\ :sup:`2`
+Utilization target (cells, taps, macros)     54%
+Core, 4:1                                    259.2 x 64.8 um
+Core margin on every side                    2.16 um
+Die                                          263.52 x 69.12 um
+===========================================  ================
+
+The core was derived from the synthesized area plus the scan swap and 5% for
+placement repair, at 54%, and rounded up to the row height (0.27 um) and to a
+0.432 um step in x. It was then frozen. The first placement filled it to
+53.6%.
+
+The data flows west to east, and the zones follow it. A zone is given as a
+share of the core width from the west edge:
+
+==========  =======  ===========================================================
+Zone        Share    Contents
+==========  =======  ===========================================================
+Control     0-8%     register file, reset synchronizers, clock muxes, scan ports
+Tap store   8-34%    three ``fakeram7_128x64`` flush with the south edge, tap
+                     store control above them
+Adaptation  34-57%   four ``fakeregfile_128x64`` flush with the north edge, the
+                     FIFO flush with the south edge under the observation pins,
+                     aligner and LMS between them
+Basis       57-66%   input registers under the DFE pins, NCOs and rotators
+FIR         66-96%   the three FIRs, tap bus arriving from the west
+Output      96-100%  residue sum, subtraction, output registers at the DAC pins
+==========  =======  ===========================================================
+
+Every signal pin of these macros lies on one vertical edge in M4, which faces
+west in R0. The macros are placed MY, so that the pins face east toward the
+logic that uses them, and each has its own channel of at least 5 um on that
+edge for hold buffers, with a soft blockage at its mouth. The tap store row
+needs 3 x (16.72 + 5) = 65.2 um, which is why its zone is 26% of the width
+(67.4 um) and not the 25% first planned. The reference row needs
+4 x (8.36 + 5) = 53.4 um of the 59.6 um adaptation zone.
+
+=========  =====  =====  ========================================================
+Pins       Edge   Layer  Place
+=========  =====  =====  ========================================================
+``tx_*``   north  M5     above the basis zone
+``obs_*``  south  M5     below the FIFO
+``dac_*``  east   M4     at mid-height
+others     west   M4     AXI4-Lite, clocks, resets and scan
+=========  =====  =====  ========================================================
+
+Signals are routed on M1 to M7. The power grid has M1 and M2 rails, straps on
+M5 and M6 at a 5.4 um pitch and on M7 at 10.8 um, and the supply pins on the
+M7 straps. The macros' own M4 supply pins are joined from M5.
+
+Clocking
+--------
+
+===============  =======  ===============================================================
+Clock            Period   Source and loads
+===============  =======  ===============================================================
+``clk_core``     1.0 ns   transmit clock generator, west pin. Sample path, reference line,
+                          aligner, LMS, tap store, the FIFO's read side and the core side
+                          of the register file
+``clk_cfg``      2.0 ns   same source, 2:1 and edge-aligned at the ports, west pin. Register
+                          file
+``clk_obs``      2.0 ns   observation receiver, asynchronous, west pin. Observation input
+                          registers and the FIFO's write side
+``scan_clk``     10 ns    tester, west pin. Every register in shift mode
+===============  =======  ===============================================================
+
+Each domain root is a clock mux (``hrc_clock_mux``) that selects ``scan_clk``
+in scan mode. ``clk_core`` and ``clk_cfg`` are timed together as synchronous
+clocks, so every path between them is a real path of one core period. The only
+crossings from ``clk_obs`` are the FIFO's Gray pointers, its drop counter and
+the resets carried between the FIFO's sides, each into a two-stage
+synchronizer and bounded at 1.0 ns.
+
+Every domain is held to 80 ps of skew and 350 ps of insertion delay at SS. A
+buffered spine from the west pin would reach the east end of the strip about
+90 ps after the west end, so ``clk_core`` is planned as a one-dimensional
+H-tree on M6 with equal wire from the root to every tap, a local tree under
+each tap, and matching delay under the taps that have no clock gate (a gate
+adds about 40 ps at SS). ``clk_cfg`` is delayed at its root to match the
+balanced ``clk_core`` insertion, so that the 2:1 crossings see the same clock
+at both ends.
+
+Budgets
+-------
+
+=====================================  ==========  ==========================================
+Item                                   Limit       Plan and margin
+=====================================  ==========  ==========================================
+Setup at SS, 0.63 V, 100 C             0 ps        30 ps uncertainty on ``clk_core``, 60 ps on
+                                                   ``clk_cfg`` and ``clk_obs``, 5% OCV, 10% on
+                                                   the macros, whose Liberty is typical only
+Hold at SS, TT and FF, both modes      0 ps        8 ps uncertainty; hold buffers under 6% of
+                                                   standard-cell area (limit 8%)
+SLVT share of cells                    32%         LVT and RVT first, SLVT only in setup repair
+Chain latency                          12 cycles   10, fixed
+Adaptation latency                     7 cycles    5
+Static IR drop                         3% a rail   2%
+=====================================  ==========  ==========================================
