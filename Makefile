@@ -94,6 +94,20 @@ $(REPORT_DIR)/floorplan_check.txt: flow/check_floorplan.py $(PYTHON_STAGE) $(FLO
 $(REPORT_DIR)/3_place.png: flow/picture.py $(PYTHON_STAGE) $(FLOW_DIR)/3_place.odb
 	$(OPENROAD_PYTHON) flow/picture.py $(FLOW_DIR)/3_place.odb $@ 2>&1 | tee $(LOG_DIR)/picture.log
 
+# Scan chains, stitched by placement, and the sign-off modes' constraints on them
+$(FLOW_DIR)/3_3_scan.odb: flow/scan_stitch.py $(PYTHON_STAGE) $(FLOW_DIR)/3_place.odb | $(LIBS)
+	$(OPENROAD_PYTHON) flow/scan_stitch.py 2>&1 | tee $(LOG_DIR)/3_3_scan.log
+
+$(REPORT_DIR)/sdc_%_stitched.txt: flow/check_sdc.tcl flow/common.tcl $(SETTINGS) constraints/ilvaite_hrc_%.sdc $(FLOW_DIR)/3_3_scan.odb
+	MODE=$* STAGE=3_3_scan $(OPENROAD) -log $(LOG_DIR)/3_3_sdc_$*.log flow/check_sdc.tcl
+
+$(REPORT_DIR)/scan_check.txt: flow/check_floorplan.py $(PYTHON_STAGE) $(FLOW_DIR)/3_3_scan.odb
+	$(OPENROAD_PYTHON) flow/check_floorplan.py $(FLOW_DIR)/3_3_scan.odb $@ 2>&1 | tee $(LOG_DIR)/check_scan.log
+
+.PHONY: stitch sdc_func sdc_shift
+stitch: $(FLOW_DIR)/3_3_scan.odb $(REPORT_DIR)/scan_check.txt sdc_func sdc_shift
+sdc_func sdc_shift: sdc_%: $(REPORT_DIR)/sdc_%.txt $(REPORT_DIR)/sdc_%_stitched.txt
+
 # Sign-off's early check of the constraints and taps on the placed design
 .PHONY: early
 early: $(FLOW_DIR)/3_place.odb
@@ -101,3 +115,5 @@ early: $(FLOW_DIR)/3_place.odb
 
 clean_flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.v $(LOG_DIR) $(REPORT_DIR)
+
+include mk/test.mk

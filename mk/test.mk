@@ -1,0 +1,24 @@
+# Tests and sign-off runs
+
+SIGNOFF_CONFIG = signoff/ilvaite_hrc.toml
+SIGNOFF_OUT = build/signoff
+
+.PHONY: test test_model test_function test_early bench
+
+# Model tests
+test_model:
+	python3 -m pytest -q model/tests
+
+# Bench, coverage and mutants on the RTL
+test_function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# Constraints and taps on the placed design
+test_early: $(FLOW_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb
+
+# Every run of the bench, for a quick look
+bench:
+	bash tb/run_bench.sh
+
+test: test_model test_function flow test_early

@@ -1,0 +1,47 @@
+First placement (P1)
+====================
+
+The first full pass of the flow at ``TAPS`` = 2 went from synthesis to
+placement in 9 minutes on 8 threads (``make flow``). Two repeated runs of
+global placement and placement gave identical reports.
+
+=============================================  ==================
+Item                                           Value
+=============================================  ==================
+Placed standard cells                          47,303
+Standard cell area                             6,599 um\ :sup:`2`
+SLVT share of cells                            1.16%
+Core                                           259.2 x 64.8 um
+Utilization (cells, taps, macros)              53.56%
+WNS at SS                                      -5.1 ps
+TNS at SS                                      -23.4 ps
+=============================================  ==================
+
+The core was derived from the synthesized area plus the scan swap and 5% for
+placement repair at 54%, and then frozen. The architecture's zone of 25% for
+the tap store gave 64.8 um, which cannot hold three 16.72 um macros with
+their 5 um channels (65.2 um), and the macro stage stopped on it. The zone
+was widened to 8 to 34% of the width and the adaptation zone moved to 34 to
+57%. The floorplan check then passed all 75 of its items.
+
+The worst paths at SS, from ``build/flow/reports/place_worst.txt``::
+
+     slack  startpoint                                   endpoint
+      -5.1  align.restore_load$_SDFF_PP0_/QN             lms.accumulator[376]$_SDFF_PP0_/D
+      -4.3  align.restore_load$_SDFF_PP0_/QN             lms.accumulator[360]$_SDFF_PP0_/D
+      -1.6  basis.rotator3.real_carry_reg[2]$_DFF_P_/QN  basis.basis1_i[1]$_DFF_P_/D
+      -1.5  fir2.imag_carry_reg[2]$_DFF_P_/QN            fir2.fir_q[22]$_DFF_P_/D
+
+The worst path starts at the tap store's restore-load flop (flattening named
+it after an alias wire in the aligner) and runs through 25 levels of the
+accumulate logic of one LMS tap, arriving at 946.5 ps against 941.3 ps
+required. The load select enters the carry chain near its start instead of
+choosing between the sum and the load value at its end. This is within the
+-50 ps allowed for the placed trial netlist, and is left for the RTL
+changes that follow the clock tree run.
+
+Hold was not repaired at this stage, and the clock trees are not built, so
+no hold, skew or insertion figure is given.
+
+.. image:: ../doc/images/ilvaite_hrc_place.png
+   :width: 100%

@@ -1,0 +1,47 @@
+Runs
+====
+
+Every run that decided something is listed here, newest last. Figures are at
+SS (0.63 V, 100 C) with the specification's uncertainty and 5% OCV, ideal
+clocks before the clock tree. Cells exclude taps, fill and decap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 16 10 10 8 10 8 10 10
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - S1
+     - d5abc82
+     - synthesis, TAPS 1 to 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 32,676 / 45,761 / 58,453
+     - 5,996 (TAPS 2)
+   * - P1
+     - d5abc82
+     - placement, TAPS 1 to 3
+     - -1.9 / -5.1 / -1.8
+     - -3.5 / -23.4 / -7.3
+     - not repaired
+     - 
+     - 
+     - 33,758 / 47,303 / 61,166
+     - 4,721 / 6,599 / 8,412
+
+The records:
+
+* ``size_taps.rst``: S1 and P1, the choice of ``TAPS`` = 2.
+* ``first_placement.rst``: P1 at ``TAPS`` = 2, the floorplan and the worst
+  paths.

@@ -1,0 +1,104 @@
+# Ilvaite-HRC
+
+Ilvaite-HRC is a harmonic-rejection residue corrector for one transmit chain
+of a multiband radio. It forms three bases from each input sample (its
+conjugate and two copies rotated by NCOs to where the third and fifth LO
+harmonics fold back into band), runs a widely-linear FIR on each, and
+subtracts the summed residue from the sample before it leaves for the DAC. A
+sign-data LMS trains every tap from the loopback observation, and trained
+tap sets for 64 band and LO settings are kept in on-chip memory. The block
+takes one complex sample per cycle at 1.0 GHz and is implemented flat in
+ASAP7, with eight SRAM macros, four clocks, two modes and full scan.
+
+![Placed design, run P1](doc/images/ilvaite_hrc_place.png)
+
+The design is **not signed off**. It has been carried through placement;
+clock trees, routing, GDS and the full sign-off run come next.
+
+## Targets and results
+
+Figures come from commit d5abc82 and the runs named in the last column
+(records in `runs/`). SS is 0.63 V, 100 C.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput, samples per core cycle | 1 | 1.0 | bench `workload` |
+| Observation words per observation cycle | 1 | 1.0 | bench `workload` |
+| Chain latency | fixed, at most 12 cycles | 10, fixed | bench `workload` |
+| Placed standard cells | about 50,000 | 47,303 at `TAPS` = 2 | P1 |
+| Utilization | 54% | 53.6% | P1 |
+| Setup slack at SS, placed, ideal clocks | within 50 ps of 0 | -5.1 ps (TNS -23.4 ps) | P1 |
+| SLVT share of cells | at most 32% | 1.2% (placed) | P1 |
+| Setup and hold at SS, TT, FF, both modes | met | not measured yet | |
+| Skew within each domain at SS | 80 ps | no clock tree yet | |
+| Insertion delay at SS | 350 ps | no clock tree yet | |
+| Hold buffers | under 8% of cell area | no hold repair yet | |
+| Adaptation latency | at most 7 core cycles | 5 by design, not yet measured | |
+| Static IR drop | 3% per rail | not measured yet | |
+
+## Status
+
+Closed:
+
+* The specification, the interface with every register and the outcome
+  where requests meet, and the review table (`doc/`).
+* The bit-exact reference model and its 65 tests (`model/`).
+* The full RTL at `TAPS` = 2 (`rtl/`), with every unit, all eight macros
+  behind wrappers, clock gates, clock muxes and synchronizers.
+* The self-checking testbench (`tb/`), eleven runs written from the
+  specification. Sign-off's lock, design, bench, coverage and mutant checks
+  pass.
+* Constraints for both modes and the flow through placement, with the
+  floorplan check and sign-off's early run passing on the placed design.
+
+Open:
+
+* Scan stitching, clock trees, routing, GDS and the full sign-off run.
+* Three mutants survive (in the register file's read response while
+  `axi_rvalid` is low, a FIR clock gate held open, and tap store bookkeeping
+  that the register agent never exercises). Each changes only behaviour that
+  the specification leaves open or that cannot reach a port, so no test of
+  the specification can catch it.
+* The worst placed path, from the tap store's restore load into the LMS
+  accumulate, is 5.1 ps short at SS.
+
+## Using the repository
+
+You need the installed tools: OpenROAD with OpenSTA, Yosys with `read_slang`,
+Verilator, Icarus Verilog, KLayout, the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`, Python 3.11 with pytest, and the
+sign-off command `signoff`, which is the project's sign-off: only its
+`SIGNOFF PASS` counts as signed off.
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make test
+
+It runs the model tests, sign-off's lock, design, bench, coverage and mutant
+checks on the RTL, the flow through placement with its floorplan check, and
+sign-off's early run on the placed database. It takes about 15 minutes.
+
+Other targets:
+
+| Command | What it does |
+|---|---|
+| `make flow` | synthesis to placement in `build/flow/`, with the floorplan check |
+| `make flow TAPS=3` | the same at another `TAPS`, in `build/flow/taps3/` |
+| `make bench` | every bench run, through `tb/run_bench.sh` |
+| `make test_early` | sign-off's early run on the placed database |
+
+`build/` holds everything that is generated. Nothing in it is committed.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, design review |
+| `rtl/` | the RTL, one module per file, top `ilvaite_hrc` |
+| `tb/` | the top-level testbench and the macro models |
+| `model/` | the Python reference model and its tests |
+| `constraints/` | the SDCs for the `func` and `shift` modes and the flow's own |
+| `flow/` | the flow's stages, in OpenROAD Tcl and Python on OpenDB |
+| `signoff/` | the sign-off configuration and the specification's limits |
+| `runs/` | the table of runs and a record of each run that decided something |
+| `scripts/` | the NCO table generator |
