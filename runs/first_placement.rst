@@ -22,7 +22,15 @@ placement repair at 54%, and then frozen. The architecture's zone of 25% for
 the tap store gave 64.8 um, which cannot hold three 16.72 um macros with
 their 5 um channels (65.2 um), and the macro stage stopped on it. The zone
 was widened to 8 to 34% of the width and the adaptation zone moved to 34 to
-57%. The floorplan check then passed all 75 of its items.
+57%. The floorplan check (``flow/check_floorplan.py``) then passed all 75 of
+its items. On a copy of the database with one tap store macro turned to R180
+it failed two items, the orientation and the channel's soft blockage, and
+exited 1.
+
+Each stop of the flow was also seen once: an SDC pin name that matched
+nothing, ``dac_*`` left without an output delay (25 unconstrained
+endpoints), a power grid without the macro grid (nine unconnected macro
+supply pins, PSM-0069), and the macro rows that did not fit their zones.
 
 The worst paths at SS, from ``build/flow/reports/place_worst.txt``::
 
