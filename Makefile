@@ -117,3 +117,4 @@ clean_flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.v $(LOG_DIR) $(REPORT_DIR)
 
 include mk/test.mk
+include mk/checks.mk

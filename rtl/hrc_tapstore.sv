@@ -50,7 +50,6 @@ module hrc_tapstore #(
   logic         pending_restore;
   logic [5:0]   pending_restore_set;
   logic         store_outstanding;
-  logic         store_older;
   logic         pending_write;
   logic [5:0]   pending_set;
   logic [3:0]   pending_word;
@@ -76,7 +75,6 @@ module hrc_tapstore #(
     if (reset) begin
       command_outstanding <= 1'b0;
       store_outstanding <= 1'b0;
-      store_older <= 1'b0;
     end else begin
       if (command_request) begin
         command_outstanding <= 1'b1;
@@ -87,11 +85,6 @@ module hrc_tapstore #(
         store_outstanding <= 1'b1;
       end else if (state == WINDOW_UPDATE || state == WINDOW_EMPTY || state == FILL_HIGH) begin
         store_outstanding <= 1'b0;
-      end
-      if (store_request && !command_outstanding) begin
-        store_older <= 1'b1;
-      end else if (command_request && !store_outstanding) begin
-        store_older <= 1'b0;
       end
     end
   end
@@ -142,26 +135,32 @@ module hrc_tapstore #(
     state_next = state;
     case (state)
       IDLE: begin
-        if (command_outstanding && !(store_outstanding && store_older)) begin
+        if (command_outstanding) begin
           if (pending_save) begin
             state_next = SAVE_LOW;
+          end else if (pending_restore && restore_valid) begin
+            state_next = RESTORE_LOW;
           end else if (pending_restore) begin
-            state_next = restore_valid ? RESTORE_LOW : RESTORE_ZERO;
+            state_next = RESTORE_ZERO;
           end else begin
             state_next = COMMAND_FINISH;
           end
         end else if (store_outstanding) begin
           if (window_valid) begin
             state_next = WINDOW_READ;
+          end else if (pending_write) begin
+            state_next = FILL_LOW;
           end else begin
-            state_next = pending_write ? FILL_LOW : WINDOW_EMPTY;
+            state_next = WINDOW_EMPTY;
           end
         end
       end
       SAVE_LOW: state_next = SAVE_HIGH;
       SAVE_HIGH: begin
-        if (pending_restore) begin
-          state_next = restore_valid ? RESTORE_LOW : RESTORE_ZERO;
+        if (pending_restore && restore_valid) begin
+          state_next = RESTORE_LOW;
+        end else if (pending_restore) begin
+          state_next = RESTORE_ZERO;
         end else begin
           state_next = COMMAND_FINISH;
         end
