@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG = signoff/ilvaite_hrc.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: test test_model test_function test_early bench
+.PHONY: test test_model test_function test_early test_checks bench
 
 # Model tests
 test_model:
@@ -21,4 +21,8 @@ test_early: $(FLOW_DIR)/3_place.odb
 bench:
 	bash tb/run_bench.sh
 
-test: test_model test_function flow test_early
+# Own checks that need only the RTL or the placed design
+test_checks: $(FLOW_DIR)/3_place.odb
+	$(MAKE) --no-print-directory check_x_after_reset check_adaptation_latency check_utilization
+
+test: test_model test_function flow test_early test_checks
