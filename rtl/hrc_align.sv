@@ -175,7 +175,7 @@ module hrc_align #(
   assign paired = word_valid && !clear && (origin_set || setting);
   assign paired_sample = (setting || predicting) ? origin_next : predicted;
 
-  // Read window of the reference line
+  // Request the read window
   // The window starts one sample above the prediction, and the offset picks
   // the paired sample inside it once the tracking step is known.
   assign read_enable = word_valid;
@@ -233,8 +233,9 @@ module hrc_align #(
     pair_stage_obs_q <= word_obs_q;
   end
 
-  // Restore fence
-  // Samples up to 16 after the one that enters at the load edge are fenced.
+  // Fence off samples near a restore
+  // The load pulse comes one cycle before the accumulators load, and samples
+  // up to 16 after the one that enters at the load edge are fenced.
   // The fence lapses after 4,096 cycles, long before the index compare could
   // wrap, because no later word can pair with a sample that old.
   always_ff @(posedge clk) begin
@@ -245,7 +246,7 @@ module hrc_align #(
     end else if (restore_load) begin
       fence_active <= 1'b1;
       fence_age <= 12'd0;
-      fence <= input_index + 32'd17;
+      fence <= input_index + 32'd18;
     end else if (fence_active) begin
       fence_age <= fence_age + 12'd1;
       if (fence_age == 12'hFFF) begin

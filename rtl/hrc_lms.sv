@@ -61,14 +61,15 @@ module hrc_lms #(
   logic [23:0]        live_stage_data;
   logic               live_load;
   logic [COMPONENTS-1:0] live_block;
-  logic [COMPONENTS-1:0] live_load_component;
+  logic [COMPONENTS-1:0] live_component;
+  logic [COMPONENTS-1:0] restore_component;
+  logic               restore_loading;
   logic [23:0]        live_selected;
 
   logic               accumulator_change;
   logic               tap_follow;
   logic               accumulator_clk;
   logic [23:0]        accumulator [COMPONENTS];
-  logic [COMPONENTS-1:0] load;
   logic [23:0]        load_value [COMPONENTS];
 
   // Register the controls
@@ -83,8 +84,6 @@ module hrc_lms #(
   end
 
   // Form the error terms
-  // A and B and their negations are built from sums of the observation and
-  // of the reference, so no negation follows the shift.
   assign reference_i = reference_words[11:0];
   assign reference_q = reference_words[23:12];
   assign reference_sum = 13'(reference_i) + 13'(reference_q);
@@ -158,11 +157,20 @@ module hrc_lms #(
 
   assign live_load = live_stage_valid && live_stage_write;
 
+  // Register load flags for each component
+  // A restore is announced one cycle ahead, so that its flag fans out from a
+  // register of its own in every component rather than from one pulse. The
+  // flags differ by the live write of their component, which a restore never
+  // meets, so that synthesis keeps them apart.
   always_ff @(posedge clk) begin
     if (reset) begin
-      live_load_component <= '0;
+      live_component <= '0;
+      restore_component <= '0;
+      restore_loading <= 1'b0;
     end else begin
-      live_load_component <= live_block;
+      live_component <= live_block;
+      restore_component <= {COMPONENTS{restore_load}} & ~live_block;
+      restore_loading <= restore_load;
     end
   end
 
@@ -184,10 +192,10 @@ module hrc_lms #(
     end
   end
 
-  // Accumulator clock gate
+  // Gate the accumulator clock
   // The gate stays open one cycle after the last change so that the tap bus
   // register picks up the new values.
-  assign accumulator_change = update_any || restore_load || live_load;
+  assign accumulator_change = update_any || restore_loading || live_load;
 
   always_ff @(posedge clk) begin
     tap_follow <= reset || accumulator_change;
@@ -200,13 +208,12 @@ module hrc_lms #(
     .gated_clk   (accumulator_clk)
   );
 
-  // Choose load sources
+  // Choose the load values
   for (genvar component = 0; component < COMPONENTS; component++) begin : loads
-    assign load[component] = restore_load || live_load_component[component];
-    assign load_value[component] = restore_load ? {restore_image[FIELD*component +: FIELD], {(24-FIELD){1'b0}}} : live_stage_data;
+    assign load_value[component] = ({24{restore_component[component]}} & {restore_image[FIELD*component +: FIELD], {(24-FIELD){1'b0}}}) | ({24{live_component[component]}} & live_stage_data);
   end
 
-  // Tap accumulators
+  // Build the tap accumulators
   for (genvar basis = 0; basis < 3; basis++) begin : bases
     for (genvar tap = 0; tap < TAPS; tap++) begin : taps_of_basis
       localparam int DIRECT = ((basis * 2) * TAPS + tap) * 2;
@@ -226,7 +233,7 @@ module hrc_lms #(
         .plus_b          (plus_b),
         .minus_a         (minus_a),
         .minus_b         (minus_b),
-        .load            ({load[CONJUGATE + 1], load[CONJUGATE], load[DIRECT + 1], load[DIRECT]}),
+        .load            ({live_component[CONJUGATE + 1], live_component[CONJUGATE], live_component[DIRECT + 1], live_component[DIRECT]} | {restore_component[CONJUGATE + 1], restore_component[CONJUGATE], restore_component[DIRECT + 1], restore_component[DIRECT]}),
         .load_value      ({load_value[CONJUGATE + 1], load_value[CONJUGATE], load_value[DIRECT + 1], load_value[DIRECT]}),
         .accumulators    (values)
       );
@@ -246,7 +253,7 @@ module hrc_lms #(
     end
   end
 
-  // Tap bus
+  // Register the tap bus
   always_ff @(posedge accumulator_clk) begin
     if (reset) begin
       taps <= '0;

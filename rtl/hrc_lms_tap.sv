@@ -24,9 +24,8 @@ module hrc_lms_tap (
   assign code = update_enable ? (4'b0001 << {sign_i, sign_q}) : 4'b0000;
 
   // Register one-hot term selects
-  // Each part keeps its own copy so that the select fans out to one
-  // accumulator only. Bits pick +A, +B, -A and -B in that order. A part that
-  // is loaded at the next edge gets no term, so the loaded value is kept.
+  // Bits pick +A, +B, -A and -B. A part that is loaded at the next edge gets
+  // no term, so that a written value is kept whole.
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int part = 0; part < 4; part++) begin
@@ -42,7 +41,7 @@ module hrc_lms_tap (
 
   // Accumulate with saturation
   // A load goes through the adder as zero plus the loaded value, which keeps
-  // the mux off the carry path.
+  // the mux off the carry path. The load value is zero when no load is due.
   for (genvar part = 0; part < 4; part++) begin : parts
     logic [23:0] augend;
     logic [23:0] addend;
@@ -51,7 +50,7 @@ module hrc_lms_tap (
     logic [23:0] saturated;
 
     assign augend = load[part] ? 24'd0 : accumulators[24*part +: 24];
-    assign addend = ({24{select[part][0]}} & plus_a) | ({24{select[part][1]}} & plus_b) | ({24{select[part][2]}} & minus_a) | ({24{select[part][3]}} & minus_b) | ({24{load[part]}} & load_value[24*part +: 24]);
+    assign addend = ({24{select[part][0]}} & plus_a) | ({24{select[part][1]}} & plus_b) | ({24{select[part][2]}} & minus_a) | ({24{select[part][3]}} & minus_b) | load_value[24*part +: 24];
     assign sum = augend + addend;
 
     // Saturate to the rail of the accumulator sign

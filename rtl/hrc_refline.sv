@@ -42,7 +42,7 @@ module hrc_refline #(
     end
   end
 
-  // Writer clock gate
+  // Gate the writer clock
   // The gate stays open one cycle after the enable falls, so that a pending
   // pair is written and the strobes are cleared before the clock stops.
   hrc_clock_gate writer_gate (
@@ -80,7 +80,7 @@ module hrc_refline #(
     end
   end
 
-  // Banks
+  // Address the banks
   // A read window of up to five samples spans at most three pairs, so each
   // bank reads either the word of the window top or the word before it.
   always_comb begin

@@ -117,7 +117,7 @@ module hrc_tapstore #(
     end
   end
 
-  // Tap store clock gate
+  // Gate the tap store clock
   hrc_clock_gate store_gate (
     .clk         (clk),
     .enable      (reset | command_outstanding | store_outstanding | (state != IDLE)),
@@ -176,13 +176,16 @@ module hrc_tapstore #(
     endcase
   end
 
+  // Announce the load one cycle ahead
+  // The LMS registers a load flag for each component from this pulse, so the
+  // accumulators take the restored set at the end of RESTORE_LOAD.
   always_ff @(posedge store_clk) begin
     if (reset) begin
       state <= IDLE;
       restore_load <= 1'b0;
     end else begin
       state <= state_next;
-      restore_load <= (state_next == RESTORE_LOAD);
+      restore_load <= (state_next == RESTORE_CAPTURE || state_next == RESTORE_ZERO);
     end
   end
 
@@ -279,7 +282,7 @@ module hrc_tapstore #(
     end
   end
 
-  // Valid flags
+  // Set the valid flags
   always_ff @(posedge store_clk) begin
     if (reset) begin
       valid_flags <= 64'd0;
