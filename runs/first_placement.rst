@@ -48,6 +48,36 @@ choosing between the sum and the load value at its end. This is within the
 -50 ps allowed for the placed trial netlist, and is left for the RTL
 changes that follow the clock tree run.
 
+After the LMS change
+--------------------
+
+The tap store now announces a restore one cycle ahead, and the LMS registers
+a load flag for each component, so the load chooses between the sum and the
+restored value at the end of the accumulate (commit f033b15). The same flow,
+run by ``make test`` from a clean clone of that commit (P2, 16 minutes for
+the whole of CI), gave:
+
+=========================================  ==========  ==========
+Item                                       P1          P2
+=========================================  ==========  ==========
+Synthesized cells                          45,761      45,313
+Placed standard cells                      47,303      46,087
+Standard cell area (um\ :sup:`2`)          6,599       6,533
+SLVT share of cells                        1.16%       0.87%
+Utilization (cells, taps, macros)          53.56%      53.17%
+WNS at SS                                  -5.1 ps     -2.9 ps
+TNS at SS                                  -23.4 ps    -6.3 ps
+=========================================  ==========  ==========
+
+The restore load no longer appears among the worst paths. The worst two now
+end in the LMS: the precomputed update term (from the registered reference
+sample) and a live-tap write into an accumulator::
+
+     slack  startpoint                                 endpoint
+      -2.9  lms.reference_q[0]$_DFF_P_/QN              lms.bases[0].taps_of_basis[0].lms_tap.plus_b[21]$_DFF_P_/D
+      -2.9  lms.live_stage_data[2]$_DFFE_PP_/QN        lms.accumulator[550]$_SDFF_PP0_/D
+       0.4  fir0.imag_carry_reg[2]$_DFF_P_/QN          fir0.fir_q[23]$_DFF_P_/D
+
 Hold was not repaired at this stage, and the clock trees are not built, so
 no hold, skew or insertion figure is given.
 

@@ -40,8 +40,19 @@ clocks before the clock tree. Cells exclude taps, fill and decap.
      - 33,758 / 47,303 / 61,166
      - 4,721 / 6,599 / 8,412
 
+   * - P2
+     - f033b15
+     - placement, TAPS 2, CI run
+     - -2.9
+     - -6.3
+     - not repaired
+     - 
+     - 
+     - 46,087 (45,313 synthesized)
+     - 6,533
+
 The records:
 
 * ``size_taps.rst``: S1 and P1, the choice of ``TAPS`` = 2.
 * ``first_placement.rst``: P1 at ``TAPS`` = 2, the floorplan and the worst
-  paths.
+  paths, and P2 after the LMS accumulate was reworked.

@@ -10,30 +10,32 @@ tap sets for 64 band and LO settings are kept in on-chip memory. The block
 takes one complex sample per cycle at 1.0 GHz and is implemented flat in
 ASAP7, with eight SRAM macros, four clocks, two modes and full scan.
 
-![Placed design, run P1](doc/images/ilvaite_hrc_place.png)
+![Placed design, run P2](doc/images/ilvaite_hrc_place.png)
 
 The design is **not signed off**. It has been carried through placement;
 clock trees, routing, GDS and the full sign-off run come next.
 
 ## Targets and results
 
-Figures come from commit d5abc82 and the runs named in the last column
-(records in `runs/`). SS is 0.63 V, 100 C.
+Figures come from commit f033b15 and the runs named in the last column
+(records in `runs/`). P2 is CI's own run of that commit from a clean clone,
+and the bench figures come from sign-off's bench check in the same run. SS
+is 0.63 V, 100 C.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, samples per core cycle | 1 | 1.0 | bench `workload` |
-| Observation words per observation cycle | 1 | 1.0 | bench `workload` |
-| Chain latency | fixed, at most 12 cycles | 10, fixed | bench `workload` |
-| Placed standard cells | about 50,000 | 47,303 at `TAPS` = 2 | P1 |
-| Utilization | 54% | 53.6% | P1 |
-| Setup slack at SS, placed, ideal clocks | within 50 ps of 0 | -5.1 ps (TNS -23.4 ps) | P1 |
-| SLVT share of cells | at most 32% | 1.2% (placed) | P1 |
+| Throughput, samples per core cycle | 1 | 1.0 | P2, bench `workload` |
+| Observation words per observation cycle | 1 | 1.0 | P2, bench `workload` |
+| Chain latency | fixed, at most 12 cycles | 10, fixed | P2, bench `workload` |
+| Placed standard cells | about 50,000 | 46,087 at `TAPS` = 2 (33,758 at 1, 61,166 at 3) | P2, P1 |
+| Utilization | 54% | 53.2% | P2 |
+| Setup slack at SS, placed, ideal clocks | within 50 ps of 0 | -2.9 ps (TNS -6.3 ps) | P2 |
+| SLVT share of cells | at most 32% | 0.9% (placed) | P2 |
 | Setup and hold at SS, TT, FF, both modes | met | not measured yet | |
 | Skew within each domain at SS | 80 ps | no clock tree yet | |
 | Insertion delay at SS | 350 ps | no clock tree yet | |
 | Hold buffers | under 8% of cell area | no hold repair yet | |
-| Adaptation latency | at most 7 core cycles | 5 by design, not yet measured | |
+| Adaptation latency | at most 7 core cycles | 5 (RTL simulation) | P2, `check_adaptation_latency` |
 | Static IR drop | 3% per rail | not measured yet | |
 
 ## Status
@@ -59,8 +61,8 @@ Open:
   that the register agent never exercises). Each changes only behaviour that
   the specification leaves open or that cannot reach a port, so no test of
   the specification can catch it.
-* The worst placed path, from the tap store's restore load into the LMS
-  accumulate, is 5.1 ps short at SS.
+* The worst placed paths, into the LMS's update terms and accumulators, are
+  2.9 ps short at SS with ideal clocks.
 
 ## Using the repository
 
@@ -75,8 +77,10 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs the model tests, sign-off's lock, design, bench, coverage and mutant
-checks on the RTL, the flow through placement with its floorplan check, and
-sign-off's early run on the placed database. It takes about 15 minutes.
+checks on the RTL, the flow through placement with its floorplan check,
+sign-off's early run on the placed database, and the project's own checks
+that need only the RTL or the placed design (no unknown control output after
+reset, adaptation latency, utilization). It takes about 16 minutes.
 
 Other targets:
 
@@ -86,6 +90,7 @@ Other targets:
 | `make flow TAPS=3` | the same at another `TAPS`, in `build/flow/taps3/` |
 | `make bench` | every bench run, through `tb/run_bench.sh` |
 | `make test_early` | sign-off's early run on the placed database |
+| `make checks` | the project's own checks, each printing `PASS` or `FAIL` with its figure |
 
 `build/` holds everything that is generated. Nothing in it is committed.
 
@@ -101,4 +106,5 @@ Other targets:
 | `flow/` | the flow's stages, in OpenROAD Tcl and Python on OpenDB |
 | `signoff/` | the sign-off configuration and the specification's limits |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `scripts/` | the NCO table generator |
+| `scripts/` | the NCO table generator, and the project's own checks in `scripts/checks/` |
+| `mk/` | the make fragments for tests and checks |
