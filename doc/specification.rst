@@ -249,7 +249,10 @@ sample index, and the count C of the last marker it accepted.
   m = O + 2*((c - C) mod 2**17), after any update of O and C by that word.
 
 The count runs freely, so neither a gap in ``obs_valid`` nor a word lost to a
-full FIFO moves the pairing of later words. The origin is cleared, and set
+full FIFO moves the pairing of later words. Frame markers must come less than
+2\ :sup:`17` observation cycles apart, because the difference of counts is
+taken modulo 2\ :sup:`17`. Words further from the last marker are paired
+with the wrong samples. The origin is cleared, and set
 again at the next marker, when adaptation is enabled, when ``ALIGN_DELAY`` is
 written, and after a core or an observation reset. Setting is allowed only
 once at least D + ``TAPS`` + 15 samples have been written since the later of
@@ -295,7 +298,8 @@ moves a tap. A word makes no update at all when:
 * ``CTRL.ADAPT_EN`` is low, or no origin is set;
 * its paired sample m entered the block before the sixteenth sample after
   the end of the last restore;
-* a tap store operation is in progress.
+* a save or a restore is in progress (an access to the stored window does
+  not stop updates, because it never touches the live taps).
 
 The adaptation latency is 5 core cycles, from the cycle in which the FIFO
 read data is valid to the edge at which every tap accumulator that the word

@@ -36,6 +36,7 @@ module hrc_align #(
 
   logic [16:0] fifo_count;
   logic [16:0] delta;
+  logic [16:0] delta_less;
 
   logic        word_valid;
   logic        word_marker;
@@ -52,6 +53,7 @@ module hrc_align #(
   logic [31:0] lag;
   logic [1:0]  run_length;
   logic        run_above;
+  logic        stepped;
 
   logic [17:0] delta2;
   logic [31:0] predicted;
@@ -105,8 +107,11 @@ module hrc_align #(
   assign clear = !adapt_active || (toggle_seen != toggle_previous) || observation_reset;
 
   // Count distance from the marker count that holds after this edge
+  // The distance less one has its own adder, and it reads minus one when
+  // the counts are equal.
   assign fifo_count = fifo_word[44:28];
   assign delta = fifo_count - count_next;
+  assign delta_less = fifo_count + ~count_next;
 
   // Register the word
   always_ff @(posedge clk) begin
@@ -123,7 +128,7 @@ module hrc_align #(
     word_obs_i <= fifo_word[13:0];
     word_obs_q <= fifo_word[27:14];
     word_delta <= delta;
-    word_delta_less <= {1'b0, delta} - 18'd1;
+    word_delta_less <= {fifo_count == count_next, delta_less};
     word_sampled <= input_index + 32'd1 - {22'b0, delay};
     word_sampled_next <= input_index[9:0] + 10'd2 - delay;
   end
@@ -191,15 +196,21 @@ module hrc_align #(
       lag <= 32'd0;
       run_length <= 2'd0;
       run_above <= 1'b0;
+      stepped <= 1'b0;
       origin_steps <= 16'd0;
     end else begin
       origin_set <= !clear && (origin_set || setting);
       origin_index <= origin_next;
       marker_count <= count_next;
       lag <= lag_next;
+      stepped <= step_up || step_down;
+      if (setting) begin
+        origin_steps <= 16'd0;
+      end else if (stepped) begin
+        origin_steps <= origin_steps + 16'd1;
+      end
       if (setting) begin
         run_length <= 2'd0;
-        origin_steps <= 16'd0;
       end else if (predicting) begin
         if (step_up || step_down || !(above || below)) begin
           run_length <= 2'd0;
@@ -208,9 +219,6 @@ module hrc_align #(
         end else begin
           run_length <= 2'd1;
           run_above <= above;
-        end
-        if (step_up || step_down) begin
-          origin_steps <= origin_steps + 16'd1;
         end
       end
     end
