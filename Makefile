@@ -3,7 +3,7 @@
 TAPS ?= 2
 NUM_CORES ?= 8
 FLOW_DIR ?= build/flow$(if $(filter-out 2,$(TAPS)),/taps$(TAPS))
-export TAPS FLOW_DIR
+export TAPS FLOW_DIR NUM_CORES
 export TMPDIR = /tmp
 
 .DEFAULT_GOAL := flow
@@ -31,7 +31,7 @@ LIB_DATE_INVBUF = 220122
 LIB_DATE_OA = 211120
 LIB_DATE_SEQ = 220123
 LIB_DATE_SIMPLE = 211120
-LIBS = $(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(FLOW_DIR)/lib/asap7sc7p5t_$(group)_$(flavour)_SS.lib))
+LIBS = $(foreach corner,SS FF,$(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(FLOW_DIR)/lib/asap7sc7p5t_$(group)_$(flavour)_$(corner).lib)))
 
 $(FLOW_DIR)/lib/asap7sc7p5t_%.lib:
 	@mkdir -p $(@D)
@@ -50,7 +50,7 @@ scan: $(FLOW_DIR)/2_6_scan.odb $(REPORT_DIR)/sdc_func.txt $(REPORT_DIR)/sdc_shif
 global_place: $(FLOW_DIR)/3_1_global_place.odb
 place: $(FLOW_DIR)/3_place.odb $(REPORT_DIR)/3_place.png
 check_floorplan: $(REPORT_DIR)/floorplan_check.txt
-flow: place check_floorplan
+flow: place check_floorplan stitch cts final gds
 
 PYTHON_STAGE = flow/flow_settings.py $(SETTINGS)
 
@@ -108,13 +108,66 @@ $(REPORT_DIR)/scan_check.txt: flow/check_floorplan.py $(PYTHON_STAGE) $(FLOW_DIR
 stitch: $(FLOW_DIR)/3_3_scan.odb $(REPORT_DIR)/scan_check.txt sdc_func sdc_shift
 sdc_func sdc_shift: sdc_%: $(REPORT_DIR)/sdc_%.txt $(REPORT_DIR)/sdc_%_stitched.txt
 
+# Clock trees, then repair at both corners
+.PHONY: cts clock_tree
+cts: $(FLOW_DIR)/4_cts.odb
+clock_tree: $(FLOW_DIR)/4_1_cts.odb
+
+$(FLOW_DIR)/4_0_trunk.odb: flow/clock_trunk.py $(PYTHON_STAGE) $(FLOW_DIR)/3_3_scan.odb
+	$(OPENROAD_PYTHON) flow/clock_trunk.py 2>&1 | tee $(LOG_DIR)/4_0_trunk.log
+
+$(FLOW_DIR)/4_1_cts.odb: flow/cts.tcl flow/common.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/4_0_trunk.odb | $(LIBS)
+	$(OPENROAD) -log $(LOG_DIR)/4_1_cts.log flow/cts.tcl
+
+$(FLOW_DIR)/4_cts.odb: flow/cts_repair.tcl flow/common.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/4_1_cts.odb | $(LIBS)
+	$(OPENROAD) -log $(LOG_DIR)/4_2_cts_repair.log flow/cts_repair.tcl
+
+# Routing and the final database
+.PHONY: global_route route final gds
+global_route: $(FLOW_DIR)/5_1_grt.odb
+route: $(FLOW_DIR)/5_2_route.odb
+final: $(FLOW_DIR)/6_final.odb $(REPORT_DIR)/6_final.png
+gds: $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/5_1_grt.odb: flow/global_route.tcl flow/common.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/4_cts.odb | $(LIBS)
+	$(OPENROAD) -log $(LOG_DIR)/5_1_grt.log flow/global_route.tcl
+
+$(FLOW_DIR)/5_2_route.odb: flow/detail_route.tcl $(SETTINGS) $(FLOW_DIR)/5_1_grt.odb
+	$(OPENROAD) -log $(LOG_DIR)/5_2_route.log flow/detail_route.tcl
+
+$(FLOW_DIR)/6_final.odb: flow/final.tcl flow/common.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/5_2_route.odb | $(LIBS)
+	$(OPENROAD) -log $(LOG_DIR)/6_final.log flow/final.tcl
+
+$(REPORT_DIR)/6_final.png: flow/picture.py $(PYTHON_STAGE) $(FLOW_DIR)/6_final.odb
+	$(OPENROAD_PYTHON) flow/picture.py $(FLOW_DIR)/6_final.odb $@ 2>&1 | tee $(LOG_DIR)/picture_final.log
+
+# GDS from the final DEF and the kit's cell layouts. The fakeram and fakeregfile macros ship no
+# layout, so their cells are allowed to stay empty.
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_128x64 fakeregfile_128x64 fakeregfile_32x46,$(KIT_DIR)/lef/$(macro).lef)
+KIT_GDS = $(foreach flavour,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+# The layer file names its LEFs relative to the DEF's folder, or the stream loses its vias
+$(FLOW_DIR)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(KIT_LEFS) --reference-dir $(FLOW_DIR)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram7_.*|fakeregfile_.*' klayout -zz -rd design_name=ilvaite_hrc \
+	  -rd in_def=$(FLOW_DIR)/6_final.def -rd in_files="$(KIT_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/6_gds.log
+
 # Sign-off's early check of the constraints and taps on the placed design
 .PHONY: early
 early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/ilvaite_hrc.toml --early $(FLOW_DIR)/3_place.odb
 
 clean_flow:
-	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.v $(LOG_DIR) $(REPORT_DIR)
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.v $(FLOW_DIR)/*.def $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.gds \
+	  $(FLOW_DIR)/klayout.lyt $(LOG_DIR) $(REPORT_DIR)
 
 include mk/test.mk
 include mk/checks.mk

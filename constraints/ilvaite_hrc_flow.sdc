@@ -70,6 +70,12 @@ set_input_delay {*}$scan_arrival -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$scan_arrival -max 4000 [get_ports scan_out*]
 set_output_delay {*}$scan_arrival -min 0 [get_ports scan_out*]
 
+# The scan ports are also timed against clk_core in functional mode, with the DFE and DAC budgets
+set_input_delay {*}$core_arrival -max 400 -add_delay [get_ports scan_in*]
+set_input_delay {*}$core_arrival -min 0 -add_delay [get_ports scan_in*]
+set_output_delay {*}$core_arrival -max 500 -add_delay [get_ports scan_out*]
+set_output_delay {*}$core_arrival -min 0 -add_delay [get_ports scan_out*]
+
 # scan_mode selects the clock ahead of every register, so its delay takes no reference pin
 set_input_delay -clock scan_clk -max 4000 [get_ports scan_mode]
 set_input_delay -clock scan_clk -min 0 [get_ports scan_mode]

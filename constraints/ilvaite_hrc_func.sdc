@@ -60,6 +60,16 @@ set_input_delay {*}$cfg_arrival -min 0 [get_ports axi_* -filter "direction == in
 set_output_delay {*}$cfg_arrival -max 1100 [get_ports axi_* -filter "direction == output"]
 set_output_delay {*}$cfg_arrival -min 0 [get_ports axi_* -filter "direction == output"]
 
+# Scan chain inputs. In functional mode scan_in reaches only the SI pins of the chains' first flops,
+# which ignore it, but OpenSTA times SI whatever SE holds. It takes the DFE input budget.
+set_input_delay {*}$core_arrival -max 400 [get_ports scan_in*]
+set_input_delay {*}$core_arrival -min 0 [get_ports scan_in*]
+
+# Scan chain outputs. In functional mode scan_out shows the last clk_core flop of its chain and nothing
+# samples it. It takes the DAC output budget so that the port and its buffer stay timed.
+set_output_delay {*}$core_arrival -max 500 [get_ports scan_out*]
+set_output_delay {*}$core_arrival -min 0 [get_ports scan_out*]
+
 # The reset pins are asynchronous and reach only the first two stages of their reset synchronizers,
 # so their assertion is bounded at one core period.
 set_max_delay 1000 -from [get_ports {rst_core_n rst_cfg_n rst_obs_n}]

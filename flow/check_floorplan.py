@@ -173,7 +173,7 @@ family = flow.value("scan_flop_family")
 registers = [inst for inst in cells if re.match(r"(DFF|SDF|DHL|DLL)", inst.getMaster().getName())]
 scan_flops = [inst for inst in registers if inst.getMaster().getName().startswith(family)]
 plain = [inst.getName() for inst in registers
-         if not inst.getMaster().getName().startswith((family, "DFFASRHQN"))]
+         if not inst.getMaster().getName().startswith((family, "DFFASRHQN", flow.value("lockup_latch")))]
 check(not plain, f"{len(scan_flops)} scan flops, {len(plain)} other registers without scan")
 scan_enable = block.findBTerm(flow.value("scan_enable_port")).getNet()
 
@@ -209,6 +209,7 @@ if not stitched:
 else:
     on_chain = {}
     lengths = []
+    latches = 0
     for bterm in outputs:
         length = 0
         net, _ = source_net(bterm.getNet())
@@ -217,17 +218,20 @@ else:
             if not drivers:
                 break
             inst = drivers[0].getInst()
-            if inst.getName() in on_chain or inst.findITerm("SI") is None:
+            lockup = inst.getMaster().getName().startswith("DLL")
+            if inst.getName() in on_chain or (inst.findITerm("SI") is None and not lockup):
                 break
             on_chain[inst.getName()] = bterm.getName()
             length += inst.getMaster().getName().startswith(family)
-            net, _ = source_net(inst.findITerm("SI" if inst.findITerm("SI") else "D").getNet())
+            latches += lockup
+            net, _ = source_net(inst.findITerm("D" if lockup else "SI").getNet())
         starts = [b.getName() for b in net.getBTerms()]
         check(bool(starts) and starts[0].startswith("scan_in"), f"{bterm.getName()}: chain of {length} flops from {starts[0] if starts else 'nothing'}")
         lengths.append(length)
     missing = [inst.getName() for inst in scan_flops if inst.getName() not in on_chain]
     check(not missing, f"every scan flop on a chain ({len(missing)} are not)")
     check(len(lengths) == 12 and max(lengths) - min(lengths) <= 1, f"12 chains within one flop: {lengths}")
+    check(True, f"{latches} lockup latches on the chains")
 
 if len(sys.argv) > 2:
     with open(sys.argv[2], "w") as output:

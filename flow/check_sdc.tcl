@@ -5,13 +5,15 @@ source flow/common.tcl
 set_thread_count $threads
 set mode $::env(MODE)
 
-# Load the scan netlist
-read_libraries $synth_corner $place_flavours
-read_db $flow_dir/2_6_scan.odb
+# Load the scan netlist, or the stitched one once the chains exist
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "2_6_scan"}]
+set suffix [expr {$stage eq "2_6_scan" ? "" : "_stitched"}]
+read_libraries $synth_corner $repair_flavours
+read_db $flow_dir/$stage.odb
 
 # Read the mode's SDC and hold it to its ports and endpoints
 read_constraints constraints/ilvaite_hrc_$mode.sdc
-check_constraints constraints/ilvaite_hrc_$mode.sdc $flow_dir/reports/sdc_$mode.txt
+check_constraints constraints/ilvaite_hrc_$mode.sdc $flow_dir/reports/sdc_$mode$suffix.txt
 puts "check_sdc: $mode constraints clean"
 
 # In shift mode every scan flop must receive scan_clk
@@ -27,7 +29,7 @@ if {$mode eq "shift"} {
       lappend missing [get_full_name $pin]
     }
   }
-  set output [open $flow_dir/reports/scan_clocks.txt w]
+  set output [open $flow_dir/reports/scan_clocks$suffix.txt w]
   puts $output "scan flops: [llength $scan_clock_pins]"
   puts $output "scan flops without scan_clk: [llength $missing]"
   foreach pin $missing {

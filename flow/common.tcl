@@ -91,3 +91,121 @@ proc check_constraints {sdc report {flags {-unconstrained_endpoints -no_clock -l
     error "$sdc: [llength $failures] constraint faults, see $report"
   }
 }
+
+# Read the cells at the slow and the fast corner, the macros' typical views at both
+proc read_corner_libraries {flavours} {
+  source $::platform_dir/liberty_suppressions.tcl
+  define_corners $::slow_corner $::fast_corner
+  foreach corner [list $::slow_corner $::fast_corner] {
+    foreach lib [concat [cell_libs $corner $flavours] $::macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc slack {corner side} {
+  sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]
+}
+
+proc negative_slack {corner side} {
+  sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]
+}
+
+# Clock insertion and skew of each functional domain at one corner, from the registers' clock pins
+proc clock_figures {corner} {
+  set figures {}
+  foreach {name pins} [::clock_arrival::latencies] {
+    if {$name eq "scan_clk"} {
+      continue
+    }
+    set times {}
+    dict for {pin corners} $pins {
+      if {[dict exists $corners $corner]} {
+        lappend times [sta::time_sta_ui [dict get $corners $corner]]
+      }
+    }
+    dict set figures $name [list [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+  return $figures
+}
+
+# Write one stage's figures to a report and the log
+proc stage_report {stage {extra {}}} {
+  set block [ord::get_db_block]
+  set core_area [expr {[ord::dbu_to_microns [[$block getCoreArea] dx]] * [ord::dbu_to_microns [[$block getCoreArea] dy]]}]
+  set cells 0
+  set cell_area 0.0
+  set macro_area 0.0
+  set fixed_area 0.0
+  set slvt 0
+  set hold_buffers 0
+  set hold_area 0.0
+  set clock_buffers 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      set fixed_area [expr {$fixed_area + $area}]
+    } else {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+      if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+      }
+      if {[string match hold* [$inst getName]]} {
+        incr hold_buffers
+        set hold_area [expr {$hold_area + $area}]
+      }
+      if {[regexp {^(clkbuf|clkload|clock_)} [$inst getName]]} {
+        incr clock_buffers
+      }
+    }
+  }
+  set rows [list \
+    "standard cells (no taps, fill, decap)" $cells %d \
+    "standard cell area (um2)" $cell_area %.1f \
+    "SLVT share of cells (%)" [expr {100.0 * $slvt / $cells}] %.2f \
+    "utilization, cells and macros (%)" [expr {100 * ($cell_area + $macro_area) / $core_area}] %.2f \
+    "clock tree cells" $clock_buffers %d \
+    "hold buffers" $hold_buffers %d \
+    "hold buffer area (um2)" $hold_area %.1f \
+    "hold buffer share of cell area (%)" [expr {100 * $hold_area / $cell_area}] %.2f \
+    "setup WNS at $::slow_corner (ps)" [slack $::slow_corner max] %.1f \
+    "setup TNS at $::slow_corner (ps)" [negative_slack $::slow_corner max] %.1f \
+    "hold WNS at $::fast_corner (ps)" [slack $::fast_corner min] %.1f \
+    "hold TNS at $::fast_corner (ps)" [negative_slack $::fast_corner min] %.1f \
+    "hold WNS at $::slow_corner (ps)" [slack $::slow_corner min] %.1f]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    dict for {name figure} [clock_figures $::slow_corner] {
+      lassign $figure count early late
+      lappend rows "$name registers" $count %d \
+        "$name insertion at $::slow_corner, min and max (ps)" "[format %.1f $early] [format %.1f $late]" %s \
+        "$name skew at $::slow_corner (ps)" [expr {$late - $early}] %.1f
+    }
+  }
+  lappend rows {*}$extra
+  set output [open $::flow_dir/reports/$stage.txt w]
+  foreach {label value format} $rows {
+    puts $output [format "%-44s $format" $label $value]
+    puts [format "$stage: %-44s $format" $label $value]
+  }
+  close $output
+}
+
+# Run global routing and return the overflow from its summary. An incremental run prints no summary,
+# so the congested cells in its report are counted instead.
+proc routed_overflow {report args} {
+  file delete $report
+  utl::teeStringBegin
+  global_route -congestion_report_file $report {*}$args
+  set log [utl::teeStringEnd]
+  if {[regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s+/\s+\d+\s+/\s+(\d+)} $log -> overflow]} {
+    return $overflow
+  }
+  if {[file exists $report]} {
+    return [regexp -all {violation type} [read [open $report]]]
+  }
+  return 0
+}

@@ -1,4 +1,4 @@
-# Placement picture
+# Layout picture
 
 import os
 import struct
@@ -6,6 +6,7 @@ import sys
 import zlib
 
 import numpy
+import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from flow_settings import Flow
@@ -71,6 +72,44 @@ for inst in block.getInsts():
         fill(box, colours["buffer"])
     else:
         fill(box, colours["logic"])
+
+# Draw the signal and clock wires of a routed design over the cells, upper layers last
+layer_colours = {
+    "M2": (150, 200, 150),
+    "M3": (120, 170, 220),
+    "M4": (230, 190, 90),
+    "M5": (200, 120, 200),
+    "M6": (230, 80, 60),
+    "M7": (60, 60, 60),
+}
+segments = {name: [] for name in layer_colours}
+for net in block.getNets():
+    wire = net.getWire()
+    if wire is None or net.getSigType() in ("POWER", "GROUND"):
+        continue
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    previous = None
+    operation = decoder.next()
+    while operation != odb.dbWireDecoder.END_DECODE:
+        if operation in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+            layer = decoder.getLayer().getName()
+            previous = None
+        elif operation in (odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
+            layer = decoder.getLayer().getName()
+        elif operation in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint()[:2]
+            if previous is not None and layer in segments:
+                segments[layer].append((previous, point))
+            previous = point
+        operation = decoder.next()
+routed = sum(len(found) for found in segments.values())
+for name, colour in layer_colours.items():
+    for (x0, y0), (x1, y1) in segments[name]:
+        fill((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)), colour)
+if routed:
+    print(f"picture: {routed} wire segments drawn")
 
 # Draw the pins, clamped to the die
 half = int(1.0 * micron)

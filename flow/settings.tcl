@@ -4,7 +4,7 @@
 set design ilvaite_hrc
 set taps [expr {[info exists ::env(TAPS)] ? $::env(TAPS) : 2}]
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
-set threads 8
+set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 
 # Kit
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -102,6 +102,19 @@ set via_cut_pitch_m6_m7 {0.08 0.08}
 # Scan
 set scan_flop_family SDFH
 set scan_enable_port scan_en
+set scan_chains 12
+set scan_column_width 4.0
+set lockup_latch DLLx1_ASAP7_75t_L
+set scan_in_buffer BUFx2_ASAP7_75t_L
+set synchronizer_first_stage {*_sync.first_stage*}
+
+# Domain roots, whose clock gates and buffers belong to them. Chains visit the domains in this order,
+# so every chain that holds clk_core flops ends on one.
+set clock_roots {
+  clk_cfg  cfg_clock_mux.select_gate
+  clk_obs  obs_clock_mux.select_gate
+  clk_core core_clock_mux.select_gate
+}
 
 # Placement, with SLVT open to setup repair alone
 set place_flavours {LVT RVT}
@@ -111,3 +124,39 @@ set place_density 0.60
 set setup_margin 0
 set top_routing_layer M7
 set bottom_routing_layer M2
+# Clocks stay on M4 and above. Routed on M2 to M7 the trees read up to 95 ps late and 100 ps skewed
+# at global route against their M5 estimate, and on M4 to M7 up to 50 ps late and 61 ps skewed.
+set bottom_clock_layer M4
+
+# Corners for repair after the tree
+set slow_corner SS
+set fast_corner FF
+
+# Clock trees. The clk_core trunk runs from the root at the west pin to mid-strip, the quarter
+# points and the eighth points, where its four taps feed local trees. Clock buffers are SLVT, which
+# takes about 15% off the insertion delay for 3% of the cells.
+set trunk_levels 3
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set tap_buffer BUFx12f_ASAP7_75t_SL
+set ungated_buffer BUFx12f_ASAP7_75t_SL
+set trunk_minimum_tree 20
+set trunk_rule {M5:M7 *2}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_wire_layer M5
+set macro_clock_pins {clk wclk rclk}
+set macro_clock_buffer BUFx8_ASAP7_75t_SL
+set clock_delay_buffer BUFx2_ASAP7_75t_SL
+set clock_delay_step 16
+set clock_delay_rounds 3
+
+# Timing repair after the tree. The hold margin covers the 6 ps by which the flow's fast corner read
+# better than sign-off's on earlier blocks.
+set hold_margin 8
+set hold_buffer_percent 8
+
+# Routing
+set routing_adjustment 0.15
+set detailed_route_iterations 64
+# Fill after routing takes no decap, whose M1 shapes can break spacing to the wires already there
+set fill_cells [concat {*}[lmap flavour {L R SL} { list FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour }]]

@@ -66,3 +66,9 @@ output_ns = [0.0, 4.0]
 name = "dac_*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
+
+# Lockup latches on the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a DLLx1 lockup latch sits at each change of clock domain on a scan chain, so that shift holds across the domains' skew"

@@ -77,7 +77,8 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs the model tests, sign-off's lock, design, bench, coverage and mutant
-checks on the RTL, the flow through placement with its floorplan check,
+checks on the RTL, the flow through placement (`make place`) with its
+floorplan check,
 sign-off's early run on the placed database, and the project's own checks
 that need only the RTL or the placed design (no unknown control output after
 reset, adaptation latency, utilization). It takes about 16 minutes.
@@ -86,8 +87,9 @@ Other targets:
 
 | Command | What it does |
 |---|---|
-| `make flow` | synthesis to placement in `build/flow/`, with the floorplan check |
-| `make flow TAPS=3` | the same at another `TAPS`, in `build/flow/taps3/` |
+| `make place` | synthesis to placement in `build/flow/` |
+| `make flow` | the whole flow to the routed database and GDS (about two hours on 8 threads; stages in `flow/README.md`) |
+| `make place TAPS=3` | placement at another `TAPS`, in `build/flow/taps3/` |
 | `make bench` | every bench run, through `tb/run_bench.sh` |
 | `make test_early` | sign-off's early run on the placed database |
 | `make checks` | the project's own checks, each printing `PASS` or `FAIL` with its figure |

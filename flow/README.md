@@ -1,0 +1,84 @@
+# Ilvaite-HRC physical flow
+
+The flow takes `ilvaite_hrc` from the RTL to a routed database and a GDS in ASAP7. The block is a
+strip of 263.52 x 69.12 um (core 259.2 x 64.8 um) with eight macros, about 51,000 standard cells and
+four clocks. Every stage is a make target that writes one database into `build/flow/`, and
+`flow/settings.tcl` holds the settings of every stage. You run the whole flow with `make`. It takes
+about two hours on 8 threads, and half of that is detailed routing.
+
+## Stages
+
+| Target | Database | Script | Work |
+|---|---|---|---|
+| `synth` | `1_synth.v` | `synth.tcl` | Yosys at SS, LVT and RVT |
+| `floorplan`, `pdn` | `2_4_tapcell.odb`, `2_5_pdn.odb` | `floorplan.tcl`, `macros.py`, `pins.py`, `tapcell.tcl`, `pdn.tcl` | outline, macro rows, pins, taps, grid |
+| `scan` | `2_6_scan.odb` | `scan_swap.py` | every functional flop becomes an `SDFHx*` |
+| `place` | `3_place.odb` | `global_place.tcl`, `place.tcl` | placement, port buffers, repair with ideal clocks |
+| `stitch` | `3_3_scan.odb` | `scan_stitch.py` | twelve chains, lockup latches, mode checks |
+| `clock_tree` | `4_0_trunk.odb`, `4_1_cts.odb` | `clock_trunk.py`, `cts.tcl` | clk_core trunk, local trees, balancing |
+| `cts` | `4_cts.odb` | `cts_repair.tcl` | setup repair at SS, hold repair at FF |
+| `global_route` | `5_1_grt.odb` | `global_route.tcl` | global routing, repair on the routes |
+| `route` | `5_2_route.odb` | `detail_route.tcl` | detailed routing |
+| `final` | `6_final.odb`, `.def`, `.v`, `.spef` | `final.tcl` | fill, extraction, final report |
+| `gds` | `6_final.gds` | KLayout `def2stream.py` | stream-out with the kit's cell layouts |
+
+Each stage writes its figures to `build/flow/reports/STAGE.txt`: cell count and area, utilization,
+SLVT share, hold buffers, setup WNS and TNS at SS, hold WNS at FF and SS, and the insertion delay and
+skew of each functional clock. The routing stages add the overflow, the router's DRC markers and the
+antenna count. `reports/6_final.png` is a picture of the routed block.
+
+Make remakes every later stage when `settings.tcl` or an RTL file changes. To rerun one stage on an
+existing netlist, you can name the netlist as old, for example `make -o build/flow/1_synth.v cts`.
+
+## Scan chains
+
+`scan_stitch.py` orders the scan flops in columns 4 um wide, up one column and down the next from
+west to east, and cuts the order into twelve chains whose lengths differ by one flop at most. Inside
+a chain the flops are grouped by domain in the order clk_cfg, clk_obs, clk_core, so a chain changes
+domain at most twice and ends on a clk_core flop wherever it holds one. A `DLLx1_ASAP7_75t_L` latch,
+clocked by the flop ahead of it, is placed at each change of domain. A group never ends on the first
+stage of a synchronizer, because that flop would then feed a latch or `scan_out`.
+
+`SDFHx1` stores the inverse of SI and shows it on QN, so each flop inverts the shifted data and the
+latch does not. The chain report (`reports/scan_chains.txt`) gives the parity of each chain: chains of
+452 flops pass the data unchanged and chains of 451 invert it. The `scan_in` ports get a buffer at the
+pin, and the port buffers of `scan_out` are freed from their tie cells and driven by the chain ends.
+
+In functional mode `scan_in` and `scan_out` are timed against clk_core with the DFE and DAC budgets,
+because OpenSTA times SI whatever SE holds. `make sdc_func sdc_shift` checks both modes on the swapped
+and on the stitched netlist.
+
+## Clock trees
+
+clk_core runs on a trunk from the root at the west pin to mid-strip, then to the quarter points and
+to four taps at the eighth points (x = 34.6, 99.4, 164.2 and 229.0 um), all at y = 31.86 um, the
+height nearest the middle that clears the macros. The wire from the root is the same to every tap.
+Each tap drives the ungated flops of its quarter through a buffer of their own, and one copy of
+every clock gate that has flops in that quarter. The copies keep the enable and test enable of their
+gate. `clock_tree_synthesis -clk_nets` then builds a local tree under each of these nets, and whole
+trees for clk_cfg and clk_obs.
+
+The local trees are balanced afterwards: the mean latency of each is brought up to that of the
+latest by `BUFx2_ASAP7_75t_SL` delay buffers (about 16 ps each at SS) at its root. clk_cfg is timed
+with clk_core, so its root is delayed until its mean latency reaches that of clk_core. clk_obs is
+delayed alike, because every domain runs on scan_clk in shift mode. Each macro clock pin gets a
+`BUFx8` beside the pin, fed from the level above the nearest leaf of its own tree.
+
+The trees use SLVT buffers and are estimated with M5 wire parasitics. At global route, trees routed
+on M2 to M7 read up to 95 ps later than the estimate with 100 ps of skew, and trees on M4 to M7 up
+to 50 ps later with 61 ps of skew, so clocks are routed on M4 to M7.
+
+## Timing repair and routing
+
+Repair after the tree reads the SS and FF corners together. Setup is repaired with SLVT allowed, and
+hold with a margin of 8 ps on top of the 8 ps of hold uncertainty. The flow SDC leaves `scan_en` free,
+so shift paths and the paths between domains, which all run on scan_clk in shift mode, get hold
+buffers too. Repair is run again on the global routes.
+
+Global routing uses M2 to M7 with a capacity adjustment of 0.15. The non-default rules of the trunk
+and of the tree roots are taken off before global routing, because their double tracks overflowed M6
+in the 14 um gap between the FIFO and the first reference bank. ASAP7 has no antenna rules and no
+diode cell, so `check_antennas` is run and no repair.
+
+The final stage places `FILLER` cells only, since decap added after routing can break spacing to the
+wires. The fakeram and fakeregfile macros ship no layout and stay empty in the GDS.
