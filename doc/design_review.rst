@@ -55,7 +55,7 @@ First review
      - serious
      - A clock spine fed from the west reaches the east taps about 90 ps after the west ones, against a skew limit of 80 ps.
      - One-dimensional H-tree on M6 with equal wire to every tap, matching delay under ungated taps, ``clk_cfg`` matched to the balanced ``clk_core`` insertion.
-     - The clock tree run that follows placement (not yet made).
+     - Clock tree run R1: the trunk was built, and clk_core showed 79.3 ps of skew and at most 302 ps of insertion at SS on the extracted routed database. R1 was exploratory, and the pass that closes timing must confirm it.
    * - 8
      - moderate
      - The count was of valid samples, so a gap of 10 cycles moved every later word of the frame by 20 samples.

@@ -78,6 +78,19 @@ sample) and a live-tap write into an accumulator::
       -2.9  lms.live_stage_data[2]$_DFFE_PP_/QN        lms.accumulator[550]$_SDFF_PP0_/D
        0.4  fir0.imag_carry_reg[2]$_DFF_P_/QN          fir0.fir_q[23]$_DFF_P_/D
 
+P3 is CI's run of commit d0b67ea, which adds the aligner's shorter word and
+step paths and the flow's settings for the later stages. It placed 46,511
+cells at 53.3% utilization (SLVT 0.92%), with WNS -8.1 ps and TNS -12.1 ps
+at SS. The worst path is now in the third-harmonic rotator::
+
+     slack  startpoint                                 endpoint
+      -8.1  basis.rotator3.real_sum_reg[3]$_DFF_P_/QN  basis.basis1_i[0]$_SDFF_PP1_/D
+      -3.6  basis.rotator3.real_sum_reg[3]$_DFF_P_/QN  basis.basis1_i[9]$_DFF_P_/D
+      -0.5  lms.live_stage_data[1]$_DFFE_PP_/QN        lms.accumulator[430]$_SDFF_PP0_/D
+
+The placed count moves by a few hundred cells between these runs, which is
+far from changing the choice of ``TAPS``.
+
 Hold was not repaired at this stage, and the clock trees are not built, so
 no hold, skew or insertion figure is given.
 

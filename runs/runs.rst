@@ -51,8 +51,32 @@ clocks before the clock tree. Cells exclude taps, fill and decap.
      - 46,087 (45,313 synthesized)
      - 6,533
 
+   * - P3
+     - d0b67ea
+     - placement, TAPS 2, CI run
+     - -8.1
+     - -12.1
+     - not repaired
+     - 
+     - 
+     - 46,511
+     - 6,561
+   * - R1
+     - none (mixed)
+     - GDS, exploratory
+     - -83.6
+     - -5,452
+     - -50.8 ps at FF
+     - 0
+     - 0
+     - 51,859
+     - 7,085
+
 The records:
 
 * ``size_taps.rst``: S1 and P1, the choice of ``TAPS`` = 2.
 * ``first_placement.rst``: P1 at ``TAPS`` = 2, the floorplan and the worst
-  paths, and P2 after the LMS accumulate was reworked.
+  paths, P2 after the LMS accumulate was reworked, and P3 with the
+  aligner change and the flow's later stages in place.
+* ``first_route.rst``: R1, the first pass to GDS, with its clock trees, the
+  failures it showed and what the next pass must change.
