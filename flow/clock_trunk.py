@@ -70,8 +70,10 @@ report.append(f"trunk at y {flow.microns(trunk_y):.3f} um, points at x "
               + " ".join(f"{flow.microns(x):.1f}" for x in positions))
 
 
+# Name each buffer apart from the net it drives, since a netlist keeps the two
+# in one name space
 def add_buffer(master, name, x, y, input_net, output_name):
-    inst = odb.dbInst_create(block, master, name)
+    inst = odb.dbInst_create(block, master, f"{name}_buffer")
     output = odb.dbNet_create(block, output_name)
     output.setSigType("CLOCK")
     inst.findITerm("A").connect(input_net)
@@ -164,7 +166,7 @@ for tap, net in enumerate(tap_nets):
     gate_count = sum(1 for iterm in net.getITerms() if iterm.isInputSignal()) - 1
     local = sum(1 for iterm in local_nets[tap].getITerms() if iterm.isInputSignal())
     report.append(f"tap {tap}: {local} ungated sinks, {gate_count} clock gates")
-if any(iterm.isInputSignal() and iterm.getInst().getName() != "clock_trunk_root" for iterm in root_net.getITerms()):
+if any(iterm.isInputSignal() and iterm.getInst().getName() != "clock_trunk_root_buffer" for iterm in root_net.getITerms()):
     flow.fail("sinks are left on the root net")
 
 # Legalize the new cells, then hold the trunk in place

@@ -115,7 +115,7 @@ foreach {iterm net} $macro_clocks {
     set best [[$leaf_driver findITerm A] getNet]
   }
   set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] clock_macro_$macro_count]
-  set output [odb::dbNet_create $block clock_macro_$macro_count]
+  set output [odb::dbNet_create $block clock_macro_net_$macro_count]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $output
@@ -183,7 +183,7 @@ proc delay_clock_net {net count} {
   set location [lmap value [[net_driver $net] getLocation] { ord::dbu_to_microns $value }]
   for {set index 0} {$index < $count} {incr index} {
     set name clock_delay_[incr ::delay_count]
-    insert_buffer -buffer_cell $::clock_delay_buffer -net [$net getName] -location $location -buffer_name $name -net_name $name
+    insert_buffer -buffer_cell $::clock_delay_buffer -net [$net getName] -location $location -buffer_name $name -net_name ${name}_net
   }
 }
 set delay_count 0
