@@ -9,6 +9,9 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).parent))
+from check_common import finish
+
 CHECK = "scan_shift"
 CHAINS = 12
 BENCH = Path(__file__).with_name("scan_shift_tb.sv")
@@ -18,14 +21,6 @@ EXTRA_CYCLES = 100
 
 class ChainError(Exception):
     pass
-
-
-def finish(check_dir, passed, figure, reason=""):
-    line = " ".join(part for part in ("PASS" if passed else "FAIL", CHECK, figure, reason) if part)
-    check_dir.mkdir(parents=True, exist_ok=True)
-    (check_dir / f"{CHECK}.txt").write_text(line + "\n")
-    print(line, flush=True)
-    sys.exit(0 if passed else 1)
 
 
 # Copy the kit's RVT models, and its empty models of tap, fill and decap cells, for every flavour the
@@ -128,25 +123,25 @@ def main():
     # Build the cell models
     print(f"{CHECK}: reading {options.netlist}", flush=True)
     if not options.netlist.is_file():
-        finish(options.check_dir, False, "none", f"{options.netlist} is missing")
+        finish(CHECK, options.check_dir, False, "none", f"{options.netlist} is missing")
     macro_files = [options.models / f"{macro}.sv" for macro in options.macros.split(",")]
     missing = [str(path) for path in macro_files if not path.is_file()]
     if missing:
-        finish(options.check_dir, False, "none", f"missing macro models: {' '.join(missing)}")
+        finish(CHECK, options.check_dir, False, "none", f"missing macro models: {' '.join(missing)}")
     try:
         model_files, outputs = build_models(kit_dir, work_dir / "models")
     except OSError as error:
-        finish(options.check_dir, False, "none", f"kit models can't be read: {error}")
+        finish(CHECK, options.check_dir, False, "none", f"kit models can't be read: {error}")
     outputs.update(macro_outputs(path) for path in macro_files)
 
     # Map every net to its driver
     try:
         instances, aliases = read_netlist(options.netlist, options.top)
     except (OSError, UnicodeDecodeError, ChainError) as error:
-        finish(options.check_dir, False, "none", f"{options.netlist} can't be read: {error}")
+        finish(CHECK, options.check_dir, False, "none", f"{options.netlist} can't be read: {error}")
     unknown = sorted({master for master, _, _ in instances if master not in outputs})
     if unknown:
-        finish(options.check_dir, False, "none", f"no model for {len(unknown)} cells, among them {' '.join(unknown[:5])}")
+        finish(CHECK, options.check_dir, False, "none", f"no model for {len(unknown)} cells, among them {' '.join(unknown[:5])}")
     drivers = {}
     for master, name, pins in instances:
         for pin, net in pins.items():
@@ -169,13 +164,13 @@ def main():
         print(f"{CHECK}: scan_out[{index}] from scan_in[{start}], {length} flops, {latches} lockup latches, "
               f"{'inverting' if inverted else 'not inverting'}", flush=True)
     if failures:
-        finish(options.check_dir, False, f"0/{CHAINS}", f"{len(failures)} chains not stitched, first {failures[0]}")
+        finish(CHECK, options.check_dir, False, f"0/{CHAINS}", f"{len(failures)} chains not stitched, first {failures[0]}")
     starts = [start for _, start, _, _ in chains]
     if len(set(starts)) != CHAINS:
-        finish(options.check_dir, False, f"0/{CHAINS}", f"chains share scan inputs: {starts}")
+        finish(CHECK, options.check_dir, False, f"0/{CHAINS}", f"chains share scan inputs: {starts}")
     on_chains = sum(length for _, _, length, _ in chains)
     if on_chains != scan_flops:
-        finish(options.check_dir, False, f"0/{CHAINS}", f"the chains hold {on_chains} of {scan_flops} scan flops")
+        finish(CHECK, options.check_dir, False, f"0/{CHAINS}", f"the chains hold {on_chains} of {scan_flops} scan flops")
 
     # Write a random pattern long enough to fill and flush the longest chain
     cycles = max(length for _, _, length, _ in chains) + EXTRA_CYCLES
@@ -195,7 +190,7 @@ def main():
     if compiled.returncode != 0:
         errors = [line for line in compiled.stderr.splitlines() if ": error:" in line]
         first = (errors or compiled.stderr.strip().splitlines() or ["no message"])[0]
-        finish(options.check_dir, False, "none", f"Icarus can't compile the netlist ({len(errors)} errors, the first at {first})")
+        finish(CHECK, options.check_dir, False, "none", f"Icarus can't compile the netlist ({len(errors)} errors, the first at {first})")
     record_file = work_dir / "scan_out.txt"
     record_file.unlink(missing_ok=True)
     log = []
@@ -207,12 +202,12 @@ def main():
                 print(line.rstrip(), flush=True)
     (work_dir / "sim.log").write_text("".join(log))
     if run.returncode != 0 or "RESULT done\n" not in log or not record_file.is_file():
-        finish(options.check_dir, False, "none", "the shift simulation ended early")
+        finish(CHECK, options.check_dir, False, "none", "the shift simulation ended early")
 
     # Compare each scan_out with its scan_in, delayed by the chain length and inverted by its parity
     records = record_file.read_text().split()
     if len(records) != cycles + 1:
-        finish(options.check_dir, False, "none", f"{len(records)} scan_out records for {cycles + 1} cycles")
+        finish(CHECK, options.check_dir, False, "none", f"{len(records)} scan_out records for {cycles + 1} cycles")
     passed = 0
     for index, start, length, inverted in chains:
         seen = [records[cycle][CHAINS - 1 - index] for cycle in range(cycles + 1)]
@@ -225,8 +220,8 @@ def main():
               f"{wrong} of {cycles + 1 - length} bits wrong, {'pass' if good else 'FAIL'}", flush=True)
     figure = f"{passed}/{CHAINS}"
     if passed != CHAINS:
-        finish(options.check_dir, False, figure, "chains shifted the pattern wrongly")
-    finish(options.check_dir, True, figure)
+        finish(CHECK, options.check_dir, False, figure, "chains shifted the pattern wrongly")
+    finish(CHECK, options.check_dir, True, figure)
 
 
 if __name__ == "__main__":

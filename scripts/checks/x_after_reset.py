@@ -3,37 +3,16 @@
 
 import argparse
 import json
-import os
 import re
 import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).parent))
+from check_common import finish, kit_models
+
 CHECK = "x_after_reset"
 BENCH = Path(__file__).with_name("x_after_reset_tb.sv")
-
-
-def finish(check_dir, passed, figure, reason=""):
-    line = " ".join(part for part in ("PASS" if passed else "FAIL", CHECK, figure, reason) if part)
-    check_dir.mkdir(parents=True, exist_ok=True)
-    (check_dir / f"{CHECK}.txt").write_text(line + "\n")
-    print(line, flush=True)
-    sys.exit(0 if passed else 1)
-
-
-# Find the kit file that models each cell the RTL instantiates
-def kit_models(sources):
-    model_dir = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
-    cells = set()
-    for source in sources:
-        cells.update(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s+\w+\s*\(", source.read_text(), re.M))
-    files = {}
-    for cell in sorted(cells):
-        found = [path for path in sorted(model_dir.glob("*.v")) if re.search(rf"^module {cell}\b", path.read_text(), re.M)]
-        if not found:
-            raise FileNotFoundError(f"no kit model of {cell} in {model_dir}")
-        files[cell] = found[0]
-    return files
 
 
 def main():
@@ -53,17 +32,17 @@ def main():
         macros = [Path(options.models) / f"{macro}.sv" for macro in design.get("macros", [])]
         top = design["top"]
     except (OSError, ValueError, KeyError) as error:
-        finish(options.check_dir, False, "none", f"{options.design} can't be read: {error}")
+        finish(CHECK, options.check_dir, False, "none", f"{options.design} can't be read: {error}")
     missing = [str(path) for path in sources + macros if not path.is_file()]
     if missing or not sources:
-        finish(options.check_dir, False, "none", f"missing sources: {' '.join(missing) or 'no RTL listed'}")
+        finish(CHECK, options.check_dir, False, "none", f"missing sources: {' '.join(missing) or 'no RTL listed'}")
     try:
         cells = kit_models(sources)
     except FileNotFoundError as error:
-        finish(options.check_dir, False, "none", str(error))
+        finish(CHECK, options.check_dir, False, "none", str(error))
     print(f"{CHECK}: {len(sources)} RTL files, {len(macros)} macro models, kit models of {' '.join(cells)}", flush=True)
     if top != "ilvaite_hrc":
-        finish(options.check_dir, False, "none", f"the bench drives ilvaite_hrc, design.json names {top}")
+        finish(CHECK, options.check_dir, False, "none", f"the bench drives ilvaite_hrc, design.json names {top}")
 
     # Compile with Icarus
     work_dir.mkdir(parents=True, exist_ok=True)
@@ -78,7 +57,7 @@ def main():
         for line in errors[:20]:
             print(f"{CHECK}: {line}")
         first = (errors or compiled.stderr.strip().splitlines() or ["no message"])[0]
-        finish(options.check_dir, False, "none", f"Icarus can't compile the RTL ({len(errors)} errors, the first at {first})")
+        finish(CHECK, options.check_dir, False, "none", f"Icarus can't compile the RTL ({len(errors)} errors, the first at {first})")
 
     # Simulate and collect the unknown bits
     print(f"{CHECK}: simulating", flush=True)
@@ -86,19 +65,19 @@ def main():
         run = subprocess.run(["vvp", "-n", str(image), f"+check_cycles={options.cycles}"],
                              capture_output=True, text=True, timeout=1800)
     except subprocess.TimeoutExpired:
-        finish(options.check_dir, False, "none", "simulation timed out")
+        finish(CHECK, options.check_dir, False, "none", "simulation timed out")
     (work_dir / "sim.log").write_text(run.stdout + run.stderr)
     for line in run.stdout.splitlines():
         if line.startswith(f"{CHECK}:"):
             print(line, flush=True)
     result = re.search(r"^RESULT control_bits=(\d+) unknown_bits=(\d+)", run.stdout, re.M)
     if run.returncode != 0 or not result:
-        finish(options.check_dir, False, "none", "simulation ended without a result")
+        finish(CHECK, options.check_dir, False, "none", "simulation ended without a result")
     total, unknown = int(result.group(1)), int(result.group(2))
     figure = f"{unknown}/{total}"
     if unknown:
-        finish(options.check_dir, False, figure, "control output bits unknown after reset")
-    finish(options.check_dir, True, figure)
+        finish(CHECK, options.check_dir, False, figure, "control output bits unknown after reset")
+    finish(CHECK, options.check_dir, True, figure)
 
 
 if __name__ == "__main__":
