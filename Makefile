@@ -116,16 +116,17 @@ clock_tree: $(FLOW_DIR)/4_1_cts.odb
 $(FLOW_DIR)/4_0_trunk.odb: flow/clock_trunk.py $(PYTHON_STAGE) $(FLOW_DIR)/3_3_scan.odb
 	$(OPENROAD_PYTHON) flow/clock_trunk.py 2>&1 | tee $(LOG_DIR)/4_0_trunk.log
 
-$(FLOW_DIR)/4_1_cts.odb: flow/cts.tcl flow/common.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/4_0_trunk.odb | $(LIBS)
+$(FLOW_DIR)/4_1_cts.odb: flow/cts.tcl flow/clock_balance.tcl flow/common.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/4_0_trunk.odb | $(LIBS)
 	$(OPENROAD) -log $(LOG_DIR)/4_1_cts.log flow/cts.tcl
 
 $(FLOW_DIR)/4_cts.odb: flow/cts_repair.tcl flow/common.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/4_1_cts.odb | $(LIBS)
 	$(OPENROAD) -log $(LOG_DIR)/4_2_cts_repair.log flow/cts_repair.tcl
 
 # Routing and the final database
-.PHONY: global_route route final gds
+.PHONY: global_route route eco final gds
 global_route: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
+eco: $(FLOW_DIR)/5_4_repair.odb
 final: $(FLOW_DIR)/6_final.odb $(REPORT_DIR)/6_final.png
 gds: $(FLOW_DIR)/6_final.gds
 
@@ -135,7 +136,19 @@ $(FLOW_DIR)/5_1_grt.odb: flow/global_route.tcl flow/common.tcl $(SETTINGS) $(FLO
 $(FLOW_DIR)/5_2_route.odb: flow/detail_route.tcl $(SETTINGS) $(FLOW_DIR)/5_1_grt.odb
 	$(OPENROAD) -log $(LOG_DIR)/5_2_route.log flow/detail_route.tcl
 
-$(FLOW_DIR)/6_final.odb: flow/final.tcl flow/common.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/5_2_route.odb | $(LIBS)
+# Extraction in a session of its own
+$(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb flow/extract.tcl
+	STAGE=$* $(OPENROAD) -log $(LOG_DIR)/$*_extract.log flow/extract.tcl
+
+# Repair on the extracted routes: the local clock trees are balanced first, then setup and hold are
+# repaired, and each step is routed again
+$(FLOW_DIR)/5_3_balance.odb: flow/eco_repair.tcl flow/clock_balance.tcl flow/common.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/5_2_route.spef | $(LIBS)
+	STEP=balance INPUT=5_2_route OUTPUT=5_3_balance $(OPENROAD) -log $(LOG_DIR)/5_3_balance.log flow/eco_repair.tcl
+
+$(FLOW_DIR)/5_4_repair.odb: flow/eco_repair.tcl flow/clock_balance.tcl flow/common.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/5_3_balance.spef | $(LIBS)
+	STEP=repair INPUT=5_3_balance OUTPUT=5_4_repair $(OPENROAD) -log $(LOG_DIR)/5_4_repair.log flow/eco_repair.tcl
+
+$(FLOW_DIR)/6_final.odb: flow/final.tcl flow/common.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/5_4_repair.odb | $(LIBS)
 	$(OPENROAD) -log $(LOG_DIR)/6_final.log flow/final.tcl
 
 $(REPORT_DIR)/6_final.png: flow/picture.py $(PYTHON_STAGE) $(FLOW_DIR)/6_final.odb
@@ -159,6 +172,29 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/klayout.lyt
 	  -rd in_def=$(FLOW_DIR)/6_final.def -rd in_files="$(KIT_GDS)" -rd seal_file="" \
 	  -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/6_gds.log
+
+# Hand-off views: abstract, timing models by mode and corner, constraints, netlist, parasitics, GDS
+VIEW_DIR = $(FLOW_DIR)/views
+VIEW_LIBS = $(foreach mode,func shift,$(foreach corner,SS FF,$(VIEW_DIR)/ilvaite_hrc_$(mode)_$(corner).lib))
+
+$(VIEW_DIR)/ilvaite_hrc_%.lib: flow/views.tcl flow/common.tcl $(SETTINGS) constraints/ilvaite_hrc_func.sdc constraints/ilvaite_hrc_shift.sdc $(FLOW_DIR)/6_final.odb | $(LIBS)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) -log $(LOG_DIR)/views_$*.log flow/views.tcl
+
+.PHONY: views
+views: $(VIEW_LIBS) $(FLOW_DIR)/6_final.gds
+	cp $(FLOW_DIR)/6_final.v $(VIEW_DIR)/ilvaite_hrc.v
+	cp $(FLOW_DIR)/6_final.spef $(VIEW_DIR)/ilvaite_hrc.spef
+	cp $(FLOW_DIR)/6_final.gds $(VIEW_DIR)/ilvaite_hrc.gds
+	ls -l $(VIEW_DIR)
+
+# Sign-off: the flow to GDS and the views, the sign-off command, then the project's own checks. The
+# command's verdict and the checks' are both kept, and either failing fails the target.
+.PHONY: signoff
+signoff: flow views
+	@status=0; \
+	signoff run signoff/ilvaite_hrc.toml || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # Sign-off's early check of the constraints and taps on the placed design
 .PHONY: early

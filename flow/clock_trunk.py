@@ -169,6 +169,20 @@ for tap, net in enumerate(tap_nets):
 if any(iterm.isInputSignal() and iterm.getInst().getName() != "clock_trunk_root_buffer" for iterm in root_net.getITerms()):
     flow.fail("sinks are left on the root net")
 
+# Give scan_clk a buffer at its pin. It feeds the three domain clock muxes, and the port buffering
+# after placement leaves clock inputs alone.
+scan_port = block.findBTerm("scan_clk")
+scan_net = scan_port.getNet()
+scan_loads = [iterm for iterm in scan_net.getITerms() if iterm.isInputSignal()]
+pin_x, pin_y = centre(scan_port.getBBox())
+pin_y = pin_y // row_height * row_height
+scan_master = db.findMaster(flow.value("scan_clock_buffer"))
+_, scan_root = add_buffer(scan_master, "scan_clock_port", core.xMin() + scan_master.getWidth(), pin_y, scan_net, "scan_clock_port")
+for iterm in scan_loads:
+    iterm.disconnect()
+    iterm.connect(scan_root)
+report.append(f"scan_clk: buffer at the pin for {len(scan_loads)} clock muxes")
+
 # Legalize the new cells, then hold the trunk in place
 flow.tcl("detailed_placement")
 flow.tcl("check_placement")

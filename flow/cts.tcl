@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/common.tcl
+source flow/clock_balance.tcl
 set_thread_count $threads
 
 # Load the design with its clk_core trunk at both corners
@@ -84,15 +85,6 @@ proc clock_leaves {net} {
   return $leaves
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
 # Give each macro clock pin a buffer of its own beside the pin, fed from the level above the nearest
 # leaf of its own net's tree. A leaf that drove the macro pins directly put them up to 120 ps after
 # the flops that write them.
@@ -135,116 +127,10 @@ set ::clock_tree_built 1
 read_constraints constraints/ilvaite_hrc_flow.sdc
 estimate_parasitics -placement
 
-# Register clock pins under a clock net, down through buffers
-proc clock_sinks {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
-      lappend pins {*}[clock_sinks [[$inst findITerm Y] getNet]]
-    } elseif {[regexp {^(SDF|DFF|DLL)} $master]} {
-      lappend pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
-    }
-  }
-  return $pins
-}
-
-# Latency of each register clock pin of a clock at the slow corner
-proc clock_latencies {clock} {
-  set times {}
-  foreach {name pins} [::clock_arrival::latencies] {
-    if {$name eq $clock} {
-      dict for {pin corners} $pins {
-        dict set times [string map {\\ {}} [get_full_name $pin]] [sta::time_sta_ui [dict get $corners $::slow_corner]]
-      }
-    }
-  }
-  return $times
-}
-
-proc mean_latency {times pins} {
-  set sum 0.0
-  set count 0
-  foreach pin $pins {
-    if {[dict exists $times $pin]} {
-      set sum [expr {$sum + [dict get $times $pin]}]
-      incr count
-    }
-  }
-  expr {$count ? $sum / $count : 0.0}
-}
-
-# Put delay buffers between a net's driver and its loads
-proc delay_clock_net {net count} {
-  set location [lmap value [[net_driver $net] getLocation] { ord::dbu_to_microns $value }]
-  for {set index 0} {$index < $count} {incr index} {
-    set name clock_delay_[incr ::delay_count]
-    insert_buffer -buffer_cell $::clock_delay_buffer -net [$net getName] -location $location -buffer_name $name -net_name ${name}_net
-  }
-}
-set delay_count 0
-
-# Bring the mean latency of each group of nets up to the target, or to the latest group's without one.
-# The goal is fixed in the first round and gaps are rounded down, because a goal that followed the
-# latest group rose with every overshoot.
-proc balance_clock_nets {clock groups {target ""}} {
-  set goal ""
-  for {set round 0} {$round < $::clock_delay_rounds} {incr round} {
-    set times [clock_latencies $clock]
-    set means {}
-    dict for {name net} $groups {
-      dict set means $name [mean_latency $times [clock_sinks $net]]
-    }
-    if {$goal eq ""} {
-      set goal [expr {$target eq "" ? [tcl::mathfunc::max {*}[dict values $means]] : [$target]}]
-    }
-    set added 0
-    dict for {name mean} $means {
-      set count [expr {int(floor(($goal - $mean) / $::clock_delay_step))}]
-      puts [format "cts: %s round %d, %-45s mean %.1f ps against %.1f, %d delay buffers" $clock $round $name $mean $goal [expr {max($count, 0)}]]
-      if {$count > 0} {
-        delay_clock_net [dict get $groups $name] $count
-        incr added $count
-      }
-    }
-    if {!$added} {
-      break
-    }
-    detailed_placement
-    estimate_parasitics -placement
-  }
-}
-
-proc core_mean {} {
-  mean_clock_arrival clk_core $::slow_corner
-}
-
-# Balance the local trees of clk_core, gated and ungated, by delay at the roots of the early ones
-set groups {}
-foreach net [$block getNets] {
-  if {![string match clock_tap_? [$net getName]]} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      set inst [$iterm getInst]
-      set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
-      dict set groups [[$output getNet] getName] [$output getNet]
-    }
-  }
-}
-balance_clock_nets clk_core $groups
-
-# Delay clk_cfg at its root until its mean insertion reaches that of clk_core. The two are timed
-# together, so they are balanced at the mean, not at the early taps by the pin. clk_obs is delayed
-# alike, because every domain runs on scan_clk in shift mode and the paths between them are timed then.
-foreach domain {clk_cfg clk_obs} {
-  set root [[[$block findInst [dict get $clock_roots $domain]] findITerm Y] getNet]
-  balance_clock_nets $domain [dict create [$root getName] $root] core_mean
+# Balance the local trees and the other domains' roots on the placement estimate
+balance_trees $clock_delay_rounds {
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 stage_report 4_1_cts

@@ -142,6 +142,7 @@ set ungated_buffer BUFx12f_ASAP7_75t_SL
 set trunk_minimum_tree 20
 set trunk_rule {M5:M7 *2}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set scan_clock_buffer BUFx4_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_wire_layer M5
 set macro_clock_pins {clk wclk rclk}
@@ -158,5 +159,6 @@ set hold_buffer_percent 8
 # Routing
 set routing_adjustment 0.15
 set detailed_route_iterations 64
+
 # Fill after routing takes no decap, whose M1 shapes can break spacing to the wires already there
 set fill_cells [concat {*}[lmap flavour {L R SL} { list FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour }]]
