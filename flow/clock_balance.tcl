@@ -65,31 +65,84 @@ proc delay_clock_net {net count} {
 }
 set delay_count 0
 
-# Bring the mean latency of each group of nets up to the target, or to the latest group's without one.
-# The goal is fixed in the first round and gaps are rounded down, because a goal that followed the
-# latest group rose with every overshoot. Each round ends with the settle script, which places the new
-# buffers and updates the parasitics.
-proc balance_clock_nets {clock groups rounds settle {target ""}} {
+# The delay buffers that an earlier balancing put at the top of a group, first one first
+proc delay_chain {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    return {}
+  }
+  set inst [[lindex $loads 0] getInst]
+  if {![string match clock_delay_* [$inst getName]]} {
+    return {}
+  }
+  return [list $inst {*}[delay_chain [[$inst findITerm Y] getNet]]]
+}
+
+# Take the first delay buffer out from under a net, and hang its loads on the net again
+proc remove_delay_buffer {net} {
+  set inst [lindex [delay_chain $net] 0]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Bring the mean latency of each group of nets to a goal: the target if one is given, else the
+# latest group's. The goal is fixed in the first round and gaps are rounded down, because a goal
+# that followed the latest group rose with every overshoot. With removal allowed, the goal is the
+# latest group that has no delay buffers of an earlier balancing, and later groups lose theirs.
+# Each round ends with the settle script, which places the new buffers and updates the parasitics.
+proc balance_clock_nets {clock groups rounds settle {target ""} {removal 0}} {
   set goal ""
   for {set round 0} {$round < $rounds} {incr round} {
     set times [clock_latencies $clock]
     set means {}
+    set fixed {}
     dict for {name net} $groups {
-      dict set means $name [mean_latency $times [clock_sinks $net]]
-    }
-    if {$goal eq ""} {
-      set goal [expr {$target eq "" ? [tcl::mathfunc::max {*}[dict values $means]] : [$target]}]
-    }
-    set added 0
-    dict for {name mean} $means {
-      set count [expr {int(floor(($goal - $mean) / $::clock_delay_step))}]
-      puts [format "balance: %s round %d, %-45s mean %.1f ps against %.1f, %d delay buffers" $clock $round $name $mean $goal [expr {max($count, 0)}]]
-      if {$count > 0} {
-        delay_clock_net [dict get $groups $name] $count
-        incr added $count
+      set mean [mean_latency $times [clock_sinks $net]]
+      dict set means $name $mean
+      if {![llength [delay_chain $net]]} {
+        lappend fixed $mean
       }
     }
-    if {!$added} {
+    if {$goal eq ""} {
+      if {$target ne ""} {
+        set goal [$target]
+      } elseif {$removal && [llength $fixed]} {
+        set goal [tcl::mathfunc::max {*}$fixed]
+      } else {
+        set goal [tcl::mathfunc::max {*}[dict values $means]]
+      }
+    }
+    set changed 0
+    dict for {name mean} $means {
+      set net [dict get $groups $name]
+      set count [expr {int(floor(($goal - $mean) / $::clock_delay_step))}]
+      if {$removal && $count < 0} {
+        set count [expr {-min(int(round(($mean - $goal) / $::clock_delay_step)), [llength [delay_chain $net]])}]
+      } elseif {$count < 0} {
+        set count 0
+      }
+      puts [format "balance: %s round %d, %-45s mean %.1f ps against %.1f, %+d delay buffers" $clock $round $name $mean $goal $count]
+      if {$count > 0} {
+        delay_clock_net $net $count
+      }
+      for {set index 0} {$index < -$count} {incr index} {
+        remove_delay_buffer $net
+      }
+      incr changed [expr {abs($count)}]
+    }
+    if {!$changed} {
       break
     }
     uplevel #0 $settle
@@ -122,11 +175,11 @@ proc local_tree_roots {} {
 # are timed together, so they are balanced at the mean, not at the early taps by the pin. clk_obs is
 # delayed alike, because every domain runs on scan_clk in shift mode and the paths between them are
 # timed then.
-proc balance_trees {rounds settle} {
-  balance_clock_nets clk_core [local_tree_roots] $rounds $settle
+proc balance_trees {rounds settle {removal 0}} {
+  balance_clock_nets clk_core [local_tree_roots] $rounds $settle "" $removal
   foreach domain {clk_cfg clk_obs} {
     set root [[[[ord::get_db_block] findInst [dict get $::clock_roots $domain]] findITerm Y] getNet]
-    balance_clock_nets $domain [dict create [$root getName] $root] $rounds $settle core_mean
+    balance_clock_nets $domain [dict create [$root getName] $root] $rounds $settle core_mean $removal
   }
 }
 

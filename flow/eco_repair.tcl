@@ -69,7 +69,7 @@ set before [snapshot]
 global_route -start_incremental
 if {$step eq "balance"} {
   puts [format "eco: clk_core skew %.1f ps before balancing" [core_skew]]
-  balance_trees 1 {}
+  balance_trees 1 {} 1
 } else {
   repair_design
   repair_timing -setup -setup_margin $setup_margin
