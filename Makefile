@@ -142,11 +142,17 @@ $(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb flow/extract.tcl
 
 # Repair on the extracted routes: the local clock trees are balanced first, then setup and hold are
 # repaired, and each step is routed again
-$(FLOW_DIR)/5_3_balance.odb: flow/eco_repair.tcl flow/clock_balance.tcl flow/common.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/5_2_route.spef | $(LIBS)
-	STEP=balance INPUT=5_2_route OUTPUT=5_3_balance $(OPENROAD) -log $(LOG_DIR)/5_3_balance.log flow/eco_repair.tcl
+$(FLOW_DIR)/5_3_balance_grt.odb: flow/eco_repair.tcl flow/clock_balance.tcl flow/common.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/5_2_route.spef | $(LIBS)
+	STEP=balance INPUT=5_2_route OUTPUT=5_3_balance_grt $(OPENROAD) -log $(LOG_DIR)/5_3_balance_grt.log flow/eco_repair.tcl
 
-$(FLOW_DIR)/5_4_repair.odb: flow/eco_repair.tcl flow/clock_balance.tcl flow/common.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/5_3_balance.spef | $(LIBS)
-	STEP=repair INPUT=5_3_balance OUTPUT=5_4_repair $(OPENROAD) -log $(LOG_DIR)/5_4_repair.log flow/eco_repair.tcl
+$(FLOW_DIR)/5_3_balance.odb: flow/detail_route.tcl $(SETTINGS) $(FLOW_DIR)/5_3_balance_grt.odb
+	INPUT=5_3_balance_grt OUTPUT=5_3_balance $(OPENROAD) -log $(LOG_DIR)/5_3_balance.log flow/detail_route.tcl
+
+$(FLOW_DIR)/5_4_repair_grt.odb: flow/eco_repair.tcl flow/clock_balance.tcl flow/common.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/5_3_balance.spef | $(LIBS)
+	STEP=repair INPUT=5_3_balance OUTPUT=5_4_repair_grt $(OPENROAD) -log $(LOG_DIR)/5_4_repair_grt.log flow/eco_repair.tcl
+
+$(FLOW_DIR)/5_4_repair.odb: flow/detail_route.tcl $(SETTINGS) $(FLOW_DIR)/5_4_repair_grt.odb
+	INPUT=5_4_repair_grt OUTPUT=5_4_repair $(OPENROAD) -log $(LOG_DIR)/5_4_repair.log flow/detail_route.tcl
 
 $(FLOW_DIR)/6_final.odb: flow/final.tcl flow/common.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/5_4_repair.odb | $(LIBS)
 	$(OPENROAD) -log $(LOG_DIR)/6_final.log flow/final.tcl

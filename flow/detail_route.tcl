@@ -3,13 +3,15 @@
 source flow/settings.tcl
 source flow/common.tcl
 set_thread_count $threads
-read_db $flow_dir/5_1_grt.odb
+set input [expr {[info exists ::env(INPUT)] ? $::env(INPUT) : "5_1_grt"}]
+set output [expr {[info exists ::env(OUTPUT)] ? $::env(OUTPUT) : "5_2_route"}]
+read_db $flow_dir/$input.odb
 
 # Route with the guides of global routing
 set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $bottom_clock_layer-$top_routing_layer
-detailed_route -droute_end_iter $detailed_route_iterations -output_drc $flow_dir/reports/5_2_route_drc.rpt -verbose 1
+detailed_route -droute_end_iter $detailed_route_iterations -output_drc $flow_dir/reports/${output}_drc.rpt -verbose 1
 
 # The kit has no antenna rules, so this check stands in for a repair
-check_antennas -report_file $flow_dir/reports/5_2_antennas.txt
+check_antennas -report_file $flow_dir/reports/${output}_antennas.txt
 
-write_db $flow_dir/5_2_route.odb
+write_db $flow_dir/$output.odb

@@ -96,9 +96,7 @@ check_placement -verbose
 set unrouted [unroute_changed $before]
 set overflow [routed_overflow $flow_dir/reports/$::env(OUTPUT)_congestion.rpt -end_incremental -allow_congestion]
 puts "eco: $step, $unrouted nets routed again, global route overflow $overflow"
-detailed_route -droute_end_iter $detailed_route_iterations -output_drc $flow_dir/reports/$::env(OUTPUT)_drc.rpt -verbose 1
 
-# The kit has no antenna rules, so this check stands in for a repair
-check_antennas -report_file $flow_dir/reports/$::env(OUTPUT)_antennas.txt
-
+# Detailed routing follows in a session of its own. Run in this one, it stopped on a moved flop's pin
+# with no access point (DRT-1231).
 write_db $flow_dir/$::env(OUTPUT).odb
