@@ -126,7 +126,7 @@ $(FLOW_DIR)/4_cts.odb: flow/cts_repair.tcl flow/common.tcl $(SETTINGS) $(FLOW_SD
 .PHONY: global_route route eco final gds
 global_route: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
-eco: $(FLOW_DIR)/5_4_repair.odb
+eco: $(FLOW_DIR)/5_5_repair.odb
 final: $(FLOW_DIR)/6_final.odb $(REPORT_DIR)/6_final.png
 gds: $(FLOW_DIR)/6_final.gds
 
@@ -141,7 +141,7 @@ $(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb flow/extract.tcl
 	STAGE=$* $(OPENROAD) -log $(LOG_DIR)/$*_extract.log flow/extract.tcl
 
 # Repair on the extracted routes: the local clock trees are balanced first, then setup and hold are
-# repaired, and each step is routed again
+# repaired twice, and each step is routed again
 $(FLOW_DIR)/5_3_balance_grt.odb: flow/eco_repair.tcl flow/clock_balance.tcl flow/common.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/5_2_route.spef | $(LIBS)
 	STEP=balance INPUT=5_2_route OUTPUT=5_3_balance_grt $(OPENROAD) -log $(LOG_DIR)/5_3_balance_grt.log flow/eco_repair.tcl
 
@@ -154,7 +154,13 @@ $(FLOW_DIR)/5_4_repair_grt.odb: flow/eco_repair.tcl flow/clock_balance.tcl flow/
 $(FLOW_DIR)/5_4_repair.odb: flow/detail_route.tcl $(SETTINGS) $(FLOW_DIR)/5_4_repair_grt.odb
 	INPUT=5_4_repair_grt OUTPUT=5_4_repair $(OPENROAD) -log $(LOG_DIR)/5_4_repair.log flow/detail_route.tcl
 
-$(FLOW_DIR)/6_final.odb: flow/final.tcl flow/common.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/5_4_repair.odb | $(LIBS)
+$(FLOW_DIR)/5_5_repair_grt.odb: flow/eco_repair.tcl flow/clock_balance.tcl flow/common.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/5_4_repair.spef | $(LIBS)
+	STEP=repair INPUT=5_4_repair OUTPUT=5_5_repair_grt $(OPENROAD) -log $(LOG_DIR)/5_5_repair_grt.log flow/eco_repair.tcl
+
+$(FLOW_DIR)/5_5_repair.odb: flow/detail_route.tcl $(SETTINGS) $(FLOW_DIR)/5_5_repair_grt.odb
+	INPUT=5_5_repair_grt OUTPUT=5_5_repair $(OPENROAD) -log $(LOG_DIR)/5_5_repair.log flow/detail_route.tcl
+
+$(FLOW_DIR)/6_final.odb: flow/final.tcl flow/common.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/5_5_repair.odb | $(LIBS)
 	$(OPENROAD) -log $(LOG_DIR)/6_final.log flow/final.tcl
 
 $(REPORT_DIR)/6_final.png: flow/picture.py $(PYTHON_STAGE) $(FLOW_DIR)/6_final.odb

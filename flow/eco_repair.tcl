@@ -72,7 +72,7 @@ if {$step eq "balance"} {
   balance_trees 1 {} 1
 } else {
   repair_design
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 }
 

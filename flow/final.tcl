@@ -6,7 +6,7 @@ set_thread_count $threads
 
 # Load the routed design at both corners
 read_corner_libraries $repair_flavours
-read_db $flow_dir/5_4_repair.odb
+read_db $flow_dir/5_5_repair.odb
 set ::clock_tree_built 1
 read_constraints constraints/ilvaite_hrc_flow.sdc
 

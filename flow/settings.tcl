@@ -160,5 +160,9 @@ set hold_buffer_percent 8
 set routing_adjustment 0.15
 set detailed_route_iterations 64
 
+# Repair on the extracted routes. Its setup margin covers the 14 ps that run R3's repair lost once its
+# changes were routed and extracted again.
+set eco_setup_margin 15
+
 # Fill after routing takes no decap, whose M1 shapes can break spacing to the wires already there
 set fill_cells [concat {*}[lmap flavour {L R SL} { list FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour }]]
