@@ -19,7 +19,6 @@ ungated_master = db.findMaster(flow.value("ungated_buffer"))
 levels = int(flow.number("trunk_levels"))
 taps = 2 ** (levels - 1)
 halo = flow.dbu(flow.number("macro_halo"))
-minimum_tree = int(flow.number("trunk_minimum_tree"))
 root = block.findInst(flow.words("dict get $clock_roots clk_core")[0])
 root_net = root.findITerm("Y").getNet()
 report = []
@@ -131,13 +130,12 @@ for gate in gates:
             groups.setdefault(region(sink_x(iterm)), []).append(iterm)
     keep = max(groups, key=lambda tap: len(groups[tap]))
 
-    # Hang each macro on the nearest copy with a tree of its own, since a copy that drives a few flops
-    # gets no buffers and could not drive the macro's clock pin
-    trees = [tap for tap in groups if len(groups[tap]) >= minimum_tree] or [keep]
+    # Hang every macro on the gate that keeps its name, which has the most flops and so a tree of its
+    # own. A macro clocked through a copy could not be compared with the RTL, since the comparison
+    # finds no partner for the copy's latch.
     for iterm in gated:
         if iterm.getInst().getMaster().isBlock():
-            tap = min(trees, key=lambda tap: abs(tap - region(sink_x(iterm))))
-            groups[tap].append(iterm)
+            groups.setdefault(keep, []).append(iterm)
     for tap, members in sorted(groups.items()):
         if tap == keep:
             copy, output = gate, gated_net

@@ -71,7 +71,7 @@ if {$step eq "balance"} {
   puts [format "eco: clk_core skew %.1f ps before balancing" [core_skew]]
   balance_trees 1 {} 1
 } else {
-  repair_design
+  repair_design -slew_margin $eco_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 }

@@ -139,7 +139,6 @@ set trunk_levels 3
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set tap_buffer BUFx12f_ASAP7_75t_SL
 set ungated_buffer BUFx12f_ASAP7_75t_SL
-set trunk_minimum_tree 20
 set trunk_rule {M5:M7 *2}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set scan_clock_buffer BUFx4_ASAP7_75t_SL
@@ -163,6 +162,10 @@ set detailed_route_iterations 64
 # Repair on the extracted routes. Its setup margin covers the 14 ps that run R3's repair lost once its
 # changes were routed and extracted again.
 set eco_setup_margin 15
+
+# Slew margin (%) of the electrical repair on the routes. Without one, run R3 kept a pin 0.3 ps over
+# the 320 ps limit once the repair's changes were routed.
+set eco_slew_margin 5
 
 # Fill after routing takes no decap, whose M1 shapes can break spacing to the wires already there
 set fill_cells [concat {*}[lmap flavour {L R SL} { list FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour }]]

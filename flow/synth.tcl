@@ -14,6 +14,13 @@ set blackboxes [concat {*}[lmap macro $macros { list --blackboxed-module $macro 
 read_slang --top $design -G TAPS=$taps --keep-hierarchy --ignore-assertions {*}$blackboxes {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# Map the register arrays to flops per element before any optimization, so that each flop keeps the
+# name of its array element (delayed_i[7][11]). Merged into memories first, the arrays' flops took
+# names that sign-off's comparison with the RTL could not pair.
+yosys proc -norom
+memory_collect
+memory_map
+
 # Keep the clock gates and the asynchronous reset stages placed by hand
 setattr -set keep 1 t:ICG* t:DFFASRHQN*
 

@@ -19,6 +19,7 @@ about two hours on 8 threads, and half of that is detailed routing.
 | `cts` | `4_cts.odb` | `cts_repair.tcl` | setup repair at SS, hold repair at FF |
 | `global_route` | `5_1_grt.odb` | `global_route.tcl` | global routing, repair on the routes |
 | `route` | `5_2_route.odb` | `detail_route.tcl` | detailed routing |
+| `eco` | `5_3_balance.odb`, `5_4_repair.odb`, `5_5_repair.odb` | `extract.tcl`, `eco_repair.tcl`, `detail_route.tcl` | clock balancing, then setup and hold repair twice, on the extracted routes |
 | `final` | `6_final.odb`, `.def`, `.v`, `.spef` | `final.tcl` | fill, extraction, final report |
 | `gds` | `6_final.gds` | KLayout `def2stream.py` | stream-out with the kit's cell layouts |
 
@@ -79,6 +80,23 @@ Global routing uses M2 to M7 with a capacity adjustment of 0.15. The non-default
 and of the tree roots are taken off before global routing, because their double tracks overflowed M6
 in the 14 um gap between the FIFO and the first reference bank. ASAP7 has no antenna rules and no
 diode cell, so `check_antennas` is run and no repair.
+
+## Repair on the extracted routes
+
+The estimate at global route and the extraction of the detailed routes disagree most on the clock
+trees, whose local groups spread by about 40 ps more on the routes. So three steps follow the
+detailed route, each on parasitics extracted from the routes in a session of its own
+(`STAGE.spef`):
+
+1. `5_3_balance`: the mean latency of each local tree of clk_core is measured, and delay buffers are
+   added at the roots of the early ones. The goal is the latest group that has no delay buffer of the
+   tree stage, and later groups lose theirs. clk_cfg and clk_obs are then balanced to clk_core's mean.
+2. `5_4_repair` and `5_5_repair`: setup is repaired at SS with a margin of 15 ps, which covers what a
+   repair loses once its changes are routed and extracted, and hold at SS and FF as after the tree.
+
+Each step legalizes only the new and resized cells, unroutes every net whose pins changed or moved,
+routes those nets globally (`*_grt.odb`) and then in detail in a session of its own. Routed in the
+session that repaired it, the router stopped on a pin with no access point (DRT-1231).
 
 The final stage places `FILLER` cells only, since decap added after routing can break spacing to the
 wires. The fakeram and fakeregfile macros ship no layout and stay empty in the GDS.
