@@ -55,7 +55,7 @@ First review
      - serious
      - A clock spine fed from the west reaches the east taps about 90 ps after the west ones, against a skew limit of 80 ps.
      - One-dimensional H-tree on M6 with equal wire to every tap, matching delay under ungated taps, ``clk_cfg`` matched to the balanced ``clk_core`` insertion.
-     - Clock tree run R1: the trunk was built, and clk_core showed 79.3 ps of skew and at most 302 ps of insertion at SS on the extracted routed database. R1 was exploratory, and the pass that closes timing must confirm it.
+     - Run R4 and the project's clock-tree check on its extracted routes: at SS clk_core has 36.2 ps of skew over its registers and at most 343.3 ps of insertion, clk_cfg 5.8 ps and clk_obs 16.0 ps. In shift mode the three trees together spread by 80.5 ps and reach 389.6 ps, which is still open.
    * - 8
      - moderate
      - The count was of valid samples, so a gap of 10 cycles moved every later word of the frame by 20 samples.

@@ -71,6 +71,40 @@ clocks before the clock tree. Cells exclude taps, fill and decap.
      - 0
      - 51,859
      - 7,085
+   * - R2
+     - 6d2bcb1
+     - detailed route; repair steps tried on it
+     - -22.1
+     - -411
+     - +2.0 ps at FF
+     - 0
+     - 0
+     - 49,510
+     - 6,920
+   * - R3
+     - 1fe56fb
+     - GDS, full sign-off
+     - -14.2
+     - -233
+     - +7.7 ps at FF
+     - 0
+     - 0
+     - 49,905
+     - 6,949
+   * - R4
+     - 66ec439
+     - GDS, full sign-off
+     - +0.6
+     - 0
+     - +7.7 ps at FF
+     - 0
+     - 0
+     - 49,908
+     - 6,951
+
+Figures of R2 to R4 are on extracted routes. R3 reused R2's stages through scan
+stitching and R4 reused R3's through the balancing step, in each case from
+scripts and settings that the later commit leaves unchanged.
 
 The records:
 
@@ -80,3 +114,5 @@ The records:
   aligner change and the flow's later stages in place.
 * ``first_route.rst``: R1, the first pass to GDS, with its clock trees, the
   failures it showed and what the next pass must change.
+* ``route_repair.rst``: R2 to R4, the repair steps on the extracted routes.
+* ``first_signoff.rst``: the full sign-off runs on R3 and R4.
