@@ -155,7 +155,7 @@ $(FLOW_DIR)/5_4_repair.odb: flow/detail_route.tcl $(SETTINGS) $(FLOW_DIR)/5_4_re
 	INPUT=5_4_repair_grt OUTPUT=5_4_repair $(OPENROAD) -log $(LOG_DIR)/5_4_repair.log flow/detail_route.tcl
 
 $(FLOW_DIR)/5_5_repair_grt.odb: flow/eco_repair.tcl flow/clock_balance.tcl flow/common.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/5_4_repair.spef | $(LIBS)
-	STEP=repair INPUT=5_4_repair OUTPUT=5_5_repair_grt $(OPENROAD) -log $(LOG_DIR)/5_5_repair_grt.log flow/eco_repair.tcl
+	ONLY_MISSES=1 STEP=repair INPUT=5_4_repair OUTPUT=5_5_repair_grt $(OPENROAD) -log $(LOG_DIR)/5_5_repair_grt.log flow/eco_repair.tcl
 
 $(FLOW_DIR)/5_5_repair.odb: flow/detail_route.tcl $(SETTINGS) $(FLOW_DIR)/5_5_repair_grt.odb
 	INPUT=5_5_repair_grt OUTPUT=5_5_repair $(OPENROAD) -log $(LOG_DIR)/5_5_repair.log flow/detail_route.tcl

@@ -167,25 +167,25 @@ for tap, net in enumerate(tap_nets):
 if any(iterm.isInputSignal() and iterm.getInst().getName() != "clock_trunk_root_buffer" for iterm in root_net.getITerms()):
     flow.fail("sinks are left on the root net")
 
-# Give scan_clk a buffer at its pin. It feeds the three domain clock muxes, and the port buffering
-# after placement leaves clock inputs alone.
-scan_port = block.findBTerm("scan_clk")
-scan_net = scan_port.getNet()
-scan_loads = [iterm for iterm in scan_net.getITerms() if iterm.isInputSignal()]
-pin_x, pin_y = centre(scan_port.getBBox())
-pin_y = pin_y // row_height * row_height
-scan_master = db.findMaster(flow.value("scan_clock_buffer"))
-_, scan_root = add_buffer(scan_master, "scan_clock_port", core.xMin() + scan_master.getWidth(), pin_y, scan_net, "scan_clock_port")
-for iterm in scan_loads:
-    iterm.disconnect()
-    iterm.connect(scan_root)
-report.append(f"scan_clk: buffer at the pin for {len(scan_loads)} clock muxes")
+# Put every domain's clock mux beside the clock pins on the west edge. scan_clk then reaches the three
+# muxes over a few microns, as each functional clock reaches its own. Left to the placer and the tree
+# builder, which moves a root's driver to its tree, the clk_obs mux sat 87 um east, and scan_clk came
+# to the clk_core root 46 ps after clk_core did in run R4. The muxes are held FIRM with the trunk.
+_, pin_ys = zip(*(centre(block.findBTerm(name).getBBox()) for name in ("clk_core", "clk_cfg", "clk_obs", "scan_clk")))
+pin_y = (sum(pin_ys) // len(pin_ys)) // row_height * row_height
+clock_muxes = []
+for domain in ("clk_core", "clk_cfg", "clk_obs"):
+    gate = block.findInst(flow.words(f"dict get $clock_roots {domain}")[0])
+    gate.setLocation(core.xMin(), pin_y)
+    gate.setPlacementStatus("PLACED")
+    clock_muxes.append(gate.getName())
+    report.append(f"{domain}: clock mux {gate.getName()} moved beside the clock pins")
 
 # Legalize the new cells, then hold the trunk in place
 flow.tcl("detailed_placement")
 flow.tcl("check_placement")
 for inst in block.getInsts():
-    if inst.getName().startswith(("clock_trunk", "clock_tap")):
+    if inst.getName().startswith(("clock_trunk", "clock_tap")) or inst.getName() in clock_muxes:
         inst.setPlacementStatus("FIRM")
 
 os.makedirs(f"{flow.flow_dir}/reports", exist_ok=True)

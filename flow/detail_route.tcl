@@ -7,6 +7,19 @@ set input [expr {[info exists ::env(INPUT)] ? $::env(INPUT) : "5_1_grt"}]
 set output [expr {[info exists ::env(OUTPUT)] ? $::env(OUTPUT) : "5_2_route"}]
 read_db $flow_dir/$input.odb
 
+# Skip a database in which every net is routed already
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+if {!$unrouted} {
+  puts "detail_route: every net is routed, nothing to do"
+  write_db $flow_dir/$output.odb
+  exit
+}
+
 # Route with the guides of global routing
 set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $bottom_clock_layer-$top_routing_layer
 detailed_route -droute_end_iter $detailed_route_iterations -output_drc $flow_dir/reports/${output}_drc.rpt -verbose 1

@@ -20,6 +20,23 @@ foreach corner [list $slow_corner $fast_corner] {
 set block [ord::get_db_block]
 stage_report $::env(INPUT)_extracted
 
+# A second repair runs only where the first left a miss. In run R5 the second one stopped with
+# RSZ-0074 (a net whose global route reached one of its six pins) on a design that already met.
+if {$step eq "repair" && [info exists ::env(ONLY_MISSES)]} {
+  set misses [list \
+    setup [expr {[slack $slow_corner max] < 0}] \
+    hold [expr {[slack $slow_corner min] < 0 || [slack $fast_corner min] < 0}] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+  puts "eco: misses on the extracted routes: $misses"
+  if {![tcl::mathop::+ {*}[dict values $misses]]} {
+    puts "eco: $step, nothing to repair"
+    write_db $flow_dir/$::env(OUTPUT).odb
+    exit
+  }
+}
+
 # Record each instance's master and place, and each net's pins
 proc snapshot {} {
   set state {}
