@@ -27,8 +27,7 @@ if {$step eq "repair" && [info exists ::env(ONLY_MISSES)]} {
     setup [expr {[slack $slow_corner max] < 0}] \
     hold [expr {[slack $slow_corner min] < 0 || [slack $fast_corner min] < 0}] \
     slew [sta::max_slew_violation_count] \
-    capacitance [sta::max_capacitance_violation_count] \
-    fanout [sta::max_fanout_violation_count]]
+    capacitance [sta::max_capacitance_violation_count]]
   puts "eco: misses on the extracted routes: $misses"
   if {![tcl::mathop::+ {*}[dict values $misses]]} {
     puts "eco: $step, nothing to repair"
