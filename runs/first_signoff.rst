@@ -81,3 +81,51 @@ macros' clock pins, which the check reports but does not judge, reach 360.2 ps
 on clk_core. Neither is fixed yet.
 
 What followed: commit 5f80f62 (run R5, from synthesis).
+
+R5
+--
+
+R5 ran ``make flow`` from an empty build folder at commit 5f80f62 on 8
+threads. Its second repair on the extracted routes stopped::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place7228/Y' and net 'net7228' at grid (56145, 34485): found route to 1 pins, expected 6
+
+The first repair had already met setup (+7.3 ps at SS) and hold (+7.4 ps at
+FF) on the extracted routes. Commit b4e9095 runs the second repair only where
+the first left a setup, hold, slew or capacitance miss, and skips detailed
+routing of a database in which every net is routed. R5's last steps (5_5,
+final, GDS) ran with those scripts on 4 threads. The cause of RSZ-0074 was
+not found.
+
+Sign-off on R5 passed every check of the design. ``rtl`` failed only because
+its two pending rows named misses that no longer occur, and ``record`` stayed
+open::
+
+    FAIL  rtl          7 of 9 items passed, 473 s
+            fail pending/registers: nothing fails under the pending row ilvaite_hrc:rtl:registers: remove the row
+            fail pending/macros: nothing fails under the pending row ilvaite_hrc:rtl:macros: remove the row
+    SIGNOFF FAIL ilvaite_hrc (not signed off): 27 passed; failed: rtl; open: record
+
+======================  ==================  ==================
+Figure                  R4                  R5
+======================  ==================  ==================
+Setup slack             +0.6 ps, SS func    +7.3 ps, SS func
+Hold slack              +7.7 ps, FF func    +5.5 ps
+TT hold, func / shift   +11.8 / +9.0 ps     +12.2 / +12.2 ps
+Cells, cell area        49,908, 6,951 um2   50,079, 6,961 um2
+Static IR drop          2.83% (19.8 mV)     2.83% (19.8 mV)
+Power, workload         68.8 mW             68.7 mW
+======================  ==================  ==================
+
+Own checks on R5: all pass but the clock tree::
+
+    FAIL clock_tree skew:95.9ps,insertion:406.0ps clk_core insertion 355.5 ps at SS, scan_clk skew 95.9 ps at SS, scan_clk insertion 406.0 ps at SS
+
+At 4_1_cts of R5's netlist, the scan_clk pin buffer drove 21 fF to three
+muxes, one of which (clk_obs) the placer had put 87 um east and the tree
+builder kept at its tree. With the muxes held FIRM at the clock pins and no
+pin buffer (commit a260c98), scan_clk spread over 290.8 to 326.1 ps on the
+placement estimate, against 298.2 to 378.9 ps. A trial that fed the macro
+clock buffers from two tree levels above their leaf put every clock about
+110 ps later, because the balancing then delayed every other group, and was
+dropped.

@@ -101,6 +101,16 @@ clocks before the clock tree. Cells exclude taps, fill and decap.
      - 0
      - 49,908
      - 6,951
+   * - R5
+     - 5f80f62, last steps b4e9095
+     - GDS, full sign-off
+     - +7.3
+     - 0
+     - +5.5 ps
+     - 0
+     - 0
+     - 50,079
+     - 6,961
 
 Figures of R2 to R4 are on extracted routes. R3 reused R2's stages through scan
 stitching and R4 reused R3's through the balancing step, in each case from
@@ -115,4 +125,4 @@ The records:
 * ``first_route.rst``: R1, the first pass to GDS, with its clock trees, the
   failures it showed and what the next pass must change.
 * ``route_repair.rst``: R2 to R4, the repair steps on the extracted routes.
-* ``first_signoff.rst``: the full sign-off runs on R3 and R4.
+* ``first_signoff.rst``: the full sign-off runs on R3, R4 and R5.
