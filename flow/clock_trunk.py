@@ -181,6 +181,18 @@ for domain in ("clk_core", "clk_cfg", "clk_obs"):
     clock_muxes.append(gate.getName())
     report.append(f"{domain}: clock mux {gate.getName()} moved beside the clock pins")
 
+# Give scan_clk one buffer at its pin, beside the muxes, since every switching port needs a buffer
+# between it and the logic. Run R6 had none, and sign-off's port check failed on scan_clk.
+scan_port = block.findBTerm("scan_clk")
+scan_net = scan_port.getNet()
+scan_loads = [iterm for iterm in scan_net.getITerms() if iterm.isInputSignal()]
+scan_master = db.findMaster(flow.value("scan_clock_buffer"))
+scan_buffer, scan_root = add_buffer(scan_master, "scan_clock_port", core.xMin() + scan_master.getWidth() // 2, pin_y, scan_net, "scan_clock_port")
+for iterm in scan_loads:
+    iterm.disconnect()
+    iterm.connect(scan_root)
+clock_muxes.append(scan_buffer.getName())
+
 # Legalize the new cells, then hold the trunk in place
 flow.tcl("detailed_placement")
 flow.tcl("check_placement")

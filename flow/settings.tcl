@@ -141,6 +141,7 @@ set tap_buffer BUFx12f_ASAP7_75t_SL
 set ungated_buffer BUFx12f_ASAP7_75t_SL
 set trunk_rule {M5:M7 *2}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set scan_clock_buffer BUFx4_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_wire_layer M5
 set macro_clock_pins {clk wclk rclk}

@@ -84,8 +84,14 @@ Closed:
 Open:
 
 * Sign-off's `record` check, which needs a passing run of one commit made with
-  `--record` and its `runs/signoff.csv` committed. Run R6, from commit b4e9095
-  in full, is the candidate.
+  `--record` and its `runs/signoff.csv` committed.
+* Run R6 (commit b4e9095 in full, muxes at the pins, no scan_clk pin buffer)
+  brought scan_clk to 28.9 ps of skew and 359.3 ps of insertion at SS (own
+  check), but sign-off failed it on setup (-5.5 ps at SS func, 13 endpoints
+  in the LMS accumulate) and on `electrical`, since scan_clk met the three
+  muxes with no buffer. The latest commit puts the pin buffer back beside
+  the muxes. It was run only to the clock tree (scan_clk 311.5 to 350.1 ps on
+  the placement estimate), not routed or signed off.
 * Clock insertion. On R5's routes clk_core reaches its registers at up to
   355.5 ps at SS, against 350, and its macro clock pins at up to 371.6 ps,
   which the own check reports but does not judge. In shift mode scan_clk
