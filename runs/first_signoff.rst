@@ -129,3 +129,20 @@ placement estimate, against 298.2 to 378.9 ps. A trial that fed the macro
 clock buffers from two tree levels above their leaf put every clock about
 110 ps later, because the balancing then delayed every other group, and was
 dropped.
+
+R6
+--
+
+R6 ran ``make flow`` in full at commit b4e9095 on 8 threads, with the domain
+muxes held at the clock pins and no scan_clk pin buffer. The own clock-tree
+check then read scan_clk at 28.9 ps of skew (95.9 in R5) and 359.3 ps of
+insertion (406.0), with clk_core at 357.1 ps. The second repair found a setup
+miss and routed 28 nets again, and sign-off failed::
+
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_clk
+    FAIL  slack        44 of 45 items passed
+            fail setup/func/SS: -0.005475 ns (at least 0), lms.bases[0].taps_of_basis[0].lms_tap.plus_b[1]$_SDFF_PP0_/QN to lms.accumulator[430]$_SDFF_PP0_/D; 13 of 11515 endpoints miss, by 0.04123 ns in all
+
+The pin buffer is back in commit 69d300e, beside the muxes. That commit was
+run to the clock tree only. The setup miss was not analysed.

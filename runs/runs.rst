@@ -111,6 +111,16 @@ clocks before the clock tree. Cells exclude taps, fill and decap.
      - 0
      - 50,079
      - 6,961
+   * - R6
+     - b4e9095
+     - GDS, full sign-off
+     - -5.5
+     - -41.2
+     - +8.0 ps at FF
+     - 0
+     - 0
+     - 49,924
+     - 
 
 Figures of R2 to R4 are on extracted routes. R3 reused R2's stages through scan
 stitching and R4 reused R3's through the balancing step, in each case from
