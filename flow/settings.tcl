@@ -162,9 +162,10 @@ set hold_buffer_percent 8
 set routing_adjustment 0.15
 set detailed_route_iterations 64
 
-# Repair on the extracted routes. Its setup margin covers the 14 ps that run R3's repair lost once its
-# changes were routed and extracted again.
-set eco_setup_margin 15
+# Repair on the extracted routes. Its setup margin covers what the repair loses once its changes are
+# routed and extracted again: 14 ps in run R3, and 26 ps in run R7, where a clock gate's enable behind
+# the reset fanout went from +15.1 ps on the estimate to -10.8 ps on the routes.
+set eco_setup_margin 30
 
 # Slew margin (%) of the electrical repair on the routes. Without one, run R3 kept a pin 0.3 ps over
 # the 320 ps limit once the repair's changes were routed.
