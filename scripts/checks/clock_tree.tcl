@@ -66,9 +66,7 @@ if {[info exists ::env(TREE_CORNER)]} {
     read_spef $spef
     puts "$check: $corner $mode parasitics from $spef"
   } else {
-    source $platform_dir/setRC.tcl
-    estimate_parasitics -placement
-    puts "$check: $corner $mode parasitics estimated from placement, since $spef is missing"
+    error "$spef is missing"
   }
   set ::clock_tree_built 1
   read_sdc constraints/ilvaite_hrc_$mode.sdc
@@ -137,6 +135,11 @@ if {$widest > 64} {
 
 # Measure every corner and mode
 set ::env(DATABASE) $database
+
+# Judge only extracted parasitics, since an estimate from placement reads hold and latency differently
+if {![file readable $spef]} {
+  finish 0 none "$spef is missing, so the routed database has no extracted parasitics"
+}
 set ::env(SPEF) $spef
 set results {}
 set failures {}

@@ -62,9 +62,7 @@ if {[info exists ::env(HOLD_MODE)]} {
     read_spef $spef
     puts "$check: $mode parasitics from $spef"
   } else {
-    source $platform_dir/setRC.tcl
-    estimate_parasitics -placement
-    puts "$check: $mode parasitics estimated from placement, since $spef is missing"
+    error "$spef is missing"
   }
   set ::clock_tree_built 1
   read_sdc constraints/ilvaite_hrc_$mode.sdc
@@ -126,6 +124,11 @@ set share [expr {100.0 * $hold_area / $cell_area}]
 set failures {}
 set slacks {}
 set ::env(DATABASE) $database
+
+# Judge only extracted parasitics, since an estimate from placement reads hold and latency differently
+if {![file readable $spef]} {
+  finish 0 none "$spef is missing, so the routed database has no extracted parasitics"
+}
 set ::env(SPEF) $spef
 foreach mode $modes {
   puts "$check: timing $mode at TT"

@@ -168,6 +168,14 @@ def main():
     starts = [start for _, start, _, _ in chains]
     if len(set(starts)) != CHAINS:
         finish(CHECK, options.check_dir, False, f"0/{CHAINS}", f"chains share scan inputs: {starts}")
+
+    # Require chain k to run from scan_in[k] to scan_out[k], within one flop of the others' length
+    crossed = [f"scan_out[{index}] from scan_in[{start}]" for index, start, _, _ in chains if start != index]
+    if crossed:
+        finish(CHECK, options.check_dir, False, f"0/{CHAINS}", f"chains cross their ports: {', '.join(crossed)}")
+    lengths = [length for _, _, length, _ in chains]
+    if max(lengths) - min(lengths) > 1:
+        finish(CHECK, options.check_dir, False, f"0/{CHAINS}", f"chain lengths {min(lengths)} to {max(lengths)} differ by more than one flop")
     on_chains = sum(length for _, _, length, _ in chains)
     if on_chains != scan_flops:
         finish(CHECK, options.check_dir, False, f"0/{CHAINS}", f"the chains hold {on_chains} of {scan_flops} scan flops")
