@@ -168,8 +168,9 @@ set detailed_route_iterations 64
 set eco_setup_margin 30
 
 # Slew margin (%) of the electrical repair on the routes. Without one, run R3 kept a pin 0.3 ps over
-# the 320 ps limit once the repair's changes were routed.
-set eco_slew_margin 5
+# the 320 ps limit once the repair's changes were routed. With 5%, run R8 kept four scan enable pins
+# at 326.6 ps, 7% above what the repair had estimated.
+set eco_slew_margin 15
 
 # Fill after routing takes no decap, whose M1 shapes can break spacing to the wires already there
 set fill_cells [concat {*}[lmap flavour {L R SL} { list FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour }]]
