@@ -124,12 +124,9 @@ set place_density 0.60
 set setup_margin 0
 set top_routing_layer M7
 set bottom_routing_layer M2
-# Clocks stay on M5 and above, so that the clk_core trunk runs east on M6 under its non-default rule.
-# Routed on M2 to M7 the trees read up to 95 ps late and 100 ps skewed at global route against their
-# M5 estimate, and on M4 to M7 up to 50 ps late and 61 ps skewed. On M4 to M7 the trunk took M4 for
-# half its length, and on run R7's tree its latest register read 345.6 ps at global route, against
-# 320.6 ps on M5 to M7 with the rule kept.
-set bottom_clock_layer M5
+# Clocks stay on M4 and above. Routed on M2 to M7 the trees read up to 95 ps late and 100 ps skewed
+# at global route against their M5 estimate, and on M4 to M7 up to 50 ps late and 61 ps skewed.
+set bottom_clock_layer M4
 
 # Corners for repair after the tree
 set slow_corner SS
