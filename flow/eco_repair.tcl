@@ -80,31 +80,24 @@ proc unroute_changed {before} {
   return [dict size $changed]
 }
 
-# Repair setup, and route a net again from scratch whenever the repair stops on it. In runs R5 and
-# R7 the second repair stopped with RSZ-0074 on a routed net whose global route, taken from its
-# detailed wires, reached one of its pins. A fresh global route of the design, a repair without
-# rebuffering and marking the net dont_touch all stopped on the same net.
-proc repair_setup_rerouting {margin} {
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {repair_timing -setup -setup_margin $margin} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {![regexp {RSZ-0074\] .* net '([^']+)'} $log -> name]} {
-      error $message
-    }
-    puts "eco: setup repair stopped on $name, whose wires are taken up and routed globally again"
-    global_route -end_incremental -allow_congestion
-    set wire [[$::block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    global_route -allow_congestion
-    global_route -start_incremental
+# Repair setup, and keep what the repair changed if it stops with RSZ-0074 on a routed net whose
+# global route, taken from its detailed wires, reaches one of its pins. In runs R5 and R7 the second
+# repair stopped so. On R7's database a fresh global route, a repair without rebuffering and marking
+# the net dont_touch all stopped on the same net, and routing the net again let the repair go on
+# only to crash (signal 11), so the step takes the partial repair, which had brought setup at SS
+# from -10.8 to +10.4 ps, and skips its hold repair.
+proc repair_setup {margin} {
+  utl::teeStringBegin
+  set failed [catch {repair_timing -setup -setup_margin $margin} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    return 1
   }
-  error "eco: setup repair stopped five times"
+  if {![regexp {RSZ-0074\] .* net '([^']+)'} $log -> name]} {
+    error $message
+  }
+  puts "eco: WARNING setup repair stopped on $name (RSZ-0074), so its changes so far are kept and hold is not repaired"
+  return 0
 }
 
 # Balance the local trees on the extracted routes, or repair setup at SS and hold at both corners
@@ -115,8 +108,9 @@ if {$step eq "balance"} {
   balance_trees 1 {} 1
 } else {
   repair_design -slew_margin $eco_slew_margin
-  repair_setup_rerouting $eco_setup_margin
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  if {[repair_setup $eco_setup_margin]} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  }
 }
 
 # Legalize the new and resized cells alone
