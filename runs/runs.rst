@@ -121,10 +121,41 @@ clocks before the clock tree. Cells exclude taps, fill and decap.
      - 0
      - 49,924
      - 
+   * - R7
+     - 31b1a24
+     - first repair on the routes, then RSZ-0074 in the second
+     - -10.8
+     - -21.1
+     - +6.8 ps at FF
+     - 0
+     - 0
+     - 49,667
+     - 6,930
+   * - R8
+     - 9fbdc2f, later steps 8a74f0c and 994405e
+     - GDS, full sign-off
+     - +23.9
+     - 0
+     - +7.0 ps at FF
+     - 0
+     - 0
+     - 49,539
+     - 6,922
+   * - R9
+     - 8a74f0c
+     - first detailed route, ended during its ninth iteration
+     - -47.8 (global route)
+     - 
+     - +1.5 ps at FF (global route)
+     - 0
+     - 97
+     - 
+     - 
 
-Figures of R2 to R4 are on extracted routes. R3 reused R2's stages through scan
-stitching and R4 reused R3's through the balancing step, in each case from
-scripts and settings that the later commit leaves unchanged.
+Figures of R2 to R8 are on extracted routes unless marked. R3 reused R2's
+stages through scan stitching, R4 reused R3's through the balancing step, and
+R8 to R10 reused R7's through scan stitching, in each case from scripts and
+settings that the later commit leaves unchanged.
 
 The records:
 
@@ -135,4 +166,7 @@ The records:
 * ``first_route.rst``: R1, the first pass to GDS, with its clock trees, the
   failures it showed and what the next pass must change.
 * ``route_repair.rst``: R2 to R4, the repair steps on the extracted routes.
-* ``first_signoff.rst``: the full sign-off runs on R3, R4 and R5.
+* ``first_signoff.rst``: the full sign-off runs on R3 to R6.
+* ``clock_insertion.rst``: R7 to R10, the clock cells, the trunk's layers and
+  the repair on the routes.
+* ``own_checks.rst``: each own check run on a bad input.

@@ -1,0 +1,137 @@
+Clock insertion and the repair on the routes (R7 to R10)
+========================================================
+
+Runs R5 and R6 brought clk_core to its registers at up to 355.5 and
+357.1 ps at SS, against the 350 ps limit, and R6 missed setup by 5.5 ps after
+the second repair on the extracted routes. The runs below find where the
+insertion delay goes, take it down, and make the repair on the routes hold
+its margin once its changes are routed.
+
+R7: where the insertion goes
+----------------------------
+
+R7 ran ``make flow`` from an empty build folder at commit 31b1a24 on 8
+threads. At the clock tree stage its latest clk_core register was clocked at
+320.9 ps on the placement estimate. A latency report of that register
+(``report_checks -from`` its clock pin, ``full_clock_expanded``, no OCV
+derate) shows two cells of the RTL's own that are RVT::
+
+     1    2.8   29.9   39.7   41.6 ^ core_clock_mux.select_gate/Y (AO22x2_ASAP7_75t_R)
+     ...
+                41.6    4.9  194.8 ^ lms.accumulator_gate.gate/CLK (ICGx1_ASAP7_75t_R)
+     1    2.3   40.1   38.6  233.4 ^ lms.accumulator_gate.gate/GCLK (ICGx1_ASAP7_75t_R)
+
+The domain mux took 39.7 ps and the clock gate 38.6 ps, while the SLVT trunk
+and tree buffers each took 20 to 32 ps. With both swapped to their SLVT twins
+in the same session (``replace_cell``), the latest register moved from 324.0
+to 290.8 ps, and ICGx2 gave nothing more than ICGx1.
+
+On R7's first detailed route (``5_2_route``, extracted) the latest register
+was at 339.6 ps. The trunk had lost its non-default rule before global
+routing, and the router had put much of it on M4::
+
+    clock_trunk_root   130.4 um: M6 116.2, M4 9.3
+    clock_trunk_0_0    153.9 um: M6 93.1, M4 24.2, M5 22.5, M2 12.3
+    clock_trunk_1_1     65.8 um: M4 64.8
+
+The first repair on the routes met its 15 ps setup margin on the estimate
+(+15.1 ps) and left -10.8 ps once its changes were routed, on a clock gate
+enable behind the reset fanout (``fir1.gate.gate_tap2/ENA``). The second
+repair then stopped, as in R5::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place7534/Y' and net 'net7534' at grid (141645, 27075): found route to 1 pins, expected 5
+
+R7 has no final database. Its ``5_4_repair`` database served the runs of the
+own checks on bad inputs (``own_checks.rst``).
+
+Repeated on R7's ``5_4_repair`` database, the second repair stopped on the
+same net with a fresh global route of the whole design before it, without
+rebuffering (``-skip_buffering``), and with the net and its cells marked
+dont_touch, since the failed attempt had already changed the net. Commit
+120630c catches the error, takes up the net's detailed wires and routes the
+design globally again, and lets the repair go on. In that trial the repair
+then ran past the point where it had stopped. The trial did not finish within
+this record, so whether it completes is not known yet.
+
+R8: SLVT clock gates and muxes
+------------------------------
+
+R8 started from R7's scan-stitched database at commit 9fbdc2f, which swaps
+every clock gate and the three domain muxes to SLVT in the trunk step (21
+cells), on 6 threads. It was not a run of one commit. The clock layers of
+commit 8a74f0c (M5 to M7) reached its repair steps from 5_3 on, its first
+repair on the routes ran with the 15 ps margin, and its second with the 30 ps
+margin of 994405e and, for that step only, a trial script that repaired
+without rebuffering.
+
+The first repair on the routes lost 55 ps once routed (+15.1 ps estimated,
+-40.1 ps extracted), in the LMS accumulate, where an ungated launch register
+under tap 2 is clocked about 44 ps after the gated accumulator under tap 1.
+The second repair, with a 30 ps margin, reached +30.1 ps on the estimate and
++23.9 ps on the final extraction.
+
+Sign-off on R8 (``signoff run signoff/ilvaite_hrc.toml -D flow=build/flow8``)
+passed setup and hold in both modes at every corner. It failed ``slack`` only
+because the pending row for R6's setup miss no longer fails, and ``electrical``
+on slew::
+
+    fail slew/func/SS: 4 pins over; worst live_read_data[18]$_SDFFE_PP0P_/SE 0.3266 ns (at most 0.32)
+    SIGNOFF FAIL ilvaite_hrc (not signed off): 26 passed; failed: slack; open: electrical, record
+
+The four pins are on the scan enable net, whose repair at a 5% slew margin
+came out 7% over its estimate once routed. Commit 120630c raises the margin
+to 15%. Every own check passed on R8::
+
+    PASS clock_tree skew:35.2ps,insertion:339.5ps
+    PASS hold_buffers 1.77%,func:11.9ps,shift:11.9ps
+    PASS slvt_share 4.54%
+
+========================  ===================  =====================
+Figure, SS unless noted   R6                   R8
+========================  ===================  =====================
+Setup slack, func         -5.5 ps              +23.9 ps
+Hold slack                +8.0 ps, FF          +7.0 ps, FF func
+clk_core registers        up to 357.1 ps       288.2 to 317.8 ps
+scan_clk registers        28.9 ps skew, 359.3  304.3 to 339.5 ps
+clk_cfg / clk_obs skew                         5.0 / 12.7 ps
+Macro clock pins          not recorded         up to 334.3 ps (func)
+Slew                      met                  4 pins at 326.6 ps
+Cells, cell area          49,924               49,539, 6,922 um2
+SLVT share                4.32%                4.54%
+Static IR drop            not recorded         2.83% (19.8 mV)
+Power, workload at TT     not recorded         68.7 mW
+========================  ===================  =====================
+
+R9: the trunk on M6
+-------------------
+
+The plan routes the clk_core trunk on M6 under a non-default rule. R1 had
+taken the rule off before global routing, because its double tracks
+overflowed M6 in the gap between the FIFO and the first reference bank. On
+R7's tree, global routing alone was tried four ways (no repair, latest
+clk_core register without OCV):
+
+==============================  ========  =================
+Clock layers, trunk rule        Overflow  Latest register
+==============================  ========  =================
+M4 to M7, no rule (the flow)    0         345.6 ps
+M5 to M7, no rule               0         332.4 ps
+M4 to M7, rule kept             4         341.2 ps
+M5 to M7, rule kept             0         320.6 ps
+==============================  ========  =================
+
+Commit 8a74f0c took the last of these, and R9 ran it from R8's trunk
+database on 6 threads. Global routing had no overflow, and clk_core reached
+its registers at 255.1 to 302.0 ps there, against 279.5 to 324.4 ps in R8.
+The first detailed route converged slowly (16,936 violations after the first
+pass, 97 after the ninth iteration, where R8 had none after its seventh).
+
+R10
+---
+
+R10 is commit 6e3f985, which puts the clocks back on M4 to M7 without the
+trunk rule, as in R8, and keeps the SLVT clock cells, the 30 ps setup margin,
+the 15% slew margin and the RSZ-0074 recovery. It reuses R7's databases up to
+scan stitching, which were made on 8 threads from scripts and settings that
+6e3f985 leaves unchanged for those stages, and runs on 8 threads from the
+trunk step.

@@ -10,45 +10,47 @@ tap sets for 64 band and LO settings are kept in on-chip memory. The block
 takes one complex sample per cycle at 1.0 GHz and is implemented flat in
 ASAP7, with eight SRAM macros, four clocks, two modes and full scan.
 
-![Routed design, run R5](doc/images/ilvaite_hrc_route.png)
+![Routed design, run R8](doc/images/ilvaite_hrc_route.png)
 
-The design is **not signed off**. On run R5, `signoff run
-signoff/ilvaite_hrc.toml` passed 27 checks in both modes at SS, TT and FF,
-setup and hold among them. It did not pass as a whole: `rtl` failed only on two
-rows of `signoff/pending` whose misses R5 had fixed (they are removed now), and
-`record` stays open until a run of one commit passes and its
-`runs/signoff.csv` is committed. The project's own clock-tree check fails on
-R5 (below).
+The design is **not signed off**. On run R8, `signoff run
+signoff/ilvaite_hrc.toml` met setup and hold in both modes at SS, TT and FF
+and passed 26 checks. It failed `electrical` on slew (four scan enable pins at
+326.6 ps, against 320 ps) and `slack` only on a pending row whose miss R8 no
+longer has (the row is removed now), and `record` stays open until a run of
+one commit passes and its `runs/signoff.csv` is committed. Every project check
+passed on R8. Run R10, of commit 791669a, carries the fix for the slew miss
+and is not finished yet.
 
 ## Targets and results
 
-Figures come from run R5 (records in `runs/`) unless another run is named.
-R5 ran `make flow` from a clean build folder at commit 5f80f62 up to the first
-repair on the extracted routes, and its last steps (the second repair, which
-found nothing to repair, the final database and the GDS) at commit b4e9095 on
-4 threads, since the second repair of 5f80f62 stopped with RSZ-0074. P3 is
-CI's run of commit d0b67ea. SS is 0.63 V, 100 C.
+Figures come from run R8 (records in `runs/`, mainly
+`runs/clock_insertion.rst`) unless another run is named. R8 reused run R7's
+databases through scan stitching (commit 31b1a24), ran the clock tree and the
+first routes at commit 9fbdc2f, and its repair steps on the extracted routes
+with the settings of commit 994405e, on 6 threads. It is therefore not a run
+of one commit. SS is 0.63 V, 100 C.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, samples per core cycle | 1 | 1.0 | R5, bench `workload` |
-| Observation words per observation cycle | 1 | 1.0 | R5, bench `workload` |
-| Chain latency | fixed, at most 12 cycles | 10, fixed | R5, bench `workload` |
-| Placed standard cells | about 50,000 | 50,079 routed, 45,373 synthesized | R5 |
-| Utilization | 54% | 53.2% (own check), 55.2% with clock and repair cells | R5 |
-| Setup at SS, both modes | met | +7.3 ps (func) | R5, sign-off `slack` |
-| Hold at SS, TT and FF, both modes | met | +5.5 ps worst | R5, sign-off `slack` |
-| TT hold, own check | met | +12.2 ps func, +12.2 ps shift | R5, `make checks` |
-| SLVT share of cells | at most 32% | 4.29% | R5, `make checks` |
-| Hold buffers | under 8% of cell area | 2.33% | R5, `make checks` |
-| Skew within each domain at SS | 80 ps | clk_core 25.2, clk_cfg 4.9, clk_obs 15.2; **scan_clk 95.9** | R5, `make checks` |
-| Insertion delay at SS | 350 ps | **clk_core 355.5**, clk_cfg 344.0, clk_obs 340.4; **scan_clk 406.0**; macro clock pins up to 371.6 (reported, not judged) | R5, `make checks` |
-| Static IR drop | 3% per rail | 2.83% (19.8 mV) | R5, sign-off `ir` |
-| Power, workload at TT | reported | 68.7 mW | R5, sign-off `power` |
-| Adaptation latency | at most 7 core cycles | 5 | R5, `make checks` |
-| Scan shift through every chain | 12 chains | 12 of 12 | R5, `make checks` |
-| No unknown control output after reset | 0 | 0 of 54 | R5, `make checks` |
-| DRC, LVS, routing | clean | clean, 0 DRC markers, no overflow | R5, sign-off |
+| Throughput, samples per core cycle | 1 | 1.0 | R8, bench `workload` |
+| Observation words per observation cycle | 1 | 1.0 | R8, bench `workload` |
+| Chain latency | fixed, at most 12 cycles | 10, fixed | R8, bench `workload` |
+| Placed standard cells | about 50,000 | 49,539 routed, 45,373 synthesized | R8 |
+| Utilization | 54% | 53.2% placed (own check), 55.5% with clock and repair cells | R7 placement, R8 |
+| Setup at SS, both modes | met | +23.9 ps (func), +1,205 ps (shift) | R8, sign-off `slack` |
+| Hold at SS, TT and FF, both modes | met | +7.0 ps worst (FF, func) | R8, sign-off `slack` |
+| TT hold, own check | met | +11.9 ps func, +11.9 ps shift | R8, `make checks` |
+| SLVT share of cells | at most 32% | 4.54% | R8, `make checks` |
+| Hold buffers | under 8% of cell area | 1.77% | R8, `make checks` |
+| Skew within each domain at SS | 80 ps | clk_core 29.5, clk_cfg 5.0, clk_obs 12.7, scan_clk 35.2 | R8, `make checks` |
+| Insertion delay at SS | 350 ps | clk_core 317.8, clk_cfg 295.4, clk_obs 295.0, scan_clk 339.5; macro clock pins up to 334.3 (func) and 356.0 (shift), reported, not judged | R8, `make checks` |
+| Static IR drop | 3% per rail | 2.83% (19.8 mV) | R8, sign-off `ir` |
+| Power, workload at TT | reported | 68.7 mW | R8, sign-off `power` |
+| Slew, capacitance | within limits | **4 scan enable pins at 326.6 ps (320)** | R8, sign-off `electrical` |
+| Adaptation latency | at most 7 core cycles | 5 | R8, `make checks` |
+| Scan shift through every chain | 12 chains | 12 of 12 | R8, `make checks` |
+| No unknown control output after reset | 0 | 0 of 54 | R8, `make checks` |
+| DRC, LVS, routing | clean | clean, 0 DRC markers, no overflow | R8, sign-off |
 
 ## RTL freeze and die outline
 
@@ -68,44 +70,48 @@ Closed:
 * The full RTL at `TAPS` = 2 (`rtl/`), with every unit, all eight macros
   behind wrappers, clock gates, clock muxes and synchronizers.
 * The self-checking testbench (`tb/`), written from the specification.
-  Coverage reached 98.6% of lines and 99% of branches on R4, and joins CI
+  Coverage reached 98.6% of lines and 99% of branches on R8, and joins CI
   through sign-off's coverage check.
 * Constraints for both modes, and the flow from synthesis to GDS as make
   stages (`flow/README.md`): twelve scan chains with lockup latches, the
-  clk_core trunk with local trees, repair at both corners, routing on M2 to
-  M7, repair on the extracted routes, fill and GDS, and the hand-off views
-  (`make views`).
-* A full sign-off run on the routed design in both modes (R5): every check of
-  the design passes.
-* The project's own checks (`make checks`) run on the routed database: scan
-  shift, unknown outputs after reset, clock skew and insertion, SLVT share,
-  hold buffers with TT hold, utilization and adaptation latency.
+  clk_core trunk with local trees and SLVT clock gates and muxes, repair at
+  both corners, routing on M2 to M7, repair on the extracted routes, fill
+  and GDS, and the hand-off views (`make views`).
+* A full sign-off run on the routed design in both modes (R8): setup, hold,
+  IR drop, DRC, LVS and every other check of the design pass but slew on
+  four pins.
+* The project's own checks (`make checks`), all passing on R8's routed
+  database: scan shift, unknown outputs after reset, clock skew and
+  insertion, SLVT share, hold buffers with TT hold, utilization and
+  adaptation latency. Each has been seen to fail on a bad input
+  (`runs/own_checks.rst`). That work found two faults in the checks, which
+  are fixed: the scan check passed two crossed chains, and the hold-buffer
+  and clock-tree checks estimated parasitics when the SPEF was missing.
 
 Open:
 
+* Slew: four scan enable pins of `lms.live_read_data` at 326.6 ps on R8,
+  against 320 ps. The repair on the routes now keeps a 15% slew margin, in
+  place of 5%. R10 runs it and is not finished.
 * Sign-off's `record` check, which needs a passing run of one commit made with
   `--record` and its `runs/signoff.csv` committed.
-* Run R6 (commit b4e9095 in full, muxes at the pins, no scan_clk pin buffer)
-  brought scan_clk to 28.9 ps of skew and 359.3 ps of insertion at SS (own
-  check), but sign-off failed it on setup (-5.5 ps at SS func, 13 endpoints
-  in the LMS accumulate) and on `electrical`, since scan_clk met the three
-  muxes with no buffer. The latest commit puts the pin buffer back beside
-  the muxes. It was run only to the clock tree (scan_clk 311.5 to 350.1 ps on
-  the placement estimate), not routed or signed off.
-* Clock insertion. On R5's routes clk_core reaches its registers at up to
-  355.5 ps at SS, against 350, and its macro clock pins at up to 371.6 ps,
-  which the own check reports but does not judge. In shift mode scan_clk
-  reaches the registers 95.9 ps apart and at up to 406.0 ps, because R5 still
-  had a buffer at the scan_clk pin and the clk_obs mux 87 um from its pin.
-  Commit a260c98 holds every domain mux at the clock pins and drops the
-  buffer (on the placement estimate scan_clk then spread over 35 ps, against
-  81). The tree itself still needs about 10 ps less insertion on the routes.
-* The second repair on the extracted routes stopped in R5 with RSZ-0074 (a net
-  whose global route reached one of its six pins). It now runs only where the
-  first repair left a miss, so a run that needs it may still meet the error.
-* Of the own checks, only the clock-tree check has been seen to fail (on R4
-  and R5). A failing run of each other check on a bad input is not recorded
-  yet.
+* The clk_core trunk is not on M6 under a non-default rule, as the plan has
+  it. With the rule kept and clocks on M5 to M7 (run R9) the trunk ran on M6
+  and the insertion delay fell by 25 ps at global route, but the first
+  detailed route still had 97 violations after nine iterations, so the flow
+  keeps the trunk without the rule on M4 to M7, where it met 350 ps in R8.
+* The second repair on the extracted routes can stop with RSZ-0074 (a net
+  whose global route reaches one of its pins), as in R5 and R7. Recovering
+  the net made the repair crash with signal 11, so the step now keeps the
+  partial repair and skips its hold repair. The cause in the tool is not
+  known, and the fallback has been run only on R7's database.
+* The setup repair on the routes lost up to 55 ps once its changes were
+  routed (R8), in the LMS accumulate, where an ungated launch register and
+  a gated accumulator sit under different taps about 44 ps apart. The 30 ps
+  margin and the second repair covered it in R8. The skew between the two
+  groups is not addressed yet.
+* The hold-buffer check's 8% share limit has not been seen to fail (a hold
+  repair at an 80 ps margin did not finish its first pass in 43 minutes).
 * Three mutants survive (in the register file's read response while
   `axi_rvalid` is low, a FIR clock gate held open, and tap store bookkeeping
   that the register agent never exercises). Each changes only behaviour that

@@ -65,9 +65,11 @@ with clk_core, so its root is delayed until its mean latency reaches that of clk
 delayed alike, because every domain runs on scan_clk in shift mode. Each macro clock pin gets a
 `BUFx8` beside the pin, fed from the level above the nearest leaf of its own tree.
 
-The trees use SLVT buffers and are estimated with M5 wire parasitics. At global route, trees routed
-on M2 to M7 read up to 95 ps later than the estimate with 100 ps of skew, and trees on M4 to M7 up
-to 50 ps later with 61 ps of skew, so clocks are routed on M4 to M7.
+The trees use SLVT buffers, and the trunk step swaps every clock gate and the three domain muxes to
+their SLVT twins, which took 33 ps off the latest clk_core register before balancing. The trees are
+estimated with M5 wire parasitics. At global route, trees routed on M2 to M7 read up to 95 ps later
+than the estimate with 100 ps of skew, and trees on M4 to M7 up to 50 ps later with 61 ps of skew,
+so clocks are routed on M4 to M7.
 
 ## Timing repair and routing
 
@@ -78,7 +80,9 @@ buffers too. Repair is run again on the global routes.
 
 Global routing uses M2 to M7 with a capacity adjustment of 0.15. The non-default rules of the trunk
 and of the tree roots are taken off before global routing, because their double tracks overflowed M6
-in the 14 um gap between the FIFO and the first reference bank. ASAP7 has no antenna rules and no
+in the 14 um gap between the FIFO and the first reference bank. Kept, with clocks on M5 to M7, they
+put the trunk on M6 and took 25 ps off the insertion delay at global route, but the first detailed
+route still had 97 violations after nine iterations (`runs/clock_insertion.rst`). ASAP7 has no antenna rules and no
 diode cell, so `check_antennas` is run and no repair.
 
 ## Repair on the extracted routes
@@ -91,8 +95,11 @@ detailed route, each on parasitics extracted from the routes in a session of its
 1. `5_3_balance`: the mean latency of each local tree of clk_core is measured, and delay buffers are
    added at the roots of the early ones. The goal is the latest group that has no delay buffer of the
    tree stage, and later groups lose theirs. clk_cfg and clk_obs are then balanced to clk_core's mean.
-2. `5_4_repair` and `5_5_repair`: setup is repaired at SS with a margin of 15 ps, which covers what a
-   repair loses once its changes are routed and extracted, and hold at SS and FF as after the tree.
+2. `5_4_repair` and `5_5_repair`: setup is repaired at SS with a margin of 30 ps, which covers what a
+   repair lost once its changes were routed and extracted (up to 26 ps), and hold at SS and FF as
+   after the tree. The electrical repair keeps a slew margin of 15%. The second repair runs only
+   where the first left a setup, hold, slew or capacitance miss. If its setup repair stops with
+   RSZ-0074, the changes it made so far are kept and its hold repair is skipped, with a warning.
 
 Each step legalizes only the new and resized cells, unroutes every net whose pins changed or moved,
 routes those nets globally (`*_grt.odb`) and then in detail in a session of its own. Routed in the
