@@ -47,11 +47,19 @@ own checks on bad inputs (``own_checks.rst``).
 Repeated on R7's ``5_4_repair`` database, the second repair stopped on the
 same net with a fresh global route of the whole design before it, without
 rebuffering (``-skip_buffering``), and with the net and its cells marked
-dont_touch, since the failed attempt had already changed the net. Commit
-120630c catches the error, takes up the net's detailed wires and routes the
-design globally again, and lets the repair go on. In that trial the repair
-then ran past the point where it had stopped. The trial did not finish within
-this record, so whether it completes is not known yet.
+dont_touch, since the failed attempt had already changed the net. Routing the
+net again from scratch (its detailed wires taken up, ``global_route -end_incremental``
+and a full global route) let the repair go on from +10.4 ps, until OpenROAD
+crashed::
+
+    Signal 11 received
+
+Commit 791669a therefore keeps the partial repair when the error comes, and
+skips that step's hold repair, with a warning. With the slew margin of 15%
+(commit 120630c) the same step on R7's database ran to its end without the
+error (setup +30.0 ps on the estimate, hold +8.0 ps, 531 nets routed again),
+so the fallback itself has not been exercised. That trial stopped before
+detailed routing.
 
 R8: SLVT clock gates and muxes
 ------------------------------
@@ -124,14 +132,21 @@ Commit 8a74f0c took the last of these, and R9 ran it from R8's trunk
 database on 6 threads. Global routing had no overflow, and clk_core reached
 its registers at 255.1 to 302.0 ps there, against 279.5 to 324.4 ps in R8.
 The first detailed route converged slowly (16,936 violations after the first
-pass, 97 after the ninth iteration, where R8 had none after its seventh).
+pass, 97 after the eighth iteration, where R8 had none after its seventh), and
+R9 was ended during its ninth iteration to free the cores and memory for R10.
+Whether the routes would have closed, and what the extracted insertion delay
+would be, is not known.
 
 R10
 ---
 
-R10 is commit 6e3f985, which puts the clocks back on M4 to M7 without the
+R10 is commit 791669a, which puts the clocks back on M4 to M7 without the
 trunk rule, as in R8, and keeps the SLVT clock cells, the 30 ps setup margin,
-the 15% slew margin and the RSZ-0074 recovery. It reuses R7's databases up to
+the 15% slew margin and the RSZ-0074 fallback. It reuses R7's databases up to
 scan stitching, which were made on 8 threads from scripts and settings that
-6e3f985 leaves unchanged for those stages, and runs on 8 threads from the
-trunk step.
+791669a leaves unchanged for those stages, and runs on 8 threads from the
+trunk step. Through global routing it gave exactly R8's figures (49,353
+cells, setup -13.5 ps and hold +3.4 ps at global route, clk_core at 279.5 to
+324.4 ps), as R8's stages up to there ran the same scripts and settings on 6
+threads. It had reached its first detailed route when this record was
+written, and was not finished in that session.

@@ -151,6 +151,16 @@ clocks before the clock tree. Cells exclude taps, fill and decap.
      - 97
      - 
      - 
+   * - R10
+     - 791669a
+     - first detailed route, not finished in its session
+     - -13.5 (global route)
+     - -448.6 (global route)
+     - +3.4 ps at FF (global route)
+     - 0
+     - 
+     - 49,353
+     - 6,906
 
 Figures of R2 to R8 are on extracted routes unless marked. R3 reused R2's
 stages through scan stitching, R4 reused R3's through the balancing step, and

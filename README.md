@@ -19,7 +19,7 @@ and passed 26 checks. It failed `electrical` on slew (four scan enable pins at
 longer has (the row is removed now), and `record` stays open until a run of
 one commit passes and its `runs/signoff.csv` is committed. Every project check
 passed on R8. Run R10, of commit 791669a, carries the fix for the slew miss
-and is not finished yet.
+and was not finished in this session.
 
 ## Targets and results
 
@@ -92,7 +92,7 @@ Open:
 
 * Slew: four scan enable pins of `lms.live_read_data` at 326.6 ps on R8,
   against 320 ps. The repair on the routes now keeps a 15% slew margin, in
-  place of 5%. R10 runs it and is not finished.
+  place of 5%. R10 runs it and was not finished.
 * Sign-off's `record` check, which needs a passing run of one commit made with
   `--record` and its `runs/signoff.csv` committed.
 * The clk_core trunk is not on M6 under a non-default rule, as the plan has
@@ -104,7 +104,8 @@ Open:
   whose global route reaches one of its pins), as in R5 and R7. Recovering
   the net made the repair crash with signal 11, so the step now keeps the
   partial repair and skips its hold repair. The cause in the tool is not
-  known, and the fallback has been run only on R7's database.
+  known, and the fallback has not been exercised yet: with the new slew
+  margin the step on R7's database ran without the error.
 * The setup repair on the routes lost up to 55 ps once its changes were
   routed (R8), in the LMS accumulate, where an ungated launch register and
   a gated accumulator sit under different taps about 44 ps apart. The 30 ps
