@@ -14,8 +14,21 @@ file mkdir $view_dir
 read_libraries $corner $repair_flavours
 read_db $flow_dir/6_final.odb
 set ::clock_tree_built 1
-read_constraints constraints/ilvaite_hrc_$mode.sdc
+
+# Read the parasitics before the constraints, whose port budgets take the clock arrival
 read_spef $flow_dir/6_final.spef
+
+# Drop the port drivers, since write_timing_model folds the driving cell into every arc, the clock
+# port's too, and the top would then read hold about 25 ps better than flat timing does
+set source [open constraints/ilvaite_hrc_$mode.sdc]
+set constraints [read $source]
+close $source
+regsub -all -line {^set_driving_cell .*$} $constraints "" constraints
+set view_sdc $view_dir/ilvaite_hrc_${mode}_${corner}_undriven.sdc
+set output [open $view_sdc w]
+puts $output $constraints
+close $output
+read_constraints $view_sdc
 
 # Write the timing model of the block in this mode and corner
 write_timing_model -library_name ilvaite_hrc_${mode}_$corner -cell_name ilvaite_hrc $view_dir/ilvaite_hrc_${mode}_$corner.lib

@@ -250,10 +250,62 @@ missing. On a copy of ``5_4_repair.odb`` without its SPEF::
     FAIL hold_buffers none /var/cache/ilvaite_hrc/badinputs/nospef/5_4_repair.spef is missing, so the routed database has no extracted parasitics
     FAIL clock_tree none /var/cache/ilvaite_hrc/badinputs/nospef/5_4_repair.spef is missing, so the routed database has no extracted parasitics
 
-The 8% share limit was not made to fail. A hold repair of the good database
-with an 80 ps margin and a 30% buffer cap (``repair_timing -hold``, SS and FF
-with the extraction) ran for 43 minutes without finishing its first pass and
-was stopped.
+A hold repair of the good database with an 80 ps margin and a 30% buffer
+cap (``repair_timing -hold``, SS and FF with the extraction) ran for 43
+minutes without finishing its first pass and was stopped, so the 8% share
+limit was first made to fail on another bad input. It starts from run R8's
+routed ``6_final.odb`` (commit 9fbdc2f and later settings, see
+``clock_insertion.rst``) and puts two ``BUFx2_ASAP7_75t_R`` cells named
+``hold9<n>`` in series in front of the D pin of every scan flop, placed on
+the flop, with ``openroad -python``:
+
+.. code-block:: python
+
+   import odb
+   db = odb.dbDatabase.create()
+   odb.read_db(db, "/work/main/build/flow8/6_final.odb")
+   block = db.getChip().getBlock()
+   buffer = db.findMaster("BUFx2_ASAP7_75t_R")
+   added = 0
+   for flop in [i for i in block.getInsts() if i.getMaster().getName().startswith("SDFH")]:
+       d = flop.findITerm("D")
+       net = d.getNet()
+       if net is None:
+           continue
+       x, y = flop.getLocation()
+       for stage in range(2):
+           inst = odb.dbInst.create(block, buffer, f"hold9{added:05d}")
+           inst.setLocation(x, y)
+           inst.setPlacementStatus("PLACED")
+           output = odb.dbNet.create(block, f"hold_share_net{added:05d}")
+           d.disconnect()
+           d.connect(output)
+           inst.findITerm("A").connect(net)
+           inst.findITerm("Y").connect(output)
+           inst.findITerm("VDD").connect(block.findNet("VDD"))
+           inst.findITerm("VSS").connect(block.findNet("VSS"))
+           net = output
+           added += 1
+   odb.write_db(db, "/var/cache/ilvaite_hrc/badinputs/hold_share/6_final_hold_share.odb")
+
+It added 10,886 cells in front of 5,443 flops. The check was given R8's
+extraction, which has no parasitics for the new nets, on one thread:
+
+.. code-block:: sh
+
+   make -f mk/checks.mk check_hold_buffers CHECK_THREADS=1 \
+     CHECK_ODB=$B/hold_share/6_final_hold_share.odb CHECK_SPEF=build/flow8/6_final.spef \
+     CHECK_DIR=$B/hold_share/out
+
+::
+
+    hold_buffers: 12566 hold cells of 916.1 um2 in 7715.5 um2 of standard cells
+    hold_buffers: func worst TT hold slack 11.87 ps at fir2.imag_from_q[1][8]$_SDFF_PP0_/SI
+    hold_buffers: shift worst TT hold slack 11.87 ps at fir2.imag_from_q[1][8]$_SDFF_PP0_/SI
+    FAIL hold_buffers 11.87%,func:11.9ps,shift:11.9ps hold cells at or above 8% of the cell area
+
+On R8's own database the same check passed with 1.77% (``make checks`` of
+that run, ``clock_insertion.rst``).
 
 Utilization
 -----------
@@ -303,11 +355,12 @@ scan_shift          SI swapped between the ends of chains 0 and 5  PASS, then FA
 slvt_share          40% of cells swapped to SLVT                   FAIL 40.00%      PASS 4.28%
 hold_buffers        hold buffers removed, TT hold negative         FAIL -52.5 ps    PASS +12.4 ps
 hold_buffers        no SPEF beside the database                    FAIL             not run
+hold_buffers        two buffers named hold<n> before every flop    FAIL 11.87%      PASS 1.77%
 clock_tree          no SPEF beside the database                    FAIL             not run
 utilization         outline one step smaller                       FAIL 56.98%      PASS 53.24%
 ==================  =============================================  ===============  =============
 
 Not run: ``check_clock_tree``, which had already failed on R4 and R5, and
 ``make checks`` as a whole. No check ran on a ``6_final`` database or netlist,
-because R7 wrote none. The share limit of ``check_hold_buffers`` was not
-exercised.
+because R7 wrote none, except the share limit of ``check_hold_buffers``,
+which ran on R8's ``6_final.odb``.

@@ -86,7 +86,9 @@ Closed:
   adaptation latency. Each has been seen to fail on a bad input
   (`runs/own_checks.rst`). That work found two faults in the checks, which
   are fixed: the scan check passed two crossed chains, and the hold-buffer
-  and clock-tree checks estimated parasitics when the SPEF was missing.
+  and clock-tree checks estimated parasitics when the SPEF was missing. The
+  hold-buffer check's 8% share limit failed on R8's database with two buffers
+  put before every flop (11.87%).
 
 Open:
 
@@ -111,8 +113,6 @@ Open:
   a gated accumulator sit under different taps about 44 ps apart. The 30 ps
   margin and the second repair covered it in R8. The skew between the two
   groups is not addressed yet.
-* The hold-buffer check's 8% share limit has not been seen to fail (a hold
-  repair at an 80 ps margin did not finish its first pass in 43 minutes).
 * Three mutants survive (in the register file's read response while
   `axi_rvalid` is low, a FIR clock gate held open, and tap store bookkeeping
   that the register agent never exercises). Each changes only behaviour that
