@@ -68,6 +68,10 @@ ignored. The responses are:
   ``axi_wstrb`` is not 0xF. Such a write changes nothing, and such a read
   returns zero.
 
+Bit 0 of ``axi_bresp`` and ``axi_rresp`` is always low, also while
+``axi_bvalid`` or ``axi_rvalid`` is low, because the slave gives neither
+EXOKAY nor DECERR.
+
 The ready outputs are low while the configuration domain or the core domain
 is in reset. ``axi_bvalid`` and ``axi_rvalid`` are low while the
 configuration domain is in reset. The ready outputs are registered, so a

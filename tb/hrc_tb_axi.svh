@@ -62,6 +62,12 @@ initial begin : axi_monitor
       if (axi_rvalid === 1'b1 && axi_rresp !== 2'd0 && axi_rresp !== 2'd2) begin
         error($sformatf("axi_rresp is %b with axi_rvalid high", axi_rresp));
       end
+
+      // Bit 0 of both responses is low in every cycle, valid or not
+      if (axi_bresp[0] !== 1'b0 || axi_rresp[0] !== 1'b0) begin
+        error($sformatf("bit 0 of a response is not low: axi_bresp %b (axi_bvalid %b), axi_rresp %b (axi_rvalid %b)",
+                        axi_bresp, axi_bvalid, axi_rresp, axi_rvalid));
+      end
     end
   end
 end

@@ -113,10 +113,17 @@ Open:
   a gated accumulator sit under different taps about 44 ps apart. The 30 ps
   margin and the second repair covered it in R8. The skew between the two
   groups is not addressed yet.
-* Three mutants survive (in the register file's read response while
-  `axi_rvalid` is low, a FIR clock gate held open, and tap store bookkeeping
-  that the register agent never exercises). Each changes only behaviour that
-  the specification leaves open or that cannot reach a port.
+* Two mutants survive sign-off's mutation check. One holds the third basis
+  FIR's clock gate open, which changes only the first outputs after
+  correction is switched on, and the specification leaves those 16 outputs
+  open. The other clears the tap store's outstanding-store flag early, which
+  no port shows: a side-by-side simulation of 3 million cycles found no
+  difference at any port, and a k-induction proof (SymbiYosys, depth 24, not
+  committed) showed the flag equal to the original's whenever the tap store
+  is idle. A bench check may not reach inside the design, so neither can be
+  caught. The third survivor of R8, a read response bit while
+  `axi_rvalid` is low, is now caught by the bench, since the interface
+  specification states that bit 0 of both responses is always low.
 
 ## Using the repository
 
