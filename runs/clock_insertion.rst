@@ -148,5 +148,52 @@ scan stitching, which were made on 8 threads from scripts and settings that
 trunk step. Through global routing it gave exactly R8's figures (49,353
 cells, setup -13.5 ps and hold +3.4 ps at global route, clk_core at 279.5 to
 324.4 ps), as R8's stages up to there ran the same scripts and settings on 6
-threads. It had reached its first detailed route when this record was
-written, and was not finished in that session.
+threads. It was stopped in its first detailed route at the end of one
+session and continued from its global-route database in the next, at commit
+40d0869, which changes only documents.
+
+The first detailed route was clean after seven iterations. The first repair
+on the extracted routes, with the 30 ps setup margin and the 15% slew
+margin, brought setup from -17.6 to +4.4 ps once its changes were routed,
+and hold at FF from -3.5 to +8.0 ps. The second repair found nothing to do::
+
+    eco: misses on the extracted routes: setup 0 hold 0 slew 0 capacitance 0
+    eco: repair, nothing to repair
+
+Sign-off ran at commit 5cd920d with ``--record`` and failed only on its two
+pending rows, slew and record, since nothing failed under them any more::
+
+    fail pending/*: nothing fails under the pending row ilvaite_hrc:electrical: remove the row
+    note: 17 figures were written to runs/signoff.csv, not compared
+
+Commit 6fac29c cleared both rows and committed ``runs/signoff.csv``. The
+full run at that commit passed::
+
+    PASS  electrical   13 of 13 items passed, 249 s
+    PASS  slack        45 of 45 items passed, 251 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ilvaite_hrc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make checks FLOW_DIR=build/flow10`` at 6fac29c passed all seven checks::
+
+    PASS clock_tree skew:33.5ps,insertion:337.8ps
+    PASS hold_buffers 1.76%,func:11.9ps,shift:11.9ps
+    PASS slvt_share 4.52%
+    checks: 0 of 7 failed
+
+=========================  =====================  =====================
+Figure, SS unless noted    R8                     R10
+=========================  =====================  =====================
+Setup slack, func          +23.9 ps               +4.4 ps
+Hold slack                 +7.0 ps, FF func       +7.0 ps, FF func
+Worst slew                 326.6 ps (4 pins over) 271.0 ps
+clk_core registers         288.2 to 317.8 ps      287.6 to 316.1 ps
+scan_clk registers         304.3 to 339.5 ps      304.4 to 337.8 ps
+Cells, cell area           49,539, 6,922 um2      49,548, 6,923 um2
+Static IR drop             2.83%                  2.83%
+Verdict                    FAIL                   PASS
+=========================  =====================  =====================
+
+The setup slack is thin. Its worst path is the LMS accumulate
+(``lms.live_stage_data[1]`` to ``lms.accumulator[356]``), the same path
+that R8's first repair lost 55 ps on once routed.

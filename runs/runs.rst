@@ -152,15 +152,15 @@ clocks before the clock tree. Cells exclude taps, fill and decap.
      - 
      - 
    * - R10
-     - 791669a
-     - first detailed route, not finished in its session
-     - -13.5 (global route)
-     - -448.6 (global route)
-     - +3.4 ps at FF (global route)
+     - 791669a, signed off at 6fac29c
+     - GDS, full sign-off, SIGNOFF PASS
+     - +4.4
      - 0
-     - 
-     - 49,353
-     - 6,906
+     - +7.0 ps at FF
+     - 0
+     - 0
+     - 49,548
+     - 6,923
 
 Figures of R2 to R8 are on extracted routes unless marked. R3 reused R2's
 stages through scan stitching, R4 reused R3's through the balancing step, and

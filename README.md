@@ -10,47 +10,44 @@ tap sets for 64 band and LO settings are kept in on-chip memory. The block
 takes one complex sample per cycle at 1.0 GHz and is implemented flat in
 ASAP7, with eight SRAM macros, four clocks, two modes and full scan.
 
-![Routed design, run R8](doc/images/ilvaite_hrc_route.png)
+![Routed design, run R10](doc/images/ilvaite_hrc_route.png)
 
-The design is **not signed off**. On run R8, `signoff run
-signoff/ilvaite_hrc.toml` met setup and hold in both modes at SS, TT and FF
-and passed 26 checks. It failed `electrical` on slew (four scan enable pins at
-326.6 ps, against 320 ps) and `slack` only on a pending row whose miss R8 no
-longer has (the row is removed now), and `record` stays open until a run of
-one commit passes and its `runs/signoff.csv` is committed. Every project check
-passed on R8. Run R10, of commit 791669a, carries the fix for the slew miss
-and was not finished in this session.
+The design is **signed off** at commit 6fac29c on run R10:
+`signoff run signoff/ilvaite_hrc.toml` gave `SIGNOFF PASS ilvaite_hrc: 29
+passed` (frozen, antenna, rebuilt, levels and faults not applicable), and
+every project check in `make checks` passed on the same database.
 
 ## Targets and results
 
-Figures come from run R8 (records in `runs/`, mainly
-`runs/clock_insertion.rst`) unless another run is named. R8 reused run R7's
-databases through scan stitching (commit 31b1a24), ran the clock tree and the
-first routes at commit 9fbdc2f, and its repair steps on the extracted routes
-with the settings of commit 994405e, on 6 threads. It is therefore not a run
-of one commit. SS is 0.63 V, 100 C.
+Figures come from run R10 (records in `runs/`, mainly
+`runs/clock_insertion.rst`) unless another run is named. R10 ran `make flow
+views` on 8 threads with the flow scripts and settings of commit 791669a,
+which 6fac29c leaves unchanged for every stage up to GDS. Its stages through
+scan stitching are those of run R7 (commit 31b1a24, 8 threads), whose
+scripts and settings for those stages are also unchanged. The sign-off
+command and `make checks` ran at commit 6fac29c. SS is 0.63 V, 100 C.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, samples per core cycle | 1 | 1.0 | R8, bench `workload` |
-| Observation words per observation cycle | 1 | 1.0 | R8, bench `workload` |
-| Chain latency | fixed, at most 12 cycles | 10, fixed | R8, bench `workload` |
-| Placed standard cells | about 50,000 | 49,539 routed, 45,373 synthesized | R8 |
-| Utilization | 54% | 53.2% placed (own check), 55.5% with clock and repair cells | R7 placement, R8 |
-| Setup at SS, both modes | met | +23.9 ps (func), +1,205 ps (shift) | R8, sign-off `slack` |
-| Hold at SS, TT and FF, both modes | met | +7.0 ps worst (FF, func) | R8, sign-off `slack` |
-| TT hold, own check | met | +11.9 ps func, +11.9 ps shift | R8, `make checks` |
-| SLVT share of cells | at most 32% | 4.54% | R8, `make checks` |
-| Hold buffers | under 8% of cell area | 1.77% | R8, `make checks` |
-| Skew within each domain at SS | 80 ps | clk_core 29.5, clk_cfg 5.0, clk_obs 12.7, scan_clk 35.2 | R8, `make checks` |
-| Insertion delay at SS | 350 ps | clk_core 317.8, clk_cfg 295.4, clk_obs 295.0, scan_clk 339.5; macro clock pins up to 334.3 (func) and 356.0 (shift), reported, not judged | R8, `make checks` |
-| Static IR drop | 3% per rail | 2.83% (19.8 mV) | R8, sign-off `ir` |
-| Power, workload at TT | reported | 68.7 mW | R8, sign-off `power` |
-| Slew, capacitance | within limits | **4 scan enable pins at 326.6 ps (320)** | R8, sign-off `electrical` |
-| Adaptation latency | at most 7 core cycles | 5 | R8, `make checks` |
-| Scan shift through every chain | 12 chains | 12 of 12 | R8, `make checks` |
-| No unknown control output after reset | 0 | 0 of 54 | R8, `make checks` |
-| DRC, LVS, routing | clean | clean, 0 DRC markers, no overflow | R8, sign-off |
+| Throughput, samples per core cycle | 1 | 1.0 | R10, bench `workload` |
+| Observation words per observation cycle | 1 | 1.0 | R10, bench `workload` |
+| Chain latency | fixed, at most 12 cycles | 10, fixed | R10, bench `workload` |
+| Placed standard cells | about 50,000 | 49,548 routed, 45,373 synthesized | R10 |
+| Utilization | 54% | 53.2% placed (own check), 55.0% with clock and repair cells | R7 placement, R10 |
+| Setup at SS, both modes | met | +4.4 ps (func), +3,069 ps (shift) | R10, sign-off `slack` |
+| Hold at SS, TT and FF, both modes | met | +7.0 ps worst (FF, func) | R10, sign-off `slack` |
+| TT hold, own check | met | +11.9 ps func, +11.9 ps shift | R10, `make checks` |
+| SLVT share of cells | at most 32% | 4.52% | R10, `make checks` |
+| Hold buffers | under 8% of cell area | 1.76% | R10, `make checks` |
+| Skew within each domain at SS | 80 ps | clk_core 28.5, clk_cfg 4.9, clk_obs 12.8, scan_clk 33.5 | R10, `make checks` |
+| Insertion delay at SS | 350 ps | clk_core 316.1, clk_cfg 296.1, clk_obs 295.2, scan_clk 337.8; macro clock pins up to 332.9 (func) and 354.5 (shift), reported, not judged | R10, `make checks` |
+| Static IR drop | 3% per rail | 2.83% (19.8 mV) | R10, sign-off `ir` |
+| Power, workload at TT | reported | 68.7 mW | R10, sign-off `power` |
+| Slew, capacitance | within limits | worst slew 271.0 ps (320), worst load 7.9 fF (23.0) | R10, sign-off `electrical` |
+| Adaptation latency | at most 7 core cycles | 5 | R10, `make checks` |
+| Scan shift through every chain | 12 chains | 12 of 12 | R10, `make checks` |
+| No unknown control output after reset | 0 | 0 of 54 | R10, `make checks` |
+| DRC, LVS, routing | clean | clean, 0 DRC markers, no overflow | R10, sign-off |
 
 ## RTL freeze and die outline
 
@@ -70,17 +67,17 @@ Closed:
 * The full RTL at `TAPS` = 2 (`rtl/`), with every unit, all eight macros
   behind wrappers, clock gates, clock muxes and synchronizers.
 * The self-checking testbench (`tb/`), written from the specification.
-  Coverage reached 98.6% of lines and 99% of branches on R8, and joins CI
+  Coverage reached 98.6% of lines and 99% of branches on R10, and joins CI
   through sign-off's coverage check.
 * Constraints for both modes, and the flow from synthesis to GDS as make
   stages (`flow/README.md`): twelve scan chains with lockup latches, the
   clk_core trunk with local trees and SLVT clock gates and muxes, repair at
   both corners, routing on M2 to M7, repair on the extracted routes, fill
   and GDS, and the hand-off views (`make views`).
-* A full sign-off run on the routed design in both modes (R8): setup, hold,
-  IR drop, DRC, LVS and every other check of the design pass but slew on
-  four pins.
-* The project's own checks (`make checks`), all passing on R8's routed
+* Sign-off of the routed design in both modes at SS, TT and FF: `SIGNOFF
+  PASS` on R10 at commit 6fac29c, with `runs/signoff.csv` recorded by that
+  commit's first passing run.
+* The project's own checks (`make checks`), all passing on R10's routed
   database: scan shift, unknown outputs after reset, clock skew and
   insertion, SLVT share, hold buffers with TT hold, utilization and
   adaptation latency. Each has been seen to fail on a bad input
@@ -92,11 +89,14 @@ Closed:
 
 Open:
 
-* Slew: four scan enable pins of `lms.live_read_data` at 326.6 ps on R8,
-  against 320 ps. The repair on the routes now keeps a 15% slew margin, in
-  place of 5%. R10 runs it and was not finished.
-* Sign-off's `record` check, which needs a passing run of one commit made with
-  `--record` and its `runs/signoff.csv` committed.
+* Setup at SS closes with only 4.4 ps to spare on R10, in the LMS
+  accumulate (below). The first repair on the extracted routes left that
+  slack once routed, so the second repair had nothing to do.
+* R10 is not a rebuild from an empty build folder: it took R7's databases
+  through scan stitching, made from the same scripts. Its hand-off views
+  were written before commit 69b7916, which reads the parasitics before the
+  constraints and drops the port drivers, so `make views` must be run again
+  on it for hand-off.
 * The clk_core trunk is not on M6 under a non-default rule, as the plan has
   it. With the rule kept and clocks on M5 to M7 (run R9) the trunk ran on M6
   and the insertion delay fell by 25 ps at global route, but the first
