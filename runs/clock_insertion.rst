@@ -1,4 +1,4 @@
-Clock insertion and the repair on the routes (R7 to R10)
+Clock insertion and the repair on the routes (R7 to R12)
 ========================================================
 
 Runs R5 and R6 brought clk_core to its registers at up to 355.5 and
@@ -197,3 +197,63 @@ Verdict                    FAIL                   PASS
 The setup slack is thin. Its worst path is the LMS accumulate
 (``lms.live_stage_data[1]`` to ``lms.accumulator[356]``), the same path
 that R8's first repair lost 55 ps on once routed.
+
+
+R11: the trunk on M6, double width on M6 only
+---------------------------------------------
+
+R11 tried the trunk of the plan again: clocks on M5 to M7 and the trunk's
+non-default rule kept through routing, as in R9, but with double width on M6
+only (``create_ndr -width {M6 *2} -spacing {M5:M7 *2}``), since R9's first
+detailed route had kept 108 rectangle-only violations on M5, where the rule
+had doubled the width of the trunk's vertical jogs::
+
+    Viol/Layer          M4     M5
+    Rect Only            0    108
+
+The change is three settings and the removal of the loop in
+``global_route.tcl`` that takes the rules off. It was run on a branch of
+commit 40d0869 and has not landed. R11 took R10's databases through the
+trunk step and ran from the tree step on 6 threads.
+
+Global routing had no overflow. The first detailed route was clean after
+seven iterations, with 8 rectangle-only violations on M6 in its first pass
+that the router cleared. The trees reached the registers about 17 ps
+earlier than R10's at both stages:
+
+========================================  ===================  ===================
+Figure, SS                                R10, M4 to M7        R11, M5 to M7, rule
+========================================  ===================  ===================
+clk_core registers, global route          279.5 to 324.4 ps    259.7 to 307.7 ps
+Setup after repair, global route          -13.5 ps             -32.7 ps
+Hold at FF, global route                  +3.4 ps              +3.0 ps
+First detailed route                      clean, 7 iterations  clean, 7 iterations
+clk_core registers, extracted             not recorded         262.5 to 314.2 ps
+Setup, extracted first route              -17.6 ps             -19.5 ps
+========================================  ===================  ===================
+
+The detailed route after the balancing step then stopped in its third
+iteration, 47 minutes in, on a scan enable pin of a net that the step had
+not changed::
+
+    [ERROR DRT-1231] Pin regs.band\[0\]$_SDFFE_PP0P_/SE does not have access point
+
+A fallback in ``detail_route.tcl`` takes up the wires of that pin's net and
+runs the route again, up to five times. Its first version looked the pin up
+without the escapes that the database keeps in its names, and stopped
+(``invalid command name "NULL"``). With ``findITerm`` on the name as the
+router prints it, the lookup works (checked in a separate session on the
+database before the route). The second attempt was still running when this
+record was written, on 8 threads, and had not reached the point of the
+error. R11 therefore has no repair on the routes, no final database and no
+sign-off, and the fallback has not yet been seen to recover.
+
+R12: from an empty folder
+-------------------------
+
+R12 ran ``make flow views`` on 8 threads from an empty build folder, at
+R11's settings with the first version of the fallback. Its synthesized
+netlist was identical to R10's (``cmp``), and its tree and global-route
+reports were identical to R11's, although R11 had run its tree and global
+route on 6 threads. R12 was stopped in its first detailed route to leave
+the machine to R11.

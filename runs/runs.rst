@@ -162,6 +162,27 @@ clocks before the clock tree. Cells exclude taps, fill and decap.
      - 49,548
      - 6,923
 
+   * - R11
+     - branch of 40d0869 with clocks on M5 to M7 and the trunk rule kept
+     - detailed route after balancing, DRT-1231
+     - -19.5 (first route)
+     - -482.2 (first route)
+     - -8.0 ps at FF (first route)
+     - 0
+     - 0 (first route)
+     - 49,203 (global route)
+     - 6,898 (global route)
+   * - R12
+     - as R11, from an empty folder
+     - first detailed route, stopped
+     - -32.7 (global route)
+     - -1,080.6 (global route)
+     - +3.0 ps at FF (global route)
+     - 0
+     - 
+     - 49,203
+     - 6,898
+
 Figures of R2 to R8 are on extracted routes unless marked. R3 reused R2's
 stages through scan stitching, R4 reused R3's through the balancing step, and
 R8 to R10 reused R7's through scan stitching, in each case from scripts and
@@ -177,6 +198,6 @@ The records:
   failures it showed and what the next pass must change.
 * ``route_repair.rst``: R2 to R4, the repair steps on the extracted routes.
 * ``first_signoff.rst``: the full sign-off runs on R3 to R6.
-* ``clock_insertion.rst``: R7 to R10, the clock cells, the trunk's layers and
-  the repair on the routes.
+* ``clock_insertion.rst``: R7 to R12, the clock cells, the trunk's layers,
+  the repair on the routes and R10's sign-off.
 * ``own_checks.rst``: each own check run on a bad input.

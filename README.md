@@ -93,15 +93,21 @@ Open:
   accumulate (below). The first repair on the extracted routes left that
   slack once routed, so the second repair had nothing to do.
 * R10 is not a rebuild from an empty build folder: it took R7's databases
-  through scan stitching, made from the same scripts. Its hand-off views
-  were written before commit 69b7916, which reads the parasitics before the
+  through scan stitching, made from the same scripts. Run R12, from an empty
+  folder at R11's settings, gave R10's synthesized netlist and R11's
+  figures exactly through global routing, and was stopped there.
+* R10's hand-off views were written before commit 69b7916, which reads the parasitics before the
   constraints and drops the port drivers, so `make views` must be run again
-  on it for hand-off.
+  on R10 for hand-off.
 * The clk_core trunk is not on M6 under a non-default rule, as the plan has
-  it. With the rule kept and clocks on M5 to M7 (run R9) the trunk ran on M6
-  and the insertion delay fell by 25 ps at global route, but the first
-  detailed route still had 97 violations after nine iterations, so the flow
-  keeps the trunk without the rule on M4 to M7, where it met 350 ps in R8.
+  it. R10 routes clocks on M4 to M7 without the rule. Run R11 kept the rule,
+  with double width on M6 only, and routed clocks on M5 to M7: its first
+  detailed route was clean after seven iterations and its trees reached the
+  registers 17 to 20 ps earlier, but its route after the balancing step
+  stopped with DRT-1231 (a pin without an access point) on a net that step
+  had not changed. A fallback that routes such a net again was still
+  running in R11 at the end of the session, so neither change has landed
+  (`runs/clock_insertion.rst`).
 * The second repair on the extracted routes can stop with RSZ-0074 (a net
   whose global route reaches one of its pins), as in R5 and R7. Recovering
   the net made the repair crash with signal 11, so the step now keeps the
