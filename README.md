@@ -86,6 +86,13 @@ Closed:
   and clock-tree checks estimated parasitics when the SPEF was missing. The
   hold-buffer check's 8% share limit failed on R8's database with two buffers
   put before every flop (11.87%).
+* Hand-off views of R10 (`build/flow/views` after `make views`): abstract,
+  Liberty for both modes at SS and FF, SDC, netlist, SPEF and GDS. The
+  Liberty was written again after commit 69b7916, which reads the
+  parasitics before the constraints and leaves out the port drivers, one
+  session for each mode and corner. At SS the func view's `dac_valid`
+  clock-to-output grew by 26 ps against the earlier views, which had missed
+  the parasitics.
 
 Open:
 
@@ -96,9 +103,6 @@ Open:
   through scan stitching, made from the same scripts. Run R12, from an empty
   folder at R11's settings, gave R10's synthesized netlist and R11's
   figures exactly through global routing, and was stopped there.
-* R10's hand-off views were written before commit 69b7916, which reads the parasitics before the
-  constraints and drops the port drivers, so `make views` must be run again
-  on R10 for hand-off.
 * The clk_core trunk is not on M6 under a non-default rule, as the plan has
   it. R10 routes clocks on M4 to M7 without the rule. Run R11 kept the rule,
   with double width on M6 only, and routed clocks on M5 to M7: its first
