@@ -91,8 +91,9 @@ Closed:
   Liberty was written again after commit 69b7916, which reads the
   parasitics before the constraints and leaves out the port drivers, one
   session for each mode and corner. At SS the func view's `dac_valid`
-  clock-to-output grew by 26 ps against the earlier views, which had missed
-  the parasitics.
+  clock-to-output grew by 26 ps against the earlier views. On R8 at FF the
+  new view gave 320 ps at 10 fF where a timing report of the same path gave
+  322 ps, and the earlier view 307 ps.
 
 Open:
 
