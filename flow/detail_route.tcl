@@ -22,7 +22,27 @@ if {!$unrouted} {
 
 # Route with the guides of global routing
 set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $bottom_clock_layer-$top_routing_layer
-detailed_route -droute_end_iter $detailed_route_iterations -output_drc $flow_dir/reports/${output}_drc.rpt -verbose 1
+
+# Take up the wires of a net whose pin has lost its access point, and route again. After a repair the
+# router can stop so (DRT-1231) on a net that was not changed, as run R11's balancing step did on a
+# scan enable pin.
+set attempts 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -droute_end_iter $detailed_route_iterations -output_drc $flow_dir/reports/${output}_drc.rpt -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin] || [incr attempts] > 5} {
+    error $message
+  }
+  set net [[[ord::get_db_block] findITerm $pin] getNet]
+  puts "detail_route: WARNING $pin has no access point, so [$net getName] is routed again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 # The kit has no antenna rules, so this check stands in for a repair
 check_antennas -report_file $flow_dir/reports/${output}_antennas.txt

@@ -243,10 +243,17 @@ runs the route again, up to five times. Its first version looked the pin up
 without the escapes that the database keeps in its names, and stopped
 (``invalid command name "NULL"``). With ``findITerm`` on the name as the
 router prints it, the lookup works (checked in a separate session on the
-database before the route). The second attempt was still running when this
-record was written, on 8 threads, and had not reached the point of the
-error. R11 therefore has no repair on the routes, no final database and no
-sign-off, and the fallback has not yet been seen to recover.
+database before the route). The second attempt, on 8 threads, stopped at the
+same pin in the same iteration, and the fallback then took up the net's
+wires and started the route again::
+
+    detail_route: WARNING regs.band\[0\]$_SDFFE_PP0P_/SE has no access point, so net270 is routed again
+
+That route was still running when this record was written and was ended
+with the session. R11 therefore has no repair on the routes, no final
+database and no sign-off, and whether the fallback recovers is not known.
+The fallback is in the flow from commit 2a0c1e4 on; the trunk settings are
+not.
 
 R12: from an empty folder
 -------------------------

@@ -110,9 +110,11 @@ Open:
   detailed route was clean after seven iterations and its trees reached the
   registers 17 to 20 ps earlier, but its route after the balancing step
   stopped with DRT-1231 (a pin without an access point) on a net that step
-  had not changed. A fallback that routes such a net again was still
-  running in R11 at the end of the session, so neither change has landed
-  (`runs/clock_insertion.rst`).
+  had not changed. The flow now takes up the wires of such a net and routes
+  again; in R11 that second route started and was ended with the session,
+  so whether it recovers is not known, and the trunk settings have not
+  landed (`runs/clock_insertion.rst`). The fallback changes only what
+  happens after that error, which R10 never met.
 * The second repair on the extracted routes can stop with RSZ-0074 (a net
   whose global route reaches one of its pins), as in R5 and R7. Recovering
   the net made the repair crash with signal 11, so the step now keeps the

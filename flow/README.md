@@ -82,7 +82,8 @@ Global routing uses M2 to M7 with a capacity adjustment of 0.15. The non-default
 and of the tree roots are taken off before global routing, because their double tracks overflowed M6
 in the 14 um gap between the FIFO and the first reference bank. Kept, with clocks on M5 to M7, they
 put the trunk on M6 and took 25 ps off the insertion delay at global route, but the first detailed
-route still had 97 violations after nine iterations (`runs/clock_insertion.rst`). ASAP7 has no antenna rules and no
+route still had 97 violations after nine iterations (`runs/clock_insertion.rst`). When a detailed route stops on a pin without an access point (DRT-1231), the wires of that pin's
+net are taken up and the route is run again, up to five times. ASAP7 has no antenna rules and no
 diode cell, so `check_antennas` is run and no repair.
 
 ## Repair on the extracted routes
