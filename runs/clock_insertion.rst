@@ -252,7 +252,7 @@ wires and started the route again::
 That route was still running when this record was written and was ended
 with the session. R11 therefore has no repair on the routes, no final
 database and no sign-off, and whether the fallback recovers is not known.
-The fallback is in the flow from commit 2a0c1e4 on; the trunk settings are
+The fallback is in the flow from commit 9e338e1 on; the trunk settings are
 not.
 
 R12: from an empty folder
