@@ -15,7 +15,9 @@ ASAP7, with eight SRAM macros, four clocks, two modes and full scan.
 The design is **signed off** at commit 6fac29c on run R10:
 `signoff run signoff/ilvaite_hrc.toml` gave `SIGNOFF PASS ilvaite_hrc: 29
 passed` (frozen, antenna, rebuilt, levels and faults not applicable), and
-every project check in `make checks` passed on the same database.
+every project check in `make checks` passed on the same database. The flow
+at the head of the repository differs from it only in the hand-off views
+script and in a fallback for one router error that R10 never met.
 
 ## Targets and results
 
