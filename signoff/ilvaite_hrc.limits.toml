@@ -101,3 +101,9 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# Outline at RTL freeze: the 4:1 strip that 54% utilization gives at TAPS = 2,
+# 263.52 x 69.12 um (18,214.5 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 18215
