@@ -101,15 +101,18 @@ proc remove_delay_buffer {net} {
 # latest group's. The goal is fixed in the first round and gaps are rounded down, because a goal
 # that followed the latest group rose with every overshoot. With removal allowed, the goal is the
 # latest group that has no delay buffers of an earlier balancing, and later groups lose theirs.
-# Each round ends with the settle script, which places the new buffers and updates the parasitics.
-proc balance_clock_nets {clock groups rounds settle {target ""} {removal 0}} {
+# A group with an offset is brought to the goal plus its offset, and counts as that much earlier
+# when the goal is chosen. Each round ends with the settle script, which places the new buffers
+# and updates the parasitics.
+proc balance_clock_nets {clock groups rounds settle {target ""} {removal 0} {offsets {}}} {
   set goal ""
   for {set round 0} {$round < $rounds} {incr round} {
     set times [clock_latencies $clock]
     set means {}
     set fixed {}
     dict for {name net} $groups {
-      set mean [mean_latency $times [clock_sinks $net]]
+      set offset [expr {[dict exists $offsets $name] ? [dict get $offsets $name] : 0.0}]
+      set mean [expr {[mean_latency $times [clock_sinks $net]] - $offset}]
       dict set means $name $mean
       if {![llength [delay_chain $net]]} {
         lappend fixed $mean
@@ -133,7 +136,8 @@ proc balance_clock_nets {clock groups rounds settle {target ""} {removal 0}} {
       } elseif {$count < 0} {
         set count 0
       }
-      puts [format "balance: %s round %d, %-45s mean %.1f ps against %.1f, %+d delay buffers" $clock $round $name $mean $goal $count]
+      set offset [expr {[dict exists $offsets $name] ? [dict get $offsets $name] : 0.0}]
+      puts [format "balance: %s round %d, %-45s mean %.1f ps against %.1f, %+d delay buffers" $clock $round $name [expr {$mean + $offset}] [expr {$goal + $offset}] $count]
       if {$count > 0} {
         delay_clock_net $net $count
       }
@@ -171,12 +175,27 @@ proc local_tree_roots {} {
   return $groups
 }
 
+# Planned skew of each clk_core group, by the clock gate or buffer that drives it
+proc planned_offsets {groups} {
+  set offsets {}
+  dict for {name net} $groups {
+    set driver [[net_driver $net] getName]
+    foreach {pattern offset} $::planned_skew {
+      if {[string match $pattern $driver]} {
+        dict set offsets $name $offset
+      }
+    }
+  }
+  return $offsets
+}
+
 # Balance clk_core's local trees, then clk_cfg and clk_obs at their roots to clk_core's mean. The two
 # are timed together, so they are balanced at the mean, not at the early taps by the pin. clk_obs is
 # delayed alike, because every domain runs on scan_clk in shift mode and the paths between them are
 # timed then.
 proc balance_trees {rounds settle {removal 0}} {
-  balance_clock_nets clk_core [local_tree_roots] $rounds $settle "" $removal
+  set groups [local_tree_roots]
+  balance_clock_nets clk_core $groups $rounds $settle "" $removal [planned_offsets $groups]
   foreach domain {clk_cfg clk_obs} {
     set root [[[[ord::get_db_block] findInst [dict get $::clock_roots $domain]] findITerm Y] getNet]
     balance_clock_nets $domain [dict create [$root getName] $root] $rounds $settle core_mean $removal

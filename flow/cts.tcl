@@ -85,7 +85,7 @@ proc clock_leaves {net} {
   return $leaves
 }
 
-# Give each macro clock pin a buffer of its own beside the pin, fed from the level above the nearest
+# Give each macro clock pin a buffer of its own beside the pin, fed from a level above the nearest
 # leaf of its own net's tree. A leaf that drove the macro pins directly put them up to 120 ps after
 # the flops that write them.
 set db [ord::get_db]
@@ -102,9 +102,18 @@ foreach {iterm net} $macro_clocks {
       set best_distance $distance
     }
   }
-  set leaf_driver [net_driver $best]
-  if {[regexp {^(clkbuf|clkload)} [$leaf_driver getName]]} {
-    set best [[$leaf_driver findITerm A] getNet]
+  # Climb no higher than the first net below a tree's root, since macro buffers on a gate's own
+  # output net slowed every register of the refline writer's tree by 70 ps
+  for {set level 0} {$level < $macro_clock_levels} {incr level} {
+    set leaf_driver [net_driver $best]
+    if {![regexp {^(clkbuf|clkload)} [$leaf_driver getName]]} {
+      break
+    }
+    set above [[$leaf_driver findITerm A] getNet]
+    if {$level > 0 && ![regexp {^(clkbuf|clkload)} [[net_driver $above] getName]]} {
+      break
+    }
+    set best $above
   }
   set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] clock_macro_$macro_count]
   set output [odb::dbNet_create $block clock_macro_net_$macro_count]

@@ -155,6 +155,18 @@ set clock_delay_buffer BUFx2_ASAP7_75t_SL
 set clock_delay_step 16
 set clock_delay_rounds 3
 
+# Macro clock pins take a buffer of their own, fed this many levels above the nearest register leaf
+# of their tree, though never from a tree's root net. Fed one level above, they reached the macros
+# up to 19 ps after the latest register in run R11 (320.9 against 302.2 ps at SS), and 342.3 ps in
+# shift mode.
+set macro_clock_levels 2
+
+# Planned skew (ps at SS) of clk_core groups, by the pattern of the clock gate that drives them. The
+# LMS accumulators are clocked later than the rest, since the one-cycle accumulate is the longest
+# path into them and the paths out of them have over 100 ps to spare (run R11, first extracted
+# route: -19.5 ps into the accumulators, +108.9 ps out of them, +17.8 ps elsewhere).
+set planned_skew {lms.accumulator_gate* 24}
+
 # Timing repair after the tree. The hold margin covers the 6 ps by which the flow's fast corner read
 # better than sign-off's on earlier blocks.
 set hold_margin 8

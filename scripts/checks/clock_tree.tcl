@@ -165,13 +165,15 @@ foreach corner $corners {
 }
 unset ::env(TREE_CORNER) ::env(TREE_MODE)
 
-# Report every corner, registers and macro clock pins apart
+# Report every corner, registers and macro clock pins apart and together. Each domain is judged
+# over both, since the macros' clock pins are sinks of the domain that the integrator balances to.
 puts [format "%s: %-8s %-7s %-9s %5s %9s %9s %9s" $check domain corner sinks count "min ps" "max ps" "skew ps"]
 set worst_skew 0.0
 set worst_insertion 0.0
 dict for {mode clocks} $domains {
   foreach clock $clocks {
     foreach corner $corners {
+      set all {0 inf -inf {} {}}
       foreach kind {registers macros} {
         if {![dict exists $results $corner $clock $kind]} {
           lappend failures "no $kind latency of $clock at $corner"
@@ -184,20 +186,35 @@ dict for {mode clocks} $domains {
           }
           continue
         }
-        set skew [expr {$latest - $earliest}]
-        puts [format "%s: %-8s %-7s %-9s %5d %9.1f %9.1f %9.1f" $check $clock $corner $kind $count $earliest $latest $skew]
-        if {$corner ne $judged_corner || $kind ne "registers"} {
-          continue
+        puts [format "%s: %-8s %-7s %-9s %5d %9.1f %9.1f %9.1f" $check $clock $corner $kind $count $earliest $latest [expr {$latest - $earliest}]]
+        lassign $all all_count all_earliest all_latest all_earliest_pin all_latest_pin
+        if {$earliest < $all_earliest} {
+          set all_earliest $earliest
+          set all_earliest_pin $earliest_pin
         }
-        puts "$check:   earliest $earliest_pin, latest $latest_pin"
-        set worst_skew [expr {max($worst_skew, $skew)}]
-        set worst_insertion [expr {max($worst_insertion, $latest)}]
-        if {$skew > $skew_limit} {
-          lappend failures [format "%s skew %.1f ps at %s" $clock $skew $corner]
+        if {$latest > $all_latest} {
+          set all_latest $latest
+          set all_latest_pin $latest_pin
         }
-        if {$latest > $insertion_limit} {
-          lappend failures [format "%s insertion %.1f ps at %s" $clock $latest $corner]
-        }
+        set all [list [expr {$all_count + $count}] $all_earliest $all_latest $all_earliest_pin $all_latest_pin]
+      }
+      lassign $all count earliest latest earliest_pin latest_pin
+      if {$count == 0} {
+        continue
+      }
+      set skew [expr {$latest - $earliest}]
+      puts [format "%s: %-8s %-7s %-9s %5d %9.1f %9.1f %9.1f" $check $clock $corner all $count $earliest $latest $skew]
+      if {$corner ne $judged_corner} {
+        continue
+      }
+      puts "$check:   earliest $earliest_pin, latest $latest_pin"
+      set worst_skew [expr {max($worst_skew, $skew)}]
+      set worst_insertion [expr {max($worst_insertion, $latest)}]
+      if {$skew > $skew_limit} {
+        lappend failures [format "%s skew %.1f ps in %s at %s" $clock $skew $mode $corner]
+      }
+      if {$latest > $insertion_limit} {
+        lappend failures [format "%s insertion %.1f ps in %s at %s (%s)" $clock $latest $mode $corner $latest_pin]
       }
     }
   }
