@@ -156,10 +156,10 @@ set clock_delay_step 16
 set clock_delay_rounds 3
 
 # Macro clock pins take a buffer of their own, fed this many levels above the nearest register leaf
-# of their tree, though never from a tree's root net. Fed one level above, they reached the macros
-# up to 19 ps after the latest register in run R11 (320.9 against 302.2 ps at SS), and 342.3 ps in
-# shift mode.
-set macro_clock_levels 2
+# of their tree, though never from a tree's root net. Fed two levels above, the macro buffers loaded
+# nets near the top of the trees, and run R14 reached its clk_core registers up to 338.1 ps at global
+# route, against 306.2 ps in R11 with one level.
+set macro_clock_levels 1
 
 # Planned skew (ps at SS) of clk_core groups, by the pattern of the clock gate that drives them. The
 # LMS accumulators are clocked later than the rest, since the one-cycle accumulate is the longest
