@@ -219,3 +219,4 @@ clean_flow:
 
 include mk/test.mk
 include mk/checks.mk
+include mk/formal.mk

@@ -26,4 +26,4 @@ test_checks: $(FLOW_DIR)/3_place.odb
 	$(MAKE) --no-print-directory check_x_after_reset check_adaptation_latency check_utilization
 
 # CI stops at placement, so that it stays within its time
-test: test_model test_function place check_floorplan test_early test_checks
+test: test_model test_function place check_floorplan test_early test_checks prove

@@ -364,3 +364,106 @@ Not run: ``check_clock_tree``, which had already failed on R4 and R5, and
 ``make checks`` as a whole. No check ran on a ``6_final`` database or netlist,
 because R7 wrote none, except the share limit of ``check_hold_buffers``,
 which ran on R8's ``6_final.odb``.
+
+Tap store proof
+---------------
+
+The mutation check of the sign-off command keeps survivor 105, in which the
+term ``state == WINDOW_EMPTY`` on line 86 of ``hrc_tapstore.sv`` is inverted.
+The mutant clears ``store_outstanding`` in every state except
+``WINDOW_EMPTY``, so the flag falls one cycle after it rose, while the window
+access it stands for has only begun. No port shows this. The flag is read only
+in ``IDLE``, where the next state has already been taken from it, and in the
+clock gate enable, where ``state != IDLE`` keeps the gate open for the rest of
+the access.
+
+``make prove`` (``mk/formal.mk``, sources in ``formal/``) now proves with
+SymbiYosys and Yices, by k-induction on the committed RTL, that the flag
+covers the whole access. The harness drives ``hrc_tapstore`` from the register
+agent ``hrc_regs_core``, connected as in the block, with every input of the
+agent free. A property module bound into ``hrc_tapstore`` asserts that:
+
+* ``store_outstanding`` is high exactly in the cycle after a store request and
+  in every state of the window access (``WINDOW_READ``, ``WINDOW_UPDATE``,
+  ``WINDOW_EMPTY``, ``FILL_LOW``, ``FILL_HIGH``);
+* ``command_outstanding`` is high exactly in the cycle after a command request
+  and in every save and restore state up to ``COMMAND_FINISH``;
+* a request reaches only an idle tap store with both flags clear, and never
+  together with a request of the other kind;
+* ``store_done`` and ``command_done`` find the state back in ``IDLE`` and the
+  flag clear.
+
+The harness also asserts that the agent is active with the matching kind
+exactly while a request, flag or done pulse of that kind is high, because the
+induction does not close without it. The clock gate keeps its latch, in a
+model of ``ICGx1_ASAP7_75t_R``, and the clock toggles at every solver step. The
+read data of the ``fakeram7_128x64`` macros is left free. The proof runs to 32
+steps and closes from 18 steps (9 core cycles) on. A cover run then reaches a
+window read, an empty read, a fill, a restore and both done pulses within 19
+steps, which shows that the assumptions leave every operation reachable.
+
+Each bad input is a copy of ``rtl/``, ``formal/`` and ``mk/formal.mk`` with
+one edit: the survivor applied with the mutation script, the store flag stated
+without its request cycle, or the induction cut to 16 steps. To rerun one, you
+make the copies and run the target inside a copy:
+
+.. code-block:: sh
+
+   P=/var/cache/ilvaite_hrc/badinputs/prove
+   for variant in mutant property depth; do
+     mkdir -p $P/$variant/mk && cp -r rtl formal $P/$variant/ && cp mk/formal.mk $P/$variant/mk/
+   done
+   python3 /var/cache/ilvaite_hrc/mutants_work/mutate.py m105 $P/mutant
+   sed -i 's/(window_operation || (idle && store_requested))/window_operation/' $P/property/formal/hrc_tapstore_props.sv
+   sed -i 's/prove: depth 32/prove: depth 16/' $P/depth/formal/tapstore.sby
+   (cd $P/mutant && make -f mk/formal.mk prove)
+
+On the mutant the base case failed. In its trace a write to a set whose valid
+flag is clear enters ``FILL_LOW`` at the fourth core edge (step 7) with the
+flag already low, which also breaks the agent assertion of the harness::
+
+    Assert failed in tapstore_formal: ../../../../formal/hrc_tapstore_props.sv:43.7-43.85 (_witness_.check_2248)
+    Assert failed in tapstore_formal: ../../../../formal/tapstore_formal.sv:67.7-68.68 (_witness_.check_8)
+    DONE (FAIL, rc=2)
+    make: *** [mk/formal.mk:13: prove] Error 2
+
+The wrong property failed in the cycle after the request, with the flag high
+in ``IDLE``::
+
+    Assert failed in tapstore_formal: ../../../../formal/hrc_tapstore_props.sv:43.7-43.54 (_witness_.check_2248)
+    DONE (FAIL, rc=2)
+    make: *** [mk/formal.mk:13: prove] Error 2
+
+At 16 steps the base case passed and the induction did not close. The
+undecided proof fails the target::
+
+    Temporal induction failed!
+    Assert failed in tapstore_formal: ../../../../formal/tapstore_formal.sv:69.7-70.70 (_witness_.check_15)
+    DONE (UNKNOWN, rc=4)
+    make: *** [mk/formal.mk:13: prove] Error 4
+
+On the committed RTL::
+
+    successful proof by k-induction.
+    DONE (PASS, rc=0)
+    DONE (PASS, rc=0)
+
+========================================  ===========================  =========  ======
+Input                                     Verdict                      make exit  Time
+========================================  ===========================  =========  ======
+committed RTL and properties              PASS, 6 of 6 covers reached  0          10.0 s
+survivor 105 applied                      FAIL at step 7               2          2.2 s
+store flag without its request cycle      FAIL at step 5               2          1.4 s
+induction cut to 16 steps                 UNKNOWN                      2          3.8 s
+========================================  ===========================  =========  ======
+
+Times are for the whole target on one solver process. Note that with both
+tasks in one ``sby -j 1`` call, the cover task waited forever once the proof
+of the mutant had failed, so ``mk/formal.mk`` calls sby once for each task.
+``make prove`` also passed with ``HOME`` unset.
+
+Not run: ``.ci/run`` as a whole, since ``make test`` goes through placement.
+Its new check of the proof tools was run alone, with the tools on ``PATH`` and
+without them. The proof covers ``TAPS`` = 2 and the control of the tap store,
+not the words written to or read from the macros. The mutation check of the
+sign-off command is unchanged and still lists survivor 105.
