@@ -134,3 +134,18 @@ reason = "observation reset pin, asserted asynchronously and released through it
 scheme = "reset"
 from = ["align.reset", "obs_fifo.core_reset_seen", "obs_fifo.obs_reset"]
 reason = "each FIFO side's reset is carried to the other side through a reset synchronizer, so both pointers restart together"
+
+# Planted faults
+[[fault]]
+patch = "tests/cases/faults/obs_fifo_binary_pointer.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/lms_gate_late.patch"
+fails = "bench:run/test=lms"
+
+# Only the reset_obs run catches this one, because its zero-error loopback moves a tap when a word pairs with the neighbouring sample
+[[fault]]
+patch = "tests/cases/faults/align_origin_low.patch"
+fails = "bench:run/test=reset_obs"
+
