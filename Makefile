@@ -187,17 +187,60 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/klayout.lyt
 
 # Hand-off views: abstract, timing models by mode and corner, constraints, netlist, parasitics, GDS
 VIEW_DIR = $(FLOW_DIR)/views
-VIEW_LIBS = $(foreach mode,func shift,$(foreach corner,SS FF,$(VIEW_DIR)/ilvaite_hrc_$(mode)_$(corner).lib))
+VIEW_MODES = func shift
+VIEW_CORNERS = SS TT FF
+VIEW_LIBS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/ilvaite_hrc_$(mode)_$(corner).lib))
+VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/ilvaite_hrc_$(mode).sdc $(VIEW_DIR)/ilvaite_hrc_$(mode)_flat.sdc)
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/ilvaite_hrc_$(corner).spef)
+VIEWS = $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_SPEFS) $(addprefix $(VIEW_DIR)/ilvaite_hrc.,lef v gds)
 
-$(VIEW_DIR)/ilvaite_hrc_%.lib: flow/views.tcl flow/common.tcl $(SETTINGS) constraints/ilvaite_hrc_func.sdc constraints/ilvaite_hrc_shift.sdc $(FLOW_DIR)/6_final.odb | $(LIBS)
+# Typical cell libraries, which only the views read
+VIEW_TT_LIBS = $(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(FLOW_DIR)/lib/asap7sc7p5t_$(group)_$(flavour)_TT.lib))
+
+$(VIEW_DIR)/ilvaite_hrc_%.lib: flow/views.tcl flow/common.tcl $(SETTINGS) constraints/ilvaite_hrc_func.sdc constraints/ilvaite_hrc_shift.sdc $(FLOW_DIR)/6_final.odb | $(LIBS) $(VIEW_TT_LIBS) $(LOG_DIR)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) -log $(LOG_DIR)/views_$*.log flow/views.tcl
 
-.PHONY: views
-views: $(VIEW_LIBS) $(FLOW_DIR)/6_final.gds
-	cp $(FLOW_DIR)/6_final.v $(VIEW_DIR)/ilvaite_hrc.v
-	cp $(FLOW_DIR)/6_final.spef $(VIEW_DIR)/ilvaite_hrc.spef
-	cp $(FLOW_DIR)/6_final.gds $(VIEW_DIR)/ilvaite_hrc.gds
-	ls -l $(VIEW_DIR)
+# Constraints and abstract, written by the slow sessions
+$(VIEW_DIR)/ilvaite_hrc_func.sdc $(VIEW_DIR)/ilvaite_hrc_func_flat.sdc $(VIEW_DIR)/ilvaite_hrc.lef: $(VIEW_DIR)/ilvaite_hrc_func_SS.lib ;
+$(VIEW_DIR)/ilvaite_hrc_shift.sdc $(VIEW_DIR)/ilvaite_hrc_shift_flat.sdc: $(VIEW_DIR)/ilvaite_hrc_shift_SS.lib ;
+
+# Netlist and parasitics, which the final stage writes beside its database. The kit has one set of
+# extraction rules, so every corner gets the same SPEF.
+$(VIEW_DIR)/ilvaite_hrc.v: $(FLOW_DIR)/6_final.odb
+	mkdir -p $(@D)
+	cp $(FLOW_DIR)/6_final.v $@
+
+$(VIEW_DIR)/ilvaite_hrc_SS.spef: $(FLOW_DIR)/6_final.odb
+	mkdir -p $(@D)
+	cp $(FLOW_DIR)/6_final.spef $@
+
+$(VIEW_DIR)/ilvaite_hrc_TT.spef $(VIEW_DIR)/ilvaite_hrc_FF.spef: $(VIEW_DIR)/ilvaite_hrc_SS.spef
+	ln -f $< $@
+
+$(VIEW_DIR)/ilvaite_hrc.gds: $(FLOW_DIR)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(REPORT_DIR)/views_check.txt: flow/views_check.py $(PYTHON_STAGE) $(VIEWS) | $(LOG_DIR) $(REPORT_DIR)
+	$(OPENROAD_PYTHON) flow/views_check.py $(VIEW_DIR) $@ 2>&1 | tee $(LOG_DIR)/views_check.log
+
+.PHONY: views handoff views_arcs
+views: $(VIEWS) $(REPORT_DIR)/views_check.txt
+
+# Model arcs of each port group against the routed block, at the slow and the fast corner
+VIEW_ARCS = $(foreach mode,$(VIEW_MODES),$(foreach corner,SS FF,$(REPORT_DIR)/views_arcs_$(mode)_$(corner).txt))
+
+$(REPORT_DIR)/views_arcs_%.txt: flow/views_arcs.tcl $(VIEW_DIR)/ilvaite_hrc_%.lib | $(REPORT_DIR)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) -log $(LOG_DIR)/views_arcs_$*.log flow/views_arcs.tcl
+
+views_arcs: $(VIEW_ARCS)
+
+# Committed copies of the abstract, the timing models and the port constraints
+HANDOFF_FILES = ilvaite_hrc.lef $(notdir $(VIEW_LIBS)) $(foreach mode,$(VIEW_MODES),ilvaite_hrc_$(mode).sdc)
+
+handoff: views
+	mkdir -p handoff
+	cp $(addprefix $(VIEW_DIR)/,$(HANDOFF_FILES)) handoff/
 
 # Sign-off: the flow to GDS and the views, the sign-off command, then the project's own checks. The
 # command's verdict and the checks' are both kept, and either failing fails the target.

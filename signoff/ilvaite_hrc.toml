@@ -149,3 +149,19 @@ fails = "bench:run/test=lms"
 patch = "tests/cases/faults/align_origin_low.patch"
 fails = "bench:run/test=reset_obs"
 
+# Hand-off views, committed by make handoff, against those that make views has just built
+[[rebuilt]]
+committed = "handoff/ilvaite_hrc.lef"
+built = "$flow/views/ilvaite_hrc.lef"
+
+[[rebuilt]]
+committed = "handoff/ilvaite_hrc_*_*.lib"
+built = "$flow/views/ilvaite_hrc_*_*.lib"
+
+[[rebuilt]]
+committed = "handoff/ilvaite_hrc_func.sdc"
+built = "$flow/views/ilvaite_hrc_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/ilvaite_hrc_shift.sdc"
+built = "$flow/views/ilvaite_hrc_shift.sdc"
