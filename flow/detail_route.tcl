@@ -25,8 +25,10 @@ set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $bott
 
 # Take up the wires of a net whose pin has lost its access point, and route again. After a repair the
 # router can stop so (DRT-1231) on a net that was not changed, as run R11's balancing step did on a
-# scan enable pin.
+# scan enable pin. If the same pin stops the route again, every signal wire is taken up and the
+# design is routed again along its guides.
 set attempts 0
+set stopped_pins {}
 while 1 {
   utl::teeStringBegin
   set failed [catch {detailed_route -droute_end_iter $detailed_route_iterations -output_drc $flow_dir/reports/${output}_drc.rpt -verbose 1} message]
@@ -34,9 +36,19 @@ while 1 {
   if {!$failed} {
     break
   }
-  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin] || [incr attempts] > 5} {
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin] || [incr attempts] > 3} {
     error $message
   }
+  if {$pin in $stopped_pins} {
+    puts "detail_route: WARNING $pin has no access point again, so every signal net is routed again"
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    continue
+  }
+  lappend stopped_pins $pin
   set net [[[ord::get_db_block] findITerm $pin] getNet]
   puts "detail_route: WARNING $pin has no access point, so [$net getName] is routed again"
   if {[$net getWire] ne "NULL"} {

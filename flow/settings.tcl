@@ -161,11 +161,12 @@ set clock_delay_rounds 3
 # route, against 306.2 ps in R11 with one level.
 set macro_clock_levels 1
 
-# Planned skew (ps at SS) of clk_core groups, by the pattern of the clock gate that drives them. The
-# LMS accumulators are clocked later than the rest, since the one-cycle accumulate is the longest
-# path into them and the paths out of them have over 100 ps to spare (run R11, first extracted
-# route: -19.5 ps into the accumulators, +108.9 ps out of them, +17.8 ps elsewhere).
-set planned_skew {lms.accumulator_gate* 24}
+# Planned skew (ps at SS) of clk_core groups, as pairs of a clock gate pattern and an offset. None is
+# planned. Run R17 clocked the LMS accumulators 24 ps late, since on R11's first extracted route the
+# paths into them missed by 19.5 ps and those out of them had 108.9 ps to spare. Hold repair after the
+# tree then added 151 buffers, and setup at global route fell from -32.7 to -121.3 ps on the same
+# accumulate paths (TNS -22,491 against -1,081 ps).
+set planned_skew {}
 
 # Timing repair after the tree. The hold margin covers the 6 ps by which the flow's fast corner read
 # better than sign-off's on earlier blocks.
