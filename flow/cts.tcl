@@ -18,7 +18,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # Route the trunk at double width and spacing
 set block [ord::get_db_block]
-create_ndr -name clock_trunk -spacing $trunk_spacing -width $trunk_width
+create_ndr -name clock_trunk -spacing $trunk_rule -width $trunk_rule
 foreach net [$block getNets] {
   if {[string match clock_trunk* [$net getName]] || [string match clock_tap_? [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]

@@ -12,7 +12,16 @@ read_constraints constraints/ilvaite_hrc_flow.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $place_dont_use
 
-# Route signals on M2 to M7 and clocks on M5 to M7
+# Take the non-default rules off the trunk and the tree roots. They cross the 14 um gap between the
+# FIFO and the first reference bank, where their double tracks overflowed M6, and the router would
+# drop them there one net at a time after 50 rounds each.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# Route signals and clocks on M2 to M7
 set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $bottom_clock_layer-$top_routing_layer
 set_global_routing_layer_adjustment $bottom_routing_layer-$top_routing_layer $routing_adjustment
 pin_access

@@ -124,11 +124,11 @@ set place_density 0.60
 set setup_margin 0
 set top_routing_layer M7
 set bottom_routing_layer M2
-# Clocks stay on M5 and above, so that the clk_core trunk runs east on M6 under its non-default rule.
-# Routed on M2 to M7 the trees read up to 95 ps late and 100 ps skewed at global route against their
-# M5 estimate. On M4 to M7 the trunk took M4 for half its length, and on run R7's tree its latest
-# register read 345.6 ps at global route, against 320.6 ps on M5 to M7 with the rule kept.
-set bottom_clock_layer M5
+# Clocks stay on M4 and above. Routed on M2 to M7 the trees read up to 95 ps late and 100 ps skewed
+# at global route against their M5 estimate, and on M4 to M7 up to 50 ps late and 61 ps skewed. On
+# M5 to M7, with the trunk's rule kept, run R13's route after the balancing step kept 280 spacing
+# violations on M1 and M2 at the delay buffers' clock pins through 64 iterations.
+set bottom_clock_layer M4
 
 # Corners for repair after the tree
 set slow_corner SS
@@ -141,16 +141,15 @@ set trunk_levels 3
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set tap_buffer BUFx12f_ASAP7_75t_SL
 set ungated_buffer BUFx12f_ASAP7_75t_SL
-# Double width only on M6, where the trunk runs east. Double-width jogs on M5 broke its rectangle-only
-# rule 108 times in run R9's detailed route, and the router could not clear them.
-set trunk_width {M6 *2}
-set trunk_spacing {M5:M7 *2}
+set trunk_rule {M5:M7 *2}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set scan_clock_buffer BUFx4_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_wire_layer M5
 set macro_clock_pins {clk wclk rclk}
-set macro_clock_buffer BUFx8_ASAP7_75t_SL
+# A BUFx8 took 42.2 ps to drive a reference bank's read clock over 25 fF of wire in run R10, which
+# put that pin at 354.5 ps in shift mode
+set macro_clock_buffer BUFx16f_ASAP7_75t_SL
 set clock_delay_buffer BUFx2_ASAP7_75t_SL
 set clock_delay_step 16
 set clock_delay_rounds 3

@@ -42,7 +42,7 @@ stage of a synchronizer, because that flop would then feed a latch or `scan_out`
 
 `SDFHx1` stores the inverse of SI and shows it on QN, so each flop inverts the shifted data and the
 latch does not. The chain report (`reports/scan_chains.txt`) gives the parity of each chain: chains of
-452 flops pass the data unchanged and chains of 451 invert it. The `scan_in` ports get a buffer at the
+454 flops pass the data unchanged and chains of 453 invert it. The `scan_in` ports get a buffer at the
 pin, and the port buffers of `scan_out` are freed from their tie cells and driven by the chain ends.
 
 In functional mode `scan_in` and `scan_out` are timed against clk_core with the DFE and DAC budgets,
@@ -60,16 +60,18 @@ gate. `clock_tree_synthesis -clk_nets` then builds a local tree under each of th
 trees for clk_cfg and clk_obs.
 
 The local trees are balanced afterwards: the mean latency of each is brought up to that of the
-latest by `BUFx2_ASAP7_75t_SL` delay buffers (about 16 ps each at SS) at its root. clk_cfg is timed
-with clk_core, so its root is delayed until its mean latency reaches that of clk_core. clk_obs is
-delayed alike, because every domain runs on scan_clk in shift mode. Each macro clock pin gets a
-`BUFx8` beside the pin, fed from the level above the nearest leaf of its own tree.
+latest by `BUFx2_ASAP7_75t_SL` delay buffers (about 16 ps each at SS) at its root. A group can be
+given a planned offset from that goal (`planned_skew` in `settings.tcl`), and none is. clk_cfg is
+timed with clk_core, so its root is delayed until its mean latency reaches that of clk_core. clk_obs
+is delayed alike, because every domain runs on scan_clk in shift mode. Each macro clock pin gets a
+`BUFx16f` as near the pin as placement allows, fed from the level above the nearest leaf of its own
+tree.
 
 The trees use SLVT buffers, and the trunk step swaps every clock gate and the three domain muxes to
 their SLVT twins, which took 33 ps off the latest clk_core register before balancing. The trees are
-estimated with M5 wire parasitics. At global route, trees routed on M2 to M7 read up to 95 ps later
-than the estimate with 100 ps of skew, and trees on M4 to M7 up to 50 ps later with 61 ps of skew,
-so clocks are routed on M4 to M7.
+estimated with M5 wire parasitics and routed on M4 to M7. At global route, trees routed on M2 to M7
+read up to 95 ps later than the estimate with 100 ps of skew, and trees on M4 to M7 up to 50 ps later
+with 61 ps of skew.
 
 ## Timing repair and routing
 
@@ -81,9 +83,11 @@ buffers too. Repair is run again on the global routes.
 Global routing uses M2 to M7 with a capacity adjustment of 0.15. The non-default rules of the trunk
 and of the tree roots are taken off before global routing, because their double tracks overflowed M6
 in the 14 um gap between the FIFO and the first reference bank. Kept, with clocks on M5 to M7, they
-put the trunk on M6 and took 25 ps off the insertion delay at global route, but the first detailed
-route still had 97 violations after nine iterations (`runs/clock_insertion.rst`). When a detailed route stops on a pin without an access point (DRT-1231), the wires of that pin's
-net are taken up and the route is run again, up to five times. ASAP7 has no antenna rules and no
+put the trunk on M6, but the route after the balancing step kept 280 spacing violations on M1 and M2
+at the delay buffers' clock pins (`runs/closure.rst`). When a detailed route stops on a pin without
+an access point (DRT-1231), the wires of that pin's net are taken up and the route is run again. If
+the same pin stops it again, every signal wire is taken up and the design is routed again along its
+guides, at most three times in all. ASAP7 has no antenna rules and no
 diode cell, so `check_antennas` is run and no repair.
 
 ## Repair on the extracted routes
