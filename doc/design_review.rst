@@ -132,3 +132,50 @@ Second review
 
 Findings 14 to 19 were taken into the specification before the RTL was
 written.
+
+Closure review
+--------------
+
+The routed design of run R10 was read against the specification's targets
+and its plan once it had passed sign-off. Each row is a case found in that
+reading and what followed from it. The runs are recorded in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 9 30 30 27
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 20
+     - serious
+     - Setup at SS closes at +4.4 ps on the LMS accumulate (``lms.live_stage_data[1]`` to ``lms.accumulator[356]``), and R8 lost 55 ps there between the repair's estimate and its routes. On R10's routes the launch is clocked 5.7 ps after the capture, and the derate on the 300 ps of clock path that the two do not share costs about 35 ps.
+     - None that held. A planned skew of 24 ps on the accumulator groups (R17) took setup at global route from -32.7 to -121.3 ps and was dropped. The margin is still that of the repair on the routes. Open.
+     - Sign-off ``slack`` on R18; ``scripts/clock_groups.tcl`` for the groups and paths.
+   * - 21
+     - serious
+     - Macro clock pins were reported but not judged. In shift mode a reference bank's read clock was at 354.5 ps on R10, over the 350 ps limit, and the integrator balances to every sink.
+     - The own clock-tree check judges registers and macro clock pins together in each domain and mode. Each macro clock pin is driven by a ``BUFx16f`` in place of a ``BUFx8``.
+     - ``make checks`` (``clock_tree``), seen failing on R10's database; R18.
+   * - 22
+     - moderate
+     - The plan puts the clk_core trunk on M6 under a non-default rule. Three layouts with the rule failed: overflow on M6 at M4 to M7, 97 violations at M5 to M7 (R9), and 281 spacing violations after the balancing step with double width on M6 only (R11, R13).
+     - The trunk is routed as an ordinary clock net on M4 to M7. The specification's Clocking section states this departure.
+     - R18, sign-off ``drc`` and ``routing``.
+   * - 23
+     - moderate
+     - The DRT-1231 and RSZ-0074 fallbacks had never run on a real database.
+     - The DRT-1231 fallback ran in R13 and the route went on to its end. Its second stage, which takes up every signal wire, and the RSZ-0074 fallback have not run, and the README says so.
+     - R13.
+   * - 24
+     - moderate
+     - A mutant that clears the tap store's outstanding-store flag early survives, since no port shows it, and the proof cited for it was not committed.
+     - A k-induction proof of the tap store's request flags (``make prove``) runs in CI and fails on that mutant.
+     - ``make prove``.
+   * - 25
+     - minor
+     - R10 reused R7's databases through scan stitching, so no single commit was shown to build a passing design from an empty folder.
+     - ``make signoff`` from an empty build folder at one commit.
+     - R18.

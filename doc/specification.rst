@@ -501,6 +501,28 @@ adds about 40 ps at SS). ``clk_cfg`` is delayed at its root to match the
 balanced ``clk_core`` insertion, so that the 2:1 crossings see the same clock
 at both ends.
 
+The implemented trunk departs from this plan in its layer and rule. It keeps
+the H-tree's points and equal wire to every tap, but it is routed as an
+ordinary clock net on M4 to M7, at the default width (0.024 um on M4 and M5,
+0.032 um on M6 and M7) and spacing, with no non-default rule. Three layouts
+with the rule were tried:
+
+* clocks on M4 to M7, double width and spacing on M5 to M7: the double tracks
+  overflowed M6 in the 14 um gap between the FIFO and the first reference
+  bank (run R1, and four overflows on R7's tree);
+* clocks on M5 to M7, double width and spacing on M5 to M7: the first detailed
+  route kept 97 violations after nine iterations, 108 of them rectangle-only
+  violations at the trunk's jogs on M5 (run R9);
+* clocks on M5 to M7, double width on M6 and double spacing on M5 to M7: the
+  first detailed route was clean and the trees reached the registers about
+  17 ps earlier, but the route after the balancing step kept 280 spacing
+  violations on M1 and M2 at the delay buffers' clock pins through 64
+  iterations (runs R11 and R13).
+
+Without the rule the router spreads the trunk over M4 to M6. In run R10 its
+622 um of wire ran 260 um on M4, 220 um on M6 and 104 um on M5, and every
+domain still met the skew and insertion limits.
+
 Budgets
 -------
 
