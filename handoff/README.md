@@ -2,8 +2,8 @@
 
 `ilvaite_hrc` is handed to chip integration as a hard block of 263.52 x 69.12 um in ASAP7, with two
 modes (`func` and `shift`) and four clock ports. This folder holds the views that you place and time
-it with. `make views handoff` wrote them from the routed database of run R10, with the views script
-of the commit that adds them, and `make views` writes them again into `build/flow/views/`. Sign-off's
+it with. `make views` wrote them from the routed database of run R18 (commit d733531), and they were
+copied here as `make handoff` does. `make views` writes them again into `build/flow/views/`. Sign-off's
 rebuilt check compares the two, so a file here that no longer matches its build fails sign-off.
 Nothing in them holds a date, and a rebuild of the same database gives the same bytes.
 
@@ -36,8 +36,8 @@ implant layers of the cells.
 Each model was written with only its own corner loaded, from the routed netlist and its extracted
 parasitics. The kit has one set of extraction rules, so the same SPEF serves SS, TT and FF. The
 macros have a typical Liberty only, which every corner uses. The clock ports carry their insertion
-delay as `min_clock_tree_path` and `max_clock_tree_path`, for example 270.0 to 329.8 ps on
-`clk_core` at SS. VDD and VSS are `pg_pin` groups at the corner's voltage.
+delay as `min_clock_tree_path` and `max_clock_tree_path`, for example 265.4 to 318.3 ps on
+`clk_core` at SS in R18. VDD and VSS are `pg_pin` groups at the corner's voltage.
 
 The models hold the block's nominal delays. Note that they leave out three things, which you must
 allow for at the top:
