@@ -152,13 +152,13 @@ reading and what followed from it. The runs are recorded in the run records.
    * - 20
      - serious
      - Setup at SS closes at +4.4 ps on the LMS accumulate (``lms.live_stage_data[1]`` to ``lms.accumulator[356]``), and R8 lost 55 ps there between the repair's estimate and its routes. On R10's routes the launch is clocked 5.7 ps after the capture, and the derate on the 300 ps of clock path that the two do not share costs about 35 ps.
-     - None that held. A planned skew of 24 ps on the accumulator groups (R17) took setup at global route from -32.7 to -121.3 ps and was dropped. The margin is still that of the repair on the routes. Open.
+     - None that held. A planned skew of 24 ps on the accumulator groups (R17) took setup at global route from -32.7 to -121.3 ps and was dropped. R18 closes at +18.8 ps, but only through the repair on the routes (-23.5 ps on its first extracted route). Open.
      - Sign-off ``slack`` on R18; ``scripts/clock_groups.tcl`` for the groups and paths.
    * - 21
      - serious
      - Macro clock pins were reported but not judged. In shift mode a reference bank's read clock was at 354.5 ps on R10, over the 350 ps limit, and the integrator balances to every sink.
      - The own clock-tree check judges registers and macro clock pins together in each domain and mode. Each macro clock pin is driven by a ``BUFx16f`` in place of a ``BUFx8``.
-     - ``make checks`` (``clock_tree``), seen failing on R10's database; R18.
+     - ``make checks`` (``clock_tree``), seen failing on R10's database at 354.5 ps and passing on R18's at 343.1 ps.
    * - 22
      - moderate
      - The plan puts the clk_core trunk on M6 under a non-default rule. Three layouts with the rule failed: overflow on M6 at M4 to M7, 97 violations at M5 to M7 (R9), and 281 spacing violations after the balancing step with double width on M6 only (R11, R13).
@@ -167,8 +167,8 @@ reading and what followed from it. The runs are recorded in the run records.
    * - 23
      - moderate
      - The DRT-1231 and RSZ-0074 fallbacks had never run on a real database.
-     - The DRT-1231 fallback ran in R13 and the route went on to its end. Its second stage, which takes up every signal wire, and the RSZ-0074 fallback have not run, and the README says so.
-     - R13.
+     - The DRT-1231 fallback ran in R13 and the route went on to its end. The RSZ-0074 fallback ran in R18's second repair, whose kept changes met setup at +18.8 ps. The DRT-1231 fallback's second stage, which takes up every signal wire, has not run, and the README says so.
+     - R13, R18.
    * - 24
      - moderate
      - A mutant that clears the tap store's outstanding-store flag early survives, since no port shows it, and the proof cited for it was not committed.
@@ -177,5 +177,5 @@ reading and what followed from it. The runs are recorded in the run records.
    * - 25
      - minor
      - R10 reused R7's databases through scan stitching, so no single commit was shown to build a passing design from an empty folder.
-     - ``make signoff`` from an empty build folder at one commit.
-     - R18.
+     - ``make signoff`` from an empty build folder at one commit (d733531), then sign-off at 55d4ca2, which adds R18's views.
+     - R18, ``SIGNOFF PASS``.

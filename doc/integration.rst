@@ -8,7 +8,7 @@ DAC interface to the east and the register bus, clocks, resets and scan
 ports to the west. Its function, ports and registers are described in the
 Ilvaite-HRC specification and the Ilvaite-HRC interface.
 
-Every measured figure here comes from run R10, the signed-off layout, and
+Every measured figure here comes from run R18, the signed-off layout, and
 sits in a table with the run named. When the block is rebuilt, the tables
 are renewed from the later run.
 
@@ -26,7 +26,7 @@ Supply pins                     ``VDD`` and ``VSS`` on M7 (Power, below)
 ==============================  ==================================
 
 Every pin is 0.024 um wide. Positions below are pin centres in um, taken
-from R10's routed DEF. A bus runs at an even pitch from the first position
+from R18's routed DEF. A bus runs at an even pitch from the first position
 to the last. On the west and east edges its highest bit is at the south end,
 and on the north and south edges bit 0 is at the west end.
 
@@ -146,9 +146,9 @@ Macro                     Ports        Count  Power, each
 ========================  ===========  =====  ==============
 
 ============================  ==================
-Figure                        R10
+Figure                        R18
 ============================  ==================
-Power, workload at TT         68.7 mW
+Power, workload at TT         68.8 mW
 Static IR drop, worse rail    2.83% (19.8 mV)
 ============================  ==================
 
@@ -199,27 +199,26 @@ You must guarantee the following at the pins:
 The insertion delay below is the latency of the rising edge from the pin to
 each register clock pin, with the extracted routes, without OCV derates, and
 with the ``BUFx4_ASAP7_75t_R`` driver that the constraints put on every
-input. Macro clock pins are listed apart, as R10's record gives them. The
-SS figures are that record, from the project's clock-tree check. The TT and
-FF figures and the FIFO write clock at SS were not recorded, so they were
-measured on R10's final database with the same check, one corner in each
-session. The timing models carry the latency with the block's OCV derates
-and without the port driver, so their range is wider than this table.
+input. Macro clock pins are listed apart. Every figure is from the project's
+clock-tree check (``make checks``) on R18's final database, one corner in
+each session. The timing models carry the latency with the block's OCV
+derates and without the port driver, so their range is wider than this
+table.
 
 ============  ================  ==============  ==============  ==============
 Clock         Sinks             SS (ps)         TT (ps)         FF (ps)
 ============  ================  ==============  ==============  ==============
-``clk_core``  registers         287.6 to 316.1  228.6 to 252.7  196.6 to 220.7
-``clk_core``  macro clock pins  up to 332.9     up to 264.8     up to 228.5
-``clk_cfg``   registers         291.2 to 296.1  217.4 to 221.5  176.5 to 180.3
-``clk_obs``   registers         282.4 to 295.2  210.7 to 222.3  172.8 to 184.0
-``clk_obs``   FIFO write clock  305.9           228.2           186.6
-``scan_clk``  registers         304.4 to 337.8  227.2 to 268.9  186.1 to 233.8
-``scan_clk``  macro clock pins  up to 354.5     up to 281.0     up to 241.6
+``clk_core``  registers         284.4 to 313.2  225.2 to 250.9  193.8 to 218.7
+``clk_core``  macro clock pins  up to 321.3     up to 257.3     up to 223.7
+``clk_cfg``   registers         291.3 to 295.8  217.3 to 221.2  176.5 to 180.0
+``clk_obs``   registers         278.5 to 293.8  207.4 to 221.5  170.1 to 184.0
+``clk_obs``   FIFO write clock  292.5           219.1           180.5
+``scan_clk``  registers         300.5 to 334.9  223.8 to 267.2  183.4 to 231.8
+``scan_clk``  macro clock pins  up to 343.1     up to 273.6     up to 236.8
 ============  ================  ==============  ==============  ==============
 
 Note that ``clk_cfg`` was delayed to meet the mean of ``clk_core`` at SS
-only. At FF its latest register is clocked 16.4 ps before the earliest
+only. At FF its latest register is clocked 13.8 ps before the earliest
 ``clk_core`` register, and the block's own timing at FF covers that.
 
 Resets
@@ -372,11 +371,11 @@ Item                              Value                Source
 ================================  ===================  ======
 Hold uncertainty in the block     8 ps                 constraints
 Hold repair target above that     8 ps                 flow
-Worst hold slack, FF, func        +7.0 ps              R10
-Worst hold slack, TT              +11.9 ps func and    R10
+Worst hold slack, FF, func        +6.0 ps              R18
+Worst hold slack, TT              +12.3 ps func and    R18
                                   shift
-Worst setup slack, SS, func       +4.4 ps              R10
-Worst setup slack, SS, shift      +3,069 ps            R10
+Worst setup slack, SS, func       +18.8 ps             R18
+Worst setup slack, SS, shift      +1,204 ps            R18
 ================================  ===================  ======
 
 The flow repairs hold to 8 ps above the uncertainty, because its fast corner
@@ -385,8 +384,8 @@ timing uses more than 15 ps of hold uncertainty in total, or larger early
 derates than the block's, expect hold misses inside the block. Setup has
 little slack at SS, so any setup uncertainty that you add to ``clk_core``
 beyond the block's shows first as a miss in the LMS accumulate, the block's
-worst path (run record Clock insertion and the repair on the routes (R7 to
-R12), section R10).
+worst path (run record Closure from an empty folder, section The LMS
+accumulate).
 
 Scan
 ----
@@ -431,7 +430,7 @@ Chain  Flops  Latches  At scan_out   Domain changes
 11     453    0        inverted      none
 =====  =====  =======  ============  =============================================
 
-These are R10's chains, from its stitching report. The chains are stitched
+These are R18's chains, from its stitching report. The chains are stitched
 after placement, so the RTL has no chains and drives ``scan_out`` low. You
 must run scan patterns on the netlist view.
 
@@ -448,7 +447,7 @@ A test runs as follows:
 Sign-off timed the shift mode, with ``scan_en`` held at the flops, and the
 functional mode. Capture has no sign-off mode of its own. The flow's repair
 constraints leave ``scan_en`` free, so capture paths on ``scan_clk`` were
-timed and repaired in the flow, but no capture slack is recorded for R10.
+timed and repaired in the flow, but no capture slack is recorded for R18.
 
 Hand-off views
 --------------
@@ -456,7 +455,7 @@ Hand-off views
 ``make views`` writes the views of the final database into the ``views``
 folder of the build folder, and ``make handoff`` copies the abstract, the
 timing models and the port SDCs into the ``handoff`` folder of the
-repository, where they are committed. The views of R10 were written from its
+repository, where they are committed. The views of R18 were written from its
 final database and its extraction.
 
 =================  =====================================  ===========================================  =========
@@ -474,9 +473,15 @@ Layout             ``ilvaite_hrc.gds``                    every cell, macros emp
 =================  =====================================  ===========================================  =========
 
 The timing models were written one mode and corner in each session, with the
-port driving cell taken out of the constraints, so that your own drivers set
-the input transitions. ``VDD`` and ``VSS`` are power and ground pins in the
-models. The kit has one set of extraction rules, so the three parasitics
+port driving cell and the output load taken out of the constraints. They
+carry no OCV derate and no clock uncertainty, so the block's internal 5%
+derate (18 to 22 ps at SS, 11 to 14 ps at FF on R10's port paths) is not in
+their setup and hold values. Each output has one clock-to-output arc, taken
+from the late path, so hold at the top on an output reads 8.5 to 21.2 ps
+better on the models than in flat timing. Input setup and hold are given for
+an ideal edge at the pin and do not change with the driving slew. Time the
+top flat (netlist, SPEF and flat SDC) before you rely on the models' hold.
+``VDD`` and ``VSS`` are power and ground pins in the models. The kit has one set of extraction rules, so the three parasitics
 files are one extraction. The fakeram and fakeregfile macros ship no layout
 in the kit, so their cells in the GDS are empty, and you merge the memory
 layouts at the top.

@@ -519,9 +519,9 @@ with the rule were tried:
   violations on M1 and M2 at the delay buffers' clock pins through 64
   iterations (runs R11 and R13).
 
-Without the rule the router spreads the trunk over M4 to M6. In run R10 its
-622 um of wire ran 260 um on M4, 220 um on M6 and 104 um on M5, and every
-domain still met the skew and insertion limits.
+Without the rule the router spreads the trunk over M4 to M6. In run R18 its
+623 um of wire ran 263 um on M6, 212 um on M4 and 93 um on M5, and every
+domain still met the skew and insertion limits, macro clock pins included.
 
 Budgets
 -------

@@ -44,8 +44,9 @@ On R11's first extracted route (before any repair on the routes), the paths
 into the accumulators missed by 19.5 ps, those out of them had 108.9 ps and
 every other endpoint at least 17.8 ps. Run R17 therefore gave the groups
 under the accumulator gates a planned skew of 24 ps above the balancing goal
-(commit 7b85908, from R11's trunk database, 4 threads). Through global
-routing:
+(commit 7b85908, from R11's trunk database, 4 threads). R15, the same with
+40 ps, was stopped in its tree stage and gave no figures. R17 went on with
+one-level macro feeds (commit 7319354). Through global routing:
 
 ============================================  ===============  ===============
 Figure at SS                                  R11              R17, +24 ps
@@ -133,5 +134,80 @@ Attempts at the closure run
 R16 ran ``make signoff`` from an empty build folder at commit 7b85908 (planned
 skew and two-level macro feeds) and was stopped after the tree's repair, when
 R14's global route showed the macro feed's cost. Restarted at 7319354, it was
-stopped during global routing when R17 showed the planned skew's. R18 is
-``make signoff`` from an empty build folder at commit d733531 on 8 threads.
+stopped during global routing when R17 showed the planned skew's.
+
+R18
+---
+
+R18 is ``make signoff`` from an empty build folder at commit d733531 on 8
+threads, with clocks on M4 to M7 as in R10, no planned skew, and a
+``BUFx16f`` at each macro clock pin. It took 11,612 s (3 h 14 min). Nothing
+was reused. Its figures through global routing follow R10's closely:
+
+=======================================  ===================  ===================
+Figure, SS unless noted                  R10                  R18
+=======================================  ===================  ===================
+clk_core registers, global route         279.5 to 324.4 ps    280.2 to 315.8 ps
+Setup, global route                      -13.5 ps             -14.3 ps
+Setup, first extracted route             -17.6 ps             -23.5 ps
+Setup after the first repair             +4.4 ps              -10.5 ps
+Setup, final                             +4.4 ps              +18.8 ps
+Hold, final                              +7.0 ps, FF func     +6.0 ps, FF func
+Worst slew                               271.0 ps             276.7 ps
+Cells, cell area                         49,548, 6,923 um2    49,498, 6,921 um2
+Hold buffers, SLVT share                 1.76%, 4.52%         1.71%, 4.44%
+Static IR drop, power at TT              2.83%, 68.7 mW       2.83%, 68.8 mW
+=======================================  ===================  ===================
+
+Every detailed route was clean (the first after five optimization
+iterations, the one after balancing after three). The first repair on the routes left -10.5 ps, so the
+second ran, and its setup repair stopped with RSZ-0074 on a net of the LMS
+update terms::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'lms.bases\[1\].taps_of_basis\[0\].lms_tap.select\[1\]\[2\]$_SDFF_PP0_/QN' and net '_01421_' at grid (151905, 41895): found route to 1 pins, expected 3
+    eco: WARNING setup repair stopped on _01421_ (RSZ-0074), so its changes so far are kept and hold is not repaired
+
+This is the fallback's first run on a real database. The changes made before
+the error were kept and 51 nets were routed again, and the final extraction
+met setup at +18.8 ps and hold at +6.0 ps, although that step repaired no
+hold. A threshold swap stage written as a second fallback (48 swaps to SLVT
+took R18's first repair from -10.5 to +6.6 ps in a trial) was not needed and
+did not land.
+
+The 20 worst setup paths at SS are still the LMS accumulate, at +18.8 to
++27.2 ps, against +4.4 to +18.2 ps on R10 (``scripts/clock_groups.tcl``)::
+
+    slack ps   launch  capture  path
+        18.8    316.5    307.5  lms.live_stage_data[1]$_DFFE_PP_/QN -> lms.accumulator[53]$_SDFF_PP0_/D
+        20.4    317.4    326.8  align.origin[3]$_SDFF_PP0_/QN -> refline.banks[3].memory.macro/raddr_in[6]
+        20.7    303.9    305.0  lms.bases[0].taps_of_basis[0].lms_tap.minus_a[7]$_DFF_P_/QN -> lms.accumulator[502]$_SDFF_PP0_/D
+
+At each tap the ungated and gated group means lie 1.8 to 14.5 ps apart
+(R10: 1.9 to 13.5 ps). The own clock-tree check, which now counts the macro
+clock pins, passed::
+
+    clock_tree: clk_core SS      all        5046     284.4     321.3      37.0
+    clock_tree: scan_clk SS      all        5476     300.5     343.1      42.6
+    PASS clock_tree skew:42.6ps,insertion:343.1ps
+
+The macro pins' latest insertion in shift mode fell from 354.5 to 343.1 ps.
+``make signoff``'s own sign-off run failed only ``rebuilt``, because the
+committed views were still R10's::
+
+    FAIL  rebuilt      3 of 9 items passed, 1 s
+    SIGNOFF FAIL ilvaite_hrc (not signed off): 29 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels
+
+Commit 55d4ca2 committed R18's views and changed nothing that the flow reads.
+``signoff run signoff/ilvaite_hrc.toml -D flow=<R18's build folder> -j 8
+--record`` at that commit then passed, and wrote ``runs/signoff.csv``::
+
+    PASS  rebuilt      9 of 9 items passed
+    PASS  faults       3 of 3 items passed, 173 s
+    SIGNOFF PASS ilvaite_hrc: 30 passed; not applicable: frozen, antenna, levels, record
+
+``make checks`` in R18's run passed all seven checks (``checks: 0 of 7
+failed``).
+
+Not done: the LMS accumulate still needs the repair on the routes, and R18
+was built at d733531, one commit before its views were committed, so it is
+not the release run.

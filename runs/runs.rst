@@ -183,6 +183,57 @@ clocks before the clock tree. Cells exclude taps, fill and decap.
      - 49,203
      - 6,898
 
+   * - R13
+     - R11's settings from R11's balancing step, with the DRT-1231 fallback of 9e338e1
+     - route after balancing, 281 violations after 64 iterations, stopped
+     - 
+     - 
+     - 
+     - 0
+     - 281
+     - 
+     - 
+   * - R14
+     - 7b85908 from R11's trunk step, macro clocks fed two levels up, planned skew 24 ps
+     - global route
+     - -51.6 (global route, before repair)
+     - -9,019.4 (global route, before repair)
+     - -8.9 ps at FF (global route, before repair)
+     - 0
+     - 
+     - 49,133 (tree)
+     - 6,887 (tree)
+   * - R16
+     - 7b85908, then 7319354, from an empty folder
+     - tree repair, then global route, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R17
+     - 7319354 from R11's trunk step, planned skew 24 ps
+     - global route
+     - -121.3 (global route)
+     - -22,491.2 (global route)
+     - +3.0 ps at FF (global route)
+     - 0
+     - 
+     - 49,366
+     - 
+   * - R18
+     - d733531, ``make signoff`` from an empty folder
+     - GDS, views, own checks, SIGNOFF PASS at 55d4ca2
+     - +18.8
+     - 0
+     - +6.0 ps at FF
+     - 0
+     - 0
+     - 49,498
+     - 6,921
+
 Figures of R2 to R8 are on extracted routes unless marked. R3 reused R2's
 stages through scan stitching, R4 reused R3's through the balancing step, and
 R8 to R10 reused R7's through scan stitching, in each case from scripts and
@@ -201,3 +252,7 @@ The records:
 * ``clock_insertion.rst``: R7 to R12, the clock cells, the trunk's layers,
   the repair on the routes and R10's sign-off.
 * ``own_checks.rst``: each own check run on a bad input.
+* ``closure.rst``: R13 to R18, the LMS accumulate, the macro clock pins, the
+  trunk rule and the run from an empty folder.
+* ``handoff_views.rst``: the hand-off views and their arcs against the
+  routed block.

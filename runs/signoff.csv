@@ -3,16 +3,16 @@ ilvaite_hrc,bench_cycles,4532
 ilvaite_hrc,bench_latency_cycles,10
 ilvaite_hrc,bench_obs_samples_per_cycle,1
 ilvaite_hrc,bench_samples_per_cycle,1
-ilvaite_hrc,cell_area_um2,6922.99
+ilvaite_hrc,cell_area_um2,6920.95
 ilvaite_hrc,core_area_um2,16796.2
 ilvaite_hrc,die_area_um2,18214.5
 ilvaite_hrc,excepted_endpoints,92
 ilvaite_hrc,exceptions,16
-ilvaite_hrc,hold_slack_ns,0.007016
+ilvaite_hrc,hold_slack_ns,0.005964
 ilvaite_hrc,max_delays_ns,1
 ilvaite_hrc,period_ns,1
-ilvaite_hrc,power_mw,68.7417
-ilvaite_hrc,setup_slack_ns,0.00435
+ilvaite_hrc,power_mw,68.7946
+ilvaite_hrc,setup_slack_ns,0.018769
 ilvaite_hrc,synth_cells,45373
 ilvaite_hrc,timed_endpoints,23218
-ilvaite_hrc,wire_length_um,333660
+ilvaite_hrc,wire_length_um,333505
