@@ -144,6 +144,10 @@ fails = "bench"
 patch = "tests/cases/faults/lms_gate_late.patch"
 fails = "bench:run/test=lms"
 
+[[fault]]
+patch = "tests/cases/faults/lms_gate_early.patch"
+fails = "bench:run/test=lms"
+
 # Only the reset_obs run catches this one, because its zero-error loopback moves a tap when a word pairs with the neighbouring sample
 [[fault]]
 patch = "tests/cases/faults/align_origin_low.patch"

@@ -150,6 +150,27 @@ task automatic check_rails(input string label);
   end
 endtask
 
+// Compare outputs already seen with the model's current taps, from sample first onwards
+task automatic recheck_outputs(input int first, input string label);
+  int last = current_sample() - 12;
+  int mismatches = 0;
+  if (last - first > HISTORY - 64) error($sformatf("%s: samples %0d to %0d are no longer kept", label, first, last));
+  for (int n = first; n <= last; n++) begin
+    int slot = slot_of(n);
+    bit seen = history_dac_seen[slot];
+    model_sample(n, history_valid[slot], history_x12_i[slot], history_x12_q[slot]);
+    history_dac_seen[slot] = seen;
+    if (!seen) continue;
+    output_checks++;
+    if (history_dac_i[slot] != history_expect_i[slot] || history_dac_q[slot] != history_expect_q[slot]) begin
+      mismatches++;
+      error($sformatf("%s: sample %0d: dac (%0d, %0d), expected (%0d, %0d)", label, n, history_dac_i[slot],
+                      history_dac_q[slot], history_expect_i[slot], history_expect_q[slot]));
+    end
+  end
+  phase($sformatf("%s: samples %0d to %0d compared again, %0d mismatches", label, first, last, mismatches));
+endtask
+
 // Exact LMS updates, then convergence on an injected residue
 task automatic test_lms();
   real power_start;
@@ -158,6 +179,7 @@ task automatic test_lms();
   int unsigned data;
   int probe_component [3];
   int probe_expected [3];
+  int moved = 0;
 
   bring_up();
   set_harmonic_residue();
@@ -187,6 +209,33 @@ task automatic test_lms();
   check_rails("saturation");
 
   lms_exact_frame(0, 1, 16, 12, 3000, 1, "lms exact from random taps");
+
+  // Single update with correction on
+  // The word is the frame's marker, so ORIGIN then holds its paired sample m. The aligner registers it
+  // with sample W = m + D, give or take one, and the update lands 4 edges later. The tap bus takes up to 4
+  // more edges and the FIR uses the taps at edge 5 or 6 of the sample path, so every sample from
+  // m + D + 6 on must see the new taps.
+  phase("tap bus: one update with correction on");
+  obs_mode = OBS_IDLE;
+  core_cycles(40);
+  reg_write(ADDR_CTRL, CTRL_CORR | CTRL_ADAPT);
+  model_taps_known = 0;
+  lms_exact_frame(7, 1, 1, 8, 8191, 0, "lms tap bus after one update");
+
+  // Count the taps that moved, against the start taps kept in steer_live
+  for (int c = 0; c < components; c++) begin
+    if (tap_of(c) != (steer_live[c] >>> 14)) moved++;
+  end
+  phase($sformatf("tap bus: %0d components moved in bits 23 to 14", moved));
+  if (moved == 0) error("tap bus: the update moved no tap the FIR sees");
+
+  // Check outputs with the new taps, first those already out, then new ones
+  // No register write may come first, because a write opens the accumulator gate and would refresh a tap
+  // bus that missed the update.
+  model_taps_known = 1;
+  reg_read(ADDR_ORIGIN, data);
+  recheck_outputs(full_index(int'(data & 1023), current_sample()) + model_align_delay + 6, "tap bus");
+  run_checked(200, "tap bus after one update");
 
   phase("convergence: zero taps, correction on");
   obs_mode = OBS_IDLE;
