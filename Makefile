@@ -119,8 +119,11 @@ $(FLOW_DIR)/4_0_trunk.odb: flow/clock_trunk.py $(PYTHON_STAGE) $(FLOW_DIR)/3_3_s
 $(FLOW_DIR)/4_1_cts.odb: flow/cts.tcl flow/clock_balance.tcl flow/common.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/4_0_trunk.odb | $(LIBS)
 	$(OPENROAD) -log $(LOG_DIR)/4_1_cts.log flow/cts.tcl
 
-$(FLOW_DIR)/4_cts.odb: flow/cts_repair.tcl flow/common.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/4_1_cts.odb | $(LIBS)
+$(FLOW_DIR)/4_2_cts_repair.odb: flow/cts_repair.tcl flow/common.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/4_1_cts.odb | $(LIBS)
 	$(OPENROAD) -log $(LOG_DIR)/4_2_cts_repair.log flow/cts_repair.tcl
+
+$(FLOW_DIR)/4_cts.odb: flow/cts_mirror.tcl flow/common.tcl $(SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/4_2_cts_repair.odb | $(LIBS)
+	$(OPENROAD) -log $(LOG_DIR)/4_3_cts_mirror.log flow/cts_mirror.tcl
 
 # Routing and the final database
 .PHONY: global_route route eco final gds

@@ -179,3 +179,13 @@ reading and what followed from it. The runs are recorded in the run records.
      - R10 reused R7's databases through scan stitching, so no single commit was shown to build a passing design from an empty folder.
      - ``make signoff`` from an empty build folder at one commit (d733531), then sign-off at 55d4ca2, which adds R18's views.
      - R18, ``SIGNOFF PASS``.
+   * - 26
+     - serious
+     - Two builds from an empty folder (R19, R20) did not rebuild R18. Mirroring after the tree repair placed one flop FN instead of N, the routes changed, the timing models differed from the committed ones in 126 to 146 entries each, and setup on the LMS accumulate missed by 4.6 ps.
+     - Mirroring runs on the saved database in a stage of its own, where it gave the same result in every run and R18's ``4_cts.odb`` byte for byte. Row 20 stays open.
+     - ``runs/release_runs.rst``. Not yet run from an empty folder.
+   * - 27
+     - moderate
+     - The bench passed an LMS clock gate that opens one cycle early, which leaves the tap bus one update behind after the last update of a burst.
+     - The ``lms`` run checks the outputs exactly after a single update with correction on, and the variant is planted as a fourth fault.
+     - Sign-off ``faults`` and ``bench``.

@@ -21,16 +21,8 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
-# Legalize and report
+# Legalize and save
+# Mirroring runs in a process of its own on the saved database, because in this process it
+# mirrored one flop more or less from run to run.
 detailed_placement
-optimize_mirroring
-check_placement -verbose
-estimate_parasitics -placement
-stage_report 4_cts
-
-utl::redirectFileBegin $flow_dir/reports/4_cts_paths.txt
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1
-utl::redirectFileEnd
-
-write_db $flow_dir/4_cts.odb
+write_db $flow_dir/4_2_cts_repair.odb

@@ -233,6 +233,26 @@ clocks before the clock tree. Cells exclude taps, fill and decap.
      - 0
      - 49,498
      - 6,921
+   * - R19
+     - 4d15698, ``make signoff`` from an empty folder
+     - GDS, views, own checks; sign-off failed rebuilt, slack, record
+     - -4.6
+     - -26.3
+     - +7.9 ps at FF
+     - 0
+     - 0
+     - 49,480
+     - 6,920
+   * - R20
+     - bc4fb59, ``make signoff`` from an empty folder
+     - stopped in the last repair route, identical to R19 through it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Figures of R2 to R8 are on extracted routes unless marked. R3 reused R2's
 stages through scan stitching, R4 reused R3's through the balancing step, and
@@ -256,3 +276,5 @@ The records:
   trunk rule and the run from an empty folder.
 * ``handoff_views.rst``: the hand-off views and their arcs against the
   routed block.
+* ``release_runs.rst``: R19 and R20, the release builds that did not
+  rebuild R18, and the mirroring step that made them differ.

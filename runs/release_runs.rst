@@ -1,0 +1,99 @@
+Release runs R19 and R20
+========================
+
+R19 and R20 were to be the release build. Each is ``make signoff`` on 8
+threads from an empty build folder, in a worktree of its own, run side by
+side on the same machine as R18. R19 ran at commit 4d15698 and R20 at
+bc4fb59, which adds only the bench's tap bus check and a fourth planted
+fault. Both commits carry R18's hand-off views, and neither changes a file
+that the flow reads, so both were expected to rebuild R18 exactly.
+
+Result
+------
+
+They did not. R19 ran to the end in 230 minutes, slowed by R20 beside it.
+Its own sign-off run (in the worktree, so the lock check had nothing to
+compare) failed three checks:
+
+* ``rebuilt``: the LEF and both SDCs were equal to the committed ones, but
+  the six timing models each differed in 126 to 146 entries. For example,
+  the capacitance of ``axi_arready`` was 0.3645 fF against 0.3588, and the
+  setup of ``axi_awvalid`` at FF 58.4 ps against 52.9.
+* ``slack``: setup at SS in func missed by 4.6 ps, from
+  ``lms.live_stage_data[1]`` to ``lms.accumulator[347]``, with 19 endpoints
+  missing by 26.3 ps in all.
+* ``record``: the setup figure moved away from R18's.
+
+Every other check passed, and ``make checks`` passed 7 of 7. R20 was stopped
+in its last repair route once it was clear it matched R19.
+
+============================  ==================  ==================
+Setup WNS at SS, hold at FF   R18 (ps)            R19 (ps)
+============================  ==================  ==================
+Tree repair, ``4_cts``        +0.6, +7.3          +0.6, +7.3
+Global route                  -14.3, +3.4         -14.3, +3.4
+First extracted route         -23.5, -2.2         -25.0, -4.0
+After balancing               -23.8, -3.9         -25.0, -1.3
+After the first repair        -10.5, +7.9         -39.2, +7.9
+Final                         +18.8, +7.9         -4.6, +7.9
+============================  ==================  ==================
+
+Cause
+-----
+
+The databases of R18, R19 and R20 were byte-identical up to the clock tree
+(``4_1_cts.odb``), and R19 and R20 were byte-identical through the first
+repair route (``5_4_repair.odb``). From the tree repair on, R18 differed.
+Written out as DEF, R18's and R19's ``4_cts.odb`` differed in one line: the
+flop ``fir2.fir_i[18]`` was placed N in R18 and FN in R19. The log shows the
+source::
+
+    R18  [INFO DPL-0020] Mirrored 13357 instances
+    R19  [INFO DPL-0020] Mirrored 13358 instances
+
+Five runs of the tree repair stage on R19's ``4_1_cts.odb``, two and then
+three at once, gave 13,358, 13,357, 13,358, 13,357 and 13,358 mirrored
+instances. In the last three the database written just before
+``optimize_mirroring`` was byte-identical, so the mirroring alone decided.
+Run on that saved database in a fresh process, ``optimize_mirroring``
+mirrored 13,357 instances in six of six runs, and on R18's ``4_cts.odb``
+2,393 in six of six (four at 8 threads, two at 1). The step is repeatable
+on a loaded database and not inside the repair's process.
+
+One flop's orientation changed the routes enough that the LMS accumulate
+went from +18.8 to -4.6 ps. That path is listed open in the README, and this
+shows how little margin it has.
+
+Fix
+---
+
+The tree repair stage now ends with ``detailed_placement`` and writes
+``4_2_cts_repair.odb``, and a new stage (``flow/cts_mirror.tcl``) loads it,
+mirrors, reports and writes ``4_cts.odb``. The placement stage also runs
+``optimize_mirroring`` in the repair's process, but it gave R18's
+``3_place.odb`` byte for byte in R18, R19, R20 and two more runs from R18's
+``3_1_global_place.odb`` at 8 threads, so it is left as it is.
+
+``make global_route`` with the new stages, from a copy of R18's folder
+through ``4_1_cts.odb``, wrote a ``4_2_cts_repair.odb`` identical to the
+three probes and a ``4_cts.odb`` identical to R18's
+(md5 8ed590a781d86ba45c3b216b9a6d0a1a). Since the later stages gave the
+same bytes in R19 and R20, a build from an empty folder with the new stages
+is expected to give R18's database and views again.
+
+Threshold swaps
+---------------
+
+A scripted ECO that swaps LVT and RVT cells on the setup paths under 20 ps
+at SS for their SLVT twins, on R19's final database and extraction, swapped
+605 cells in one round and took setup from -4.6 to +21.1 ps, with hold at
+FF unchanged at +7.9 ps. The twins differ only in the threshold implant, so
+routes and parasitics stand. It is not part of the flow, because the release
+build must reproduce R18's committed views.
+
+Not checked
+-----------
+
+The new stages have not been run from an empty folder, and no stage after
+global route has been run with them. The threshold swap was not followed by
+a new GDS, hand-off views or a sign-off run.

@@ -19,7 +19,10 @@ passed on the same database. R18 is `make signoff` from an empty build
 folder at commit d733531. Its own sign-off run failed only the rebuilt check,
 because the committed hand-off views were still R10's, and 55d4ca2 commits
 R18's views and changes nothing that the flow reads. Release 1.0 is not made
-yet.
+yet. Two more builds from an empty folder (R19 and R20) did not rebuild R18,
+because one mirroring step varied from run to run. The step now runs on its
+own, and the release needs one more build from an empty folder
+(`runs/release_runs.rst`).
 
 ## Targets and results
 
@@ -75,10 +78,13 @@ Closed:
 * A k-induction proof of the tap store's request flags (`make prove`,
   SymbiYosys with Yices, in CI), which fails on the mutant that clears the
   outstanding-store flag early (`runs/own_checks.rst`).
-* Three faults planted at the design's own hazards (`tests/cases/faults/`,
+* Four faults planted at the design's own hazards (`tests/cases/faults/`,
   `[[fault]]` in `signoff/ilvaite_hrc.toml`): the FIFO write pointer crossing
-  in binary, the LMS clock gate opening a cycle late, and the aligner's origin
-  one sample below its read window. The bench catches each.
+  in binary, the LMS clock gate opening a cycle late or a cycle early, and the
+  aligner's origin one sample below its read window. The bench catches each.
+  The early gate leaves the tap bus one update behind after the last update
+  of a burst, and the bench's `lms` run catches it by checking the outputs
+  exactly after a single update with correction on.
 * Constraints for both modes, and the flow from synthesis to GDS as make
   stages (`flow/README.md`): twelve scan chains with lockup latches, the
   clk_core trunk with local trees and SLVT clock gates and muxes, repair at
@@ -104,9 +110,15 @@ Closed:
 Open:
 
 * Release 1.0 (`signoff run --release` on a release commit built from an
-  empty folder) is not made. R18 was built at d733531, and its views were
-  committed after it, so the release needs one more `make signoff` at the
-  commit that carries them.
+  empty folder) is not made. R19 and R20, built from empty folders at
+  4d15698 and bc4fb59, differed from R18 in the orientation of one flop
+  after the tree repair, where `optimize_mirroring` mirrored 13,358
+  instances against R18's 13,357. The routes then differed, so their timing
+  models did not match R18's committed ones, and R19 missed setup by 4.6 ps.
+  Mirroring now runs in a stage of its own, which gave R18's `4_cts.odb`
+  byte for byte. The new stages have not yet run from an empty folder. The
+  release needs `make signoff` from an empty folder at a commit with them
+  (`runs/release_runs.rst`).
 * The LMS accumulate still rests on the repair on the routes. On R18's first
   extracted route it missed by 23.5 ps, and the repairs brought it to
   +18.8 ps. On R10's routes the launch register is clocked 5.7 ps after the
@@ -115,7 +127,10 @@ Open:
   and in the 911 ps data path from `lms.live_stage_data`, which sits near
   the register file. A planned skew of 24 ps on the accumulators (R17) made
   setup at global route worse, from -32.7 to -121.3 ps, and was dropped
-  (`runs/closure.rst`).
+  (`runs/closure.rst`). R19, whose routes differ from R18's only through one
+  flop's orientation, missed on this path by 4.6 ps. Threshold swaps on its
+  final database (605 cells to SLVT) took it to +21.1 ps, but they are not in
+  the flow, because the release must rebuild R18's views.
 * The DRT-1231 fallback ran once, in R13, and the route went on to its end.
   Its second stage, which takes up every signal wire, has not run. The
   RSZ-0074 fallback ran once, in R18's second repair, whose setup repair
@@ -128,11 +143,6 @@ Open:
   open. The other clears the tap store's outstanding-store flag early, which
   no port shows; `make prove` now fails on it. A bench check may not reach
   inside the design, so neither can be caught by the bench.
-* The bench does not catch an LMS clock gate enable that opens one cycle
-  early (`|enable_next` in place of `update_any` in `hrc_lms.sv`): every run
-  passes, although the tap bus register appears to stay one update behind
-  after the last update of a burst. This was found while planting faults and
-  is not looked into.
 * The timing models carry no OCV derate or uncertainty and one clock-to-output
   arc from the late path, so hold at the top on an output reads 8.5 to
   21.2 ps better on them than in flat timing (`runs/handoff_views.rst`).

@@ -16,7 +16,7 @@ about two hours on 8 threads, and half of that is detailed routing.
 | `place` | `3_place.odb` | `global_place.tcl`, `place.tcl` | placement, port buffers, repair with ideal clocks |
 | `stitch` | `3_3_scan.odb` | `scan_stitch.py` | twelve chains, lockup latches, mode checks |
 | `clock_tree` | `4_0_trunk.odb`, `4_1_cts.odb` | `clock_trunk.py`, `cts.tcl` | clk_core trunk, local trees, balancing |
-| `cts` | `4_cts.odb` | `cts_repair.tcl` | setup repair at SS, hold repair at FF |
+| `cts` | `4_2_cts_repair.odb`, `4_cts.odb` | `cts_repair.tcl`, `cts_mirror.tcl` | setup repair at SS, hold repair at FF, then mirroring in a process of its own |
 | `global_route` | `5_1_grt.odb` | `global_route.tcl` | global routing, repair on the routes |
 | `route` | `5_2_route.odb` | `detail_route.tcl` | detailed routing |
 | `eco` | `5_3_balance.odb`, `5_4_repair.odb`, `5_5_repair.odb` | `extract.tcl`, `eco_repair.tcl`, `detail_route.tcl` | clock balancing, then setup and hold repair twice, on the extracted routes |
@@ -27,6 +27,12 @@ Each stage writes its figures to `build/flow/reports/STAGE.txt`: cell count and 
 SLVT share, hold buffers, setup WNS and TNS at SS, hold WNS at FF and SS, and the insertion delay and
 skew of each functional clock. The routing stages add the overflow, the router's DRC markers and the
 antenna count. `reports/6_final.png` is a picture of the routed block.
+
+The committed hand-off views are compared with those of a fresh build, so the flow must give the
+same databases from the same inputs at a fixed thread count. When `optimize_mirroring` ran in the
+same process as the tree repair, it mirrored one flop more or less from run to run, and the routes,
+the timing and the views then differed. It now runs on the saved database in a process of its own,
+where it gave the same result every time (`runs/release_runs.rst`).
 
 Make remakes every later stage when `settings.tcl` or an RTL file changes. To rerun one stage on an
 existing netlist, you can name the netlist as old, for example `make -o build/flow/1_synth.v cts`.
