@@ -475,9 +475,9 @@ Layout             ``ilvaite_hrc.gds``                    every cell, macros emp
 The timing models were written one mode and corner in each session, with the
 port driving cell and the output load taken out of the constraints. They
 carry no OCV derate and no clock uncertainty, so the block's internal 5%
-derate (18 to 22 ps at SS, 11 to 14 ps at FF on R10's port paths) is not in
+derate (18 to 21 ps at SS, 10.5 to 13 ps at FF on R18's port paths) is not in
 their setup and hold values. Each output has one clock-to-output arc, taken
-from the late path, so hold at the top on an output reads 8.5 to 21.2 ps
+from the late path, so hold at the top on an output reads 8.5 to 21.4 ps
 better on the models than in flat timing. Input setup and hold are given for
 an ideal edge at the pin and do not change with the driving slew. Time the
 top flat (netlist, SPEF and flat SDC) before you rely on the models' hold.

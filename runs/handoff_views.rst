@@ -1,11 +1,12 @@
-Hand-off views of R10
-=====================
+Hand-off views
+==============
 
-The hand-off views describe R10's routed ``ilvaite_hrc`` to chip integration:
+The hand-off views describe the routed ``ilvaite_hrc`` to chip integration:
 an abstract, a timing model for each mode at SS, TT and FF, the constraints of
 each mode on the ports, and for flat work the netlist, the parasitics and the
-GDS. ``make views handoff`` wrote them from R10's final database, netlist,
-SPEF and GDS, copied unchanged into a build folder of their own and named by
+GDS. The committed views are R18's, written by ``make views`` in R18's
+``make signoff``. The first set was written by ``make views handoff`` from
+R10's final database, netlist, SPEF and GDS, copied unchanged into a build folder of their own and named by
 ``FLOW_DIR``. ``make -n`` showed that make would only unpack the TT Liberty
 copies, run the six sessions and copy the flat views, once the final database
 and GDS were named as old::
@@ -98,48 +99,52 @@ worse of rise and fall with the block's worst path, first without derates and
 uncertainty, as the model is written, then with the sign-off SDC's. A setup
 or hold constraint is the period less the setup slack, or the negated hold
 slack. Clock-to-output is the arrival at the port, and the early row compares
-the earlier of the model's rise and fall with the block's early path.
+the earlier of the model's rise and fall with the block's early path. The
+table below is from R18's routed block and R18's models, which are the
+committed ones, run with ``flow/views_arcs.tcl`` on R18's build folder at
+commit 2cca38d. The same run on R10 gave constraints and arcs up to 23 ps
+apart from these, and the same model-to-block differences within 0.2 ps.
 
 =======  ===============================  ========  ========  =======  ========  ========  =======
 Group    Arc                              Model SS  Block SS  Diff SS  Model FF  Block FF  Diff FF
 =======  ===============================  ========  ========  =======  ========  ========  =======
-tx       ``tx_i[0]`` setup, clk_core      -108.0    -108.0    0.0      -109.9    -109.9    0.0
-tx       ``tx_i[0]`` hold, clk_core       152.8     152.8     0.0      142.8     142.8     0.0
-dac      ``dac_valid`` late               503.8     503.8     0.0      305.7     305.7     0.0
-dac      ``dac_valid`` early              493.6     472.3     21.2     304.5     293.0     11.5
-obs      ``obs_i[0]`` setup, clk_obs      -161.1    -161.1    0.0      -114.9    -114.9    0.0
-obs      ``obs_i[0]`` hold, clk_obs       196.9     196.9     0.0      138.1     138.1     0.0
-AXI in   ``axi_wdata[0]`` setup, clk_cfg  -146.5    -146.5    0.0      -109.7    -109.7    0.0
-AXI in   ``axi_wdata[0]`` hold, clk_cfg   188.2     188.2     0.0      131.9     131.9     0.0
-AXI out  ``axi_rdata[0]`` late            452.8     452.7     0.0      254.6     254.6     0.0
-AXI out  ``axi_rdata[0]`` early           445.1     426.5     18.5     254.2     245.7     8.5
-scan     ``scan_in[0]`` setup, scan_clk   -213.8    -213.7    0.0      -138.1    -138.1    0.0
-scan     ``scan_in[0]`` hold, scan_clk    246.7     246.7     0.0      160.2     160.2     0.0
-scan     ``scan_out[0]`` late             442.2     442.2     0.0      293.4     293.3     0.0
-scan     ``scan_out[0]`` early            439.1     423.2     15.9     293.3     284.0     9.3
+tx       ``tx_i[0]`` setup, clk_core      -127.4    -127.4    0.0      -118.9    -118.9    0.0
+tx       ``tx_i[0]`` hold, clk_core       175.4     175.4     0.0      152.3     152.3     0.0
+dac      ``dac_valid`` late               514.8     514.8     0.0      310.9     310.9     0.0
+dac      ``dac_valid`` early              504.3     482.9     21.4     309.9     298.3     11.6
+obs      ``obs_i[0]`` setup, clk_obs      -156.7    -156.7    0.0      -112.7    -112.7    0.0
+obs      ``obs_i[0]`` hold, clk_obs       192.7     192.7     0.0      136.2     136.2     0.0
+AXI in   ``axi_wdata[0]`` setup, clk_cfg  -146.4    -146.4    0.0      -109.7    -109.7    0.0
+AXI in   ``axi_wdata[0]`` hold, clk_cfg   188.2     188.2     0.0      131.7     131.7     0.0
+AXI out  ``axi_rdata[0]`` late            452.1     452.0     0.0      254.2     254.1     0.0
+AXI out  ``axi_rdata[0]`` early           444.4     425.8     18.5     253.7     245.2     8.5
+scan     ``scan_in[0]`` setup, scan_clk   -212.2    -212.2    0.0      -137.4    -137.4    0.0
+scan     ``scan_in[0]`` hold, scan_clk    244.8     244.8     0.0      159.4     159.4     0.0
+scan     ``scan_out[0]`` late             438.8     438.8     0.0      291.3     291.3     0.0
+scan     ``scan_out[0]`` early            435.7     419.8     15.9     291.2     282.0     9.3
 =======  ===============================  ========  ========  =======  ========  ========  =======
 
 Times are in ps, and the scan rows are from the shift models. Every setup,
 hold and late clock-to-output arc equals the block's path within 0.1 ps. The
 model has one clock-to-output arc, from the late path, so an early path that
-is 8.5 to 21.2 ps faster does not reach the top. With the sign-off SDC's
+is 8.5 to 21.4 ps faster does not reach the top. With the sign-off SDC's
 derates and uncertainty the block's constraints grow by the uncertainty and by
 the derate inside the block, which the model leaves out:
 
 =============================  =============  =============
 Sign-off less model (ps)       SS             FF
 =============================  =============  =============
-``tx_i[0]`` setup, hold        51.6, 30.2     43.6, 21.7
-``obs_i[0]`` setup, hold       78.2, 26.7     70.6, 18.9
-``axi_wdata[0]`` setup, hold   79.6, 27.2     71.2, 19.4
-``scan_in[0]`` setup, hold     78.4, 27.3     71.0, 19.3
-``dac_valid`` late, early      25.2, -44.9    15.3, -26.2
+``tx_i[0]`` setup, hold        50.2, 28.7     42.9, 21.0
+``obs_i[0]`` setup, hold       78.2, 26.7     70.5, 18.9
+``axi_wdata[0]`` setup, hold   79.5, 27.2     71.2, 19.4
+``scan_in[0]`` setup, hold     78.4, 27.4     71.0, 19.3
+``dac_valid`` late, early      25.7, -45.6    15.5, -26.5
 =============================  =============  =============
 
 Less the uncertainty (30 ps on clk_core and 60 ps on the others for setup,
-8 ps for hold), the derate inside the block is 18 to 22 ps at SS and 11 to
-14 ps at FF. Your own derate on the model's delay arcs restores the late
-clock-to-output (5% of 503.8 ps is 25.2 ps), but not the constraints, nor
+8 ps for hold), the derate inside the block is 18 to 21 ps at SS and 10.5 to
+13 ps at FF. Your own derate on the model's delay arcs restores the late
+clock-to-output (5% of 514.8 ps is 25.7 ps), but not the constraints, nor
 the early path.
 
 Rebuilt check

@@ -145,7 +145,7 @@ Open:
   inside the design, so neither can be caught by the bench.
 * The timing models carry no OCV derate or uncertainty and one clock-to-output
   arc from the late path, so hold at the top on an output reads 8.5 to
-  21.2 ps better on them than in flat timing (`runs/handoff_views.rst`).
+  21.4 ps better on them than in flat timing (`runs/handoff_views.rst`).
 
 ## Departures from the plan
 

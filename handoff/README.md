@@ -44,10 +44,10 @@ allow for at the top:
 
 * The sign-off derates (5% on cells and nets, 10% on the macros) and the clock uncertainty are not
   in the arcs. Your own uncertainty applies at the model's clock pins as at any register. The derate
-  inside the block added 11 to 14 ps to each setup and hold constraint at FF and 18 to 22 ps at SS.
+  inside the block added 10.5 to 13 ps to each setup and hold constraint at FF and 18 to 21 ps at SS.
 * Each output has one clock-to-output arc, from the block's latest path. On the outputs measured in
-  the hand-off views run record (`runs/handoff_views.rst`), the earliest path was 8.5 to 11.5 ps
-  earlier at FF and 15.9 to 21.2 ps earlier at SS without derates, so hold at the top on an output
+  the hand-off views run record (`runs/handoff_views.rst`), the earliest path was 8.5 to 11.6 ps
+  earlier at FF and 15.9 to 21.4 ps earlier at SS without derates, so hold at the top on an output
   reads that much better than flat timing does.
 * No driving cell and no load were set on the ports when the models were written. The input
   constraints are for an ideal edge at the pin, and the output tables are for the load that you
