@@ -182,7 +182,7 @@ reading and what followed from it. The runs are recorded in the run records.
    * - 26
      - serious
      - Two builds from an empty folder (R19, R20) did not rebuild R18. Mirroring after the tree repair placed one flop FN instead of N, the routes changed, the timing models differed from the committed ones in 126 to 146 entries each, and setup on the LMS accumulate missed by 4.6 ps.
-     - Mirroring runs on the saved database in a stage of its own, where it gave the same result in every run and R18's ``4_cts.odb`` byte for byte. Row 20 stays open.
+     - Mirroring runs on the saved database in a stage of its own, where it gave the same result in every run and R18's databases byte for byte through the first detailed route. Row 20 stays open.
      - ``runs/release_runs.rst``. Not yet run from an empty folder.
    * - 27
      - moderate

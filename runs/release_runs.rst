@@ -77,9 +77,14 @@ mirrors, reports and writes ``4_cts.odb``. The placement stage also runs
 ``make global_route`` with the new stages, from a copy of R18's folder
 through ``4_1_cts.odb``, wrote a ``4_2_cts_repair.odb`` identical to the
 three probes and a ``4_cts.odb`` identical to R18's
-(md5 8ed590a781d86ba45c3b216b9a6d0a1a). Since the later stages gave the
-same bytes in R19 and R20, a build from an empty folder with the new stages
-is expected to give R18's database and views again.
+(md5 8ed590a781d86ba45c3b216b9a6d0a1a), and a ``5_1_grt.odb`` identical
+to R18's (md5 fcbf8b6b739c08e9f272fc57baacd7fa), with the same stage report.
+``make route`` then wrote a ``5_2_route.odb`` identical to R18's (md5
+87cd4654394affcb2581fc5250aaa9c3), with the same violation count at every
+routing iteration, in 53 minutes.
+Since the later stages gave the same bytes in R19 and R20, a build from an
+empty folder with the new stages is expected to give R18's database and
+views again.
 
 Threshold swaps
 ---------------
@@ -95,5 +100,5 @@ Not checked
 -----------
 
 The new stages have not been run from an empty folder, and no stage after
-global route has been run with them. The threshold swap was not followed by
+the first detailed route has been run with them. The threshold swap was not followed by
 a new GDS, hand-off views or a sign-off run.

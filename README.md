@@ -115,8 +115,8 @@ Open:
   after the tree repair, where `optimize_mirroring` mirrored 13,358
   instances against R18's 13,357. The routes then differed, so their timing
   models did not match R18's committed ones, and R19 missed setup by 4.6 ps.
-  Mirroring now runs in a stage of its own, which gave R18's `4_cts.odb`
-  byte for byte. The new stages have not yet run from an empty folder. The
+  Mirroring now runs in a stage of its own, and the flow with it gave
+  R18's `4_cts.odb`, `5_1_grt.odb` and `5_2_route.odb` byte for byte. The new stages have not yet run from an empty folder. The
   release needs `make signoff` from an empty folder at a commit with them
   (`runs/release_runs.rst`).
 * The LMS accumulate still rests on the repair on the routes. On R18's first
@@ -171,7 +171,7 @@ checks on the RTL, the flow through placement (`make place`) with its
 floorplan check, sign-off's early run on the placed database, the project's
 own checks that need only the RTL or the placed design (no unknown control
 output after reset, adaptation latency, utilization) and the tap store
-proof. It took 21 minutes on 4 threads.
+proof. It took 26 minutes on 4 threads at commit 1ae9049.
 
 Other targets:
 
