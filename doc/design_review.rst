@@ -152,8 +152,8 @@ reading and what followed from it. The runs are recorded in the run records.
    * - 20
      - serious
      - Setup at SS closes at +4.4 ps on the LMS accumulate (``lms.live_stage_data[1]`` to ``lms.accumulator[356]``), and R8 lost 55 ps there between the repair's estimate and its routes. On R10's routes the launch is clocked 5.7 ps after the capture, and the derate on the 300 ps of clock path that the two do not share costs about 35 ps.
-     - None that held. A planned skew of 24 ps on the accumulator groups (R17) took setup at global route from -32.7 to -121.3 ps and was dropped. R18 closes at +18.8 ps, but only through the repair on the routes (-23.5 ps on its first extracted route). Open.
-     - Sign-off ``slack`` on R18; ``scripts/clock_groups.tcl`` for the groups and paths.
+     - None that held. A planned skew of 24 ps on the accumulator groups (R17) took setup at global route from -32.7 to -121.3 ps and was dropped. R18 and the release build R21 close at +18.8 ps, but only through the repair on the routes (-23.5 ps on their first extracted route). Open.
+     - Sign-off ``slack`` on R18 and R21, ``scripts/clock_groups.tcl`` for the groups and paths.
    * - 21
      - serious
      - Macro clock pins were reported but not judged. In shift mode a reference bank's read clock was at 354.5 ps on R10, over the 350 ps limit, and the integrator balances to every sink.
@@ -182,8 +182,8 @@ reading and what followed from it. The runs are recorded in the run records.
    * - 26
      - serious
      - Two builds from an empty folder (R19, R20) did not rebuild R18. Mirroring after the tree repair placed one flop FN instead of N, the routes changed, the timing models differed from the committed ones in 126 to 146 entries each, and setup on the LMS accumulate missed by 4.6 ps.
-     - Mirroring runs on the saved database in a stage of its own, where it gave the same result in every run and R18's databases byte for byte through the first detailed route. Row 20 stays open.
-     - ``runs/release_runs.rst``. Not yet run from an empty folder.
+     - Mirroring runs on the saved database in a stage of its own, where it gave the same result in every run. The release build R21 then gave every database of R18 byte for byte. Row 20 stays open.
+     - R21, ``make signoff`` from an empty folder at 7677232, and ``signoff run --release``: ``SIGNOFF PASS`` (``runs/release_runs.rst``).
    * - 27
      - moderate
      - The bench passed an LMS clock gate that opens one cycle early, which leaves the tap bus one update behind after the last update of a burst.

@@ -8,9 +8,11 @@ DAC interface to the east and the register bus, clocks, resets and scan
 ports to the west. Its function, ports and registers are described in the
 Ilvaite-HRC specification and the Ilvaite-HRC interface.
 
-Every measured figure here comes from run R18, the signed-off layout, and
-sits in a table with the run named. When the block is rebuilt, the tables
-are renewed from the later run.
+Every measured figure here comes from run R21, the build of release 1.0
+(commit 7677232), and sits in a table with the run named. R21 rebuilt the
+earlier signed-off run R18 byte for byte, so figures measured on R18 hold
+for R21 too and are named as R18's where only R18 was measured. When the
+block is rebuilt, the tables are renewed from the later run.
 
 Outline and pins
 ----------------
@@ -26,7 +28,7 @@ Supply pins                     ``VDD`` and ``VSS`` on M7 (Power, below)
 ==============================  ==================================
 
 Every pin is 0.024 um wide. Positions below are pin centres in um, taken
-from R18's routed DEF. A bus runs at an even pitch from the first position
+from R21's routed DEF. A bus runs at an even pitch from the first position
 to the last. On the west and east edges its highest bit is at the south end,
 and on the north and south edges bit 0 is at the west end.
 
@@ -146,7 +148,7 @@ Macro                     Ports        Count  Power, each
 ========================  ===========  =====  ==============
 
 ============================  ==================
-Figure                        R18
+Figure                        R21
 ============================  ==================
 Power, workload at TT         68.8 mW
 Static IR drop, worse rail    2.83% (19.8 mV)
@@ -200,7 +202,7 @@ The insertion delay below is the latency of the rising edge from the pin to
 each register clock pin, with the extracted routes, without OCV derates, and
 with the ``BUFx4_ASAP7_75t_R`` driver that the constraints put on every
 input. Macro clock pins are listed apart. Every figure is from the project's
-clock-tree check (``make checks``) on R18's final database, one corner in
+clock-tree check (``make checks``) on R21's final database, one corner in
 each session. The timing models carry the latency with the block's OCV
 derates and without the port driver, so their range is wider than this
 table.
@@ -371,11 +373,12 @@ Item                              Value                Source
 ================================  ===================  ======
 Hold uncertainty in the block     8 ps                 constraints
 Hold repair target above that     8 ps                 flow
-Worst hold slack, FF, func        +6.0 ps              R18
-Worst hold slack, TT              +12.3 ps func and    R18
+Worst hold slack, FF, func        +6.0 ps              R21
+Worst hold slack, TT              +12.3 ps func and    R21
                                   shift
-Worst setup slack, SS, func       +18.8 ps             R18
-Worst setup slack, SS, shift      +1,204 ps            R18
+Worst setup slack, SS, func       +18.8 ps             R21
+Worst setup slack, SS, shift      +3,052 ps            R21
+Worst recovery slack, SS, shift   +1,204 ps            R21
 ================================  ===================  ======
 
 The flow repairs hold to 8 ps above the uncertainty, because its fast corner
@@ -430,7 +433,7 @@ Chain  Flops  Latches  At scan_out   Domain changes
 11     453    0        inverted      none
 =====  =====  =======  ============  =============================================
 
-These are R18's chains, from its stitching report. The chains are stitched
+These are R21's chains, from its stitching report. The chains are stitched
 after placement, so the RTL has no chains and drives ``scan_out`` low. You
 must run scan patterns on the netlist view.
 
@@ -447,7 +450,7 @@ A test runs as follows:
 Sign-off timed the shift mode, with ``scan_en`` held at the flops, and the
 functional mode. Capture has no sign-off mode of its own. The flow's repair
 constraints leave ``scan_en`` free, so capture paths on ``scan_clk`` were
-timed and repaired in the flow, but no capture slack is recorded for R18.
+timed and repaired in the flow, but no capture slack is recorded for R21.
 
 Hand-off views
 --------------
@@ -455,8 +458,8 @@ Hand-off views
 ``make views`` writes the views of the final database into the ``views``
 folder of the build folder, and ``make handoff`` copies the abstract, the
 timing models and the port SDCs into the ``handoff`` folder of the
-repository, where they are committed. The views of R18 were written from its
-final database and its extraction.
+repository, where they are committed. The committed views were written from
+R18's final database and its extraction, and R21 wrote the same bytes.
 
 =================  =====================================  ===========================================  =========
 View               File                                   Covers                                       Committed

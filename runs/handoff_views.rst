@@ -5,7 +5,7 @@ The hand-off views describe the routed ``ilvaite_hrc`` to chip integration:
 an abstract, a timing model for each mode at SS, TT and FF, the constraints of
 each mode on the ports, and for flat work the netlist, the parasitics and the
 GDS. The committed views are R18's, written by ``make views`` in R18's
-``make signoff``. The first set was written by ``make views handoff`` from
+``make signoff``, and the release build R21 wrote the same bytes. The first set was written by ``make views handoff`` from
 R10's final database, netlist, SPEF and GDS, copied unchanged into a build folder of their own and named by
 ``FLOW_DIR``. ``make -n`` showed that make would only unpack the TT Liberty
 copies, run the six sessions and copy the flat views, once the final database

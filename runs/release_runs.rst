@@ -1,5 +1,5 @@
-Release runs R19 and R20
-========================
+Release runs R19 to R21
+=======================
 
 R19 and R20 were to be the release build. Each is ``make signoff`` on 8
 threads from an empty build folder, in a worktree of its own, run side by
@@ -96,9 +96,79 @@ FF unchanged at +7.9 ps. The twins differ only in the threshold implant, so
 routes and parasitics stand. It is not part of the flow, because the release
 build must reproduce R18's committed views.
 
+Release run R21
+---------------
+
+R21 is release 1.0. It is ``make signoff NUM_CORES=8`` from a clean
+checkout of commit 7677232, which holds the mirroring stage, with the build
+folder empty at the start. It ran alone on the machine until its own
+sign-off run began, and then ``signoff run signoff/ilvaite_hrc.toml
+--release -j 6`` ran beside it on the same build folder, with its reports in
+a folder of its own. ``make signoff`` took 237 min 48 s (R18 took 193 min
+32 s). The flow reached ``6_final.odb`` after 192 minutes, and the rest went
+to the views, the two sign-off runs side by side and ``make checks``.
+
+Every database that R18 kept was written again byte for byte, from
+``2_1_floorplan.odb`` to ``6_final.odb``, together with ``1_synth.v``,
+``6_final.v`` and ``6_final.def``. The new ``4_2_cts_repair.odb`` has no R18
+counterpart. ``6_final.spef`` differed only in its ``*DATE`` line, and
+``6_final.gds`` only in the dates of its library and 173 structure headers.
+The six timing models, the abstract and both port SDCs were equal to the
+committed ones.
+
+============================  ==================================
+Database                      md5, R18 and R21
+============================  ==================================
+``3_place.odb``               776b3af5cfc8d89d51a91f0836adb9f9
+``4_cts.odb``                 8ed590a781d86ba45c3b216b9a6d0a1a
+``5_1_grt.odb``               fcbf8b6b739c08e9f272fc57baacd7fa
+``5_2_route.odb``             87cd4654394affcb2581fc5250aaa9c3
+``5_4_repair.odb``            5764663fbc5f01dcef92b612b26c444f
+``5_5_repair.odb``            fbd972ac4a7986fba32404ab0aa2ae95
+``6_final.odb``               2caa4aeea3f609b8e9df270cdb41d3b6
+============================  ==================================
+
+Both sign-off runs ended the same way::
+
+    PASS  rebuilt      9 of 9 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  faults       4 of 4 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS ilvaite_hrc: 31 passed; not applicable: frozen, antenna, levels
+
+The release run's report gives ``"release": true`` and nothing left out.
+Its main figures:
+
+::
+
+    setup/func/SS   0.018769 ns  lms.live_stage_data[1]$_DFFE_PP_/QN to lms.accumulator[53]$_SDFF_PP0_/D
+    hold/func/FF    0.005964 ns  obs_i[7] to obs_fifo.sample_i[7]$_DFF_P_/D
+    hold/func/TT    0.012255 ns  ... to lms.accumulator[173]$_SDFF_PP0_/SI
+    recovery/shift/SS  1.204 ns  rst_obs_n to obs_reset_sync.second_stage/SETN
+    setup/shift/SS  3.0518 ns    scan_en to fir0.gate.gate/SE
+    drop/VSS        2.8303 %     19.8 mV at obs_fifo.storage.macro
+    total           68.79 mW     test=workload, mode func, corner TT
+
+``make checks`` then passed 7 of 7::
+
+    PASS slvt_share 4.44%
+    PASS hold_buffers 1.71%,func:12.3ps,shift:12.3ps
+    PASS utilization 53.24%
+    PASS clock_tree skew:42.6ps,insertion:343.1ps
+    PASS scan_shift 12/12
+    PASS x_after_reset 0/54
+    PASS adaptation_latency 5
+    checks: 0 of 7 failed
+
+The picture of the routed design that the flow draws was equal to the
+committed one.
+
 Not checked
 -----------
 
-The new stages have not been run from an empty folder, and no stage after
-the first detailed route has been run with them. The threshold swap was not followed by
-a new GDS, hand-off views or a sign-off run.
+The threshold swap on R19 was not followed by a new GDS, hand-off views or
+a sign-off run. R21 settles only that the flow repeats at 8 threads on this
+machine. No run has been made at another thread count or on another
+machine, and the placement stage's own mirroring is repeatable in the runs
+made so far (six) without being understood.

@@ -10,25 +10,22 @@ tap sets for 64 band and LO settings are kept in on-chip memory. The block
 takes one complex sample per cycle at 1.0 GHz and is implemented flat in
 ASAP7, with eight SRAM macros, four clocks, two modes and full scan.
 
-![Routed design, run R18](doc/images/ilvaite_hrc_route.png)
+![Routed design, release 1.0 (run R21)](doc/images/ilvaite_hrc_route.png)
 
-The design is **signed off**: `signoff run signoff/ilvaite_hrc.toml
---record` at commit 55d4ca2, on the build of run R18, gave `SIGNOFF PASS
-ilvaite_hrc` with every check, and every project check in `make checks`
-passed on the same database. R18 is `make signoff` from an empty build
-folder at commit d733531. Its own sign-off run failed only the rebuilt check,
-because the committed hand-off views were still R10's, and 55d4ca2 commits
-R18's views and changes nothing that the flow reads. Release 1.0 is not made
-yet. Two more builds from an empty folder (R19 and R20) did not rebuild R18,
-because one mirroring step varied from run to run. The step now runs on its
-own, and the release needs one more build from an empty folder
-(`runs/release_runs.rst`).
+This is **release 1.0**, commit 7677232. Run R21 built it with `make
+signoff` on 8 threads from a clean checkout and an empty build folder at that
+commit, and `signoff run signoff/ilvaite_hrc.toml --release` on the same
+build gave `SIGNOFF PASS ilvaite_hrc` with the release bars, 31 checks
+passed and none open. The sign-off run inside `make signoff` also passed,
+and so did the 7 project checks of `make checks`. R21 rebuilt every database
+of the earlier signed-off run R18 byte for byte, and the hand-off views in
+`handoff/` equal the ones it built (`runs/release_runs.rst`).
 
 ## Targets and results
 
-Figures come from run R18 (record in `runs/closure.rst`): `make signoff` on
-8 threads from an empty build folder at commit d733531, which took
-3 h 14 min (11,612 s). Sign-off and `make checks` ran on R18's build folder at commit 55d4ca2. SS is 0.63 V, 100 C.
+Figures come from run R21, the release build at commit 7677232. `make
+signoff` took 3 h 58 min (14,268 s) on 8 threads. The release sign-off ran
+beside it during its last 33 minutes. SS is 0.63 V, 100 C.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
@@ -38,7 +35,7 @@ Figures come from run R18 (record in `runs/closure.rst`): `make signoff` on
 | Placed standard cells | about 50,000 | 49,498 routed, 45,373 synthesized | sign-off `size` |
 | Utilization | 54% | 53.2% placed (own check), 55.5% with clock and repair cells | `make checks`, sign-off |
 | Die area (outline goal) | at most 18,215 um2 | 18,214.5 um2 (263.52 x 69.12 um) | sign-off `goals` |
-| Setup at SS, both modes | met | +18.8 ps (func), +1,204 ps (shift) | sign-off `slack` |
+| Setup at SS, both modes | met | +18.8 ps (func), +1,204 ps (shift, reset recovery), +3,052 ps (shift, register setup) | sign-off `slack` |
 | Hold at SS, TT and FF, both modes | met | +6.0 ps worst (FF, func) | sign-off `slack` |
 | TT hold on the final database | met | +12.3 ps func, +12.3 ps shift | sign-off `slack`, `make checks` |
 | SLVT share of cells | at most 32% | 4.44% | `make checks` |
@@ -73,7 +70,8 @@ Closed:
 * The full RTL at `TAPS` = 2 (`rtl/`), with every unit, all eight macros
   behind wrappers, clock gates, clock muxes and synchronizers.
 * The self-checking testbench (`tb/`), written from the specification.
-  Coverage reached 98.6% of lines and 99% of branches on R18, and joins CI through sign-off's coverage check.
+  Coverage reached 98.6% of lines and 99% of branches in
+  the release run, and joins CI through sign-off's coverage check.
   The bench makes all its stimulus in code (`tests/README.md`).
 * A k-induction proof of the tap store's request flags (`make prove`,
   SymbiYosys with Yices, in CI), which fails on the mutant that clears the
@@ -90,9 +88,10 @@ Closed:
   clk_core trunk with local trees and SLVT clock gates and muxes, repair at
   both corners, routing on M2 to M7, repair on the extracted routes, fill
   and GDS.
-* Sign-off of the routed design in both modes at SS, TT and FF: `SIGNOFF
-  PASS` on R18's build at commit 55d4ca2, with `runs/signoff.csv` recorded
-  by that run.
+* Release 1.0 at commit 7677232: R21, `make signoff` from an empty build
+  folder, and `signoff run --release` on its build gave `SIGNOFF PASS`, with
+  the routed design signed off in both modes at SS, TT and FF. R21's figures
+  equal those in `runs/signoff.csv`, which R18's sign-off recorded.
 * The project's own checks (`make checks`): scan shift, unknown outputs after
   reset, clock skew and insertion with the macro clock pins counted, SLVT
   share, hold buffers with TT hold, utilization and adaptation latency. Each
@@ -103,26 +102,16 @@ Closed:
   the abstract, Liberty for `func` and `shift` at SS, TT and FF, each written
   in a session with only its corner loaded, the port SDCs, and in the build
   folder the netlist, SPEF and GDS. Sign-off's rebuilt check compares the
-  committed views with those just built. The views leave out the SDC's port
-  drivers and loads; the load had added 10 fF to every output arc
-  (`runs/handoff_views.rst`).
+  committed views with those just built, and R21's were equal byte for byte.
+  The views leave out the SDC's port drivers and loads. The load had added
+  10 fF to every output arc (`runs/handoff_views.rst`).
 
-Open:
+Open, none of them a failed check:
 
-* Release 1.0 (`signoff run --release` on a release commit built from an
-  empty folder) is not made. R19 and R20, built from empty folders at
-  4d15698 and bc4fb59, differed from R18 in the orientation of one flop
-  after the tree repair, where `optimize_mirroring` mirrored 13,358
-  instances against R18's 13,357. The routes then differed, so their timing
-  models did not match R18's committed ones, and R19 missed setup by 4.6 ps.
-  Mirroring now runs in a stage of its own, and the flow with it gave
-  R18's `4_cts.odb`, `5_1_grt.odb` and `5_2_route.odb` byte for byte. The new stages have not yet run from an empty folder. The
-  release needs `make signoff` from an empty folder at a commit with them
-  (`runs/release_runs.rst`).
-* The LMS accumulate still rests on the repair on the routes. On R18's first
-  extracted route it missed by 23.5 ps, and the repairs brought it to
-  +18.8 ps. On R10's routes the launch register is clocked 5.7 ps after the
-  accumulator, so the group skew is not the cause. The cost lies in the 5%
+* The LMS accumulate has little margin against changes in the routes. On
+  the first extracted route of R18 and R21 it missed by 23.5 ps, and the
+  repairs brought it to +18.8 ps. On R10's routes the launch register is
+  clocked 5.7 ps after the accumulator, so the group skew is not the cause. The cost lies in the 5%
   derate on the 300 ps of clock path that launch and capture do not share,
   and in the 911 ps data path from `lms.live_stage_data`, which sits near
   the register file. A planned skew of 24 ps on the accumulators (R17) made
@@ -130,11 +119,13 @@ Open:
   (`runs/closure.rst`). R19, whose routes differ from R18's only through one
   flop's orientation, missed on this path by 4.6 ps. Threshold swaps on its
   final database (605 cells to SLVT) took it to +21.1 ps, but they are not in
-  the flow, because the release must rebuild R18's views.
+  the flow, because the release had to rebuild R18's views. A change to the
+  flow, the constraints or the RTL can move this path, so it is the first
+  one to read after any rebuild.
 * The DRT-1231 fallback ran once, in R13, and the route went on to its end.
   Its second stage, which takes up every signal wire, has not run. The
-  RSZ-0074 fallback ran once, in R18's second repair, whose setup repair
-  stopped with that error on a net of the LMS update terms. The changes made
+  RSZ-0074 fallback ran in the second repair of R18 and of R21, whose setup
+  repair stopped with that error on a net of the LMS update terms. The changes made
   before the error were kept, the step's hold repair was skipped, and the
   routed result met setup at +18.8 ps and hold at +6.0 ps.
 * Two mutants survive sign-off's mutation check. One holds the third basis

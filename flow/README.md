@@ -32,8 +32,8 @@ The committed hand-off views are compared with those of a fresh build, so the fl
 same databases from the same inputs at a fixed thread count. When `optimize_mirroring` ran in the
 same process as the tree repair, it mirrored one flop more or less from run to run, and the routes,
 the timing and the views then differed. It now runs on the saved database in a process of its own,
-where it gave the same result every time, and the flow gave R18's databases byte for byte
-through the first detailed route (`runs/release_runs.rst`).
+where it gave the same result every time. Run R21, the release build from an empty folder, then
+gave every database of R18 byte for byte and the same hand-off views (`runs/release_runs.rst`).
 
 Make remakes every later stage when `settings.tcl` or an RTL file changes. To rerun one stage on an
 existing netlist, you can name the netlist as old, for example `make -o build/flow/1_synth.v cts`.

@@ -3,7 +3,8 @@
 `ilvaite_hrc` is handed to chip integration as a hard block of 263.52 x 69.12 um in ASAP7, with two
 modes (`func` and `shift`) and four clock ports. This folder holds the views that you place and time
 it with. `make views` wrote them from the routed database of run R18 (commit d733531), and they were
-copied here as `make handoff` does. `make views` writes them again into `build/flow/views/`. Sign-off's
+copied here as `make handoff` does. Run R21, the build of release 1.0 (commit 7677232) from an
+empty folder, wrote the same bytes. `make views` writes them again into `build/flow/views/`. Sign-off's
 rebuilt check compares the two, so a file here that no longer matches its build fails sign-off.
 Nothing in them holds a date, and a rebuild of the same database gives the same bytes.
 
