@@ -1,4 +1,4 @@
-Release runs R19 to R21
+Release runs R19 to R22
 =======================
 
 R19 and R20 were to be the release build. Each is ``make signoff`` on 8
@@ -164,11 +164,44 @@ Its main figures:
 The picture of the routed design that the flow draws was equal to the
 committed one.
 
+Rebuild R22 on a second machine
+-------------------------------
+
+R22 repeats R21 on a machine that replaced the first, with the same
+installed tools and sign-off command 1.6d. It is ``make signoff
+NUM_CORES=8`` from a clean checkout of commit 7677232 with the build folder
+empty at the start. It ran alone, apart from ``make test`` at commit
+3264217 on 4 threads from its 25th to its 50th minute, and then
+``signoff run signoff/ilvaite_hrc.toml --release -j 6`` beside it once
+``6_final.odb`` and the views were written, as in R21. The flow reached
+``6_final.odb`` after 170 minutes (R21: 192) and ``make signoff`` took
+209 min 25 s (12,565 s).
+
+Each of the seven databases in the table above had the same md5 as in R18
+and R21. The six timing models, the abstract and both port SDCs were equal
+to the committed ones, and so was the picture of the routed design. Both
+sign-off runs ended::
+
+    PASS  rebuilt      9 of 9 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  faults       4 of 4 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS ilvaite_hrc: 31 passed; not applicable: frozen, antenna, levels
+
+The release run's report gives version 1.6d, ``"release": true`` and
+nothing left out.
+
+The report's figures equal R21's, among them setup +18.769 ps and hold
++5.964 ps in func, shift recovery +1,203.962 ps, 49,498 placed cells,
+IR drop 2.830% and 68.79 mW. ``make checks`` passed 7 of 7 with the figures
+of R21.
+
 Not checked
 -----------
 
 The threshold swap on R19 was not followed by a new GDS, hand-off views or
-a sign-off run. R21 settles only that the flow repeats at 8 threads on this
-machine. No run has been made at another thread count or on another
-machine, and the placement stage's own mirroring is repeatable in the runs
-made so far (six) without being understood.
+a sign-off run. R21 and R22 show that the flow repeats at 8 threads on two
+machines of the same kind. No run has been made at another thread count,
+and the placement stage's own mirroring is repeatable in the runs made so
+far (seven) without being understood.

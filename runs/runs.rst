@@ -263,6 +263,16 @@ clocks before the clock tree. Cells exclude taps, fill and decap.
      - 0
      - 49,498
      - 6,921
+   * - R22
+     - 7677232, ``make signoff`` from an empty folder, on a second machine
+     - GDS, views, own checks, SIGNOFF PASS with ``--release``
+     - +18.8
+     - 0
+     - +6.0 ps at FF
+     - 0
+     - 0
+     - 49,498
+     - 6,921
 
 Figures of R2 to R8 are on extracted routes unless marked. R3 reused R2's
 stages through scan stitching, R4 reused R3's through the balancing step, and
@@ -288,4 +298,5 @@ The records:
   routed block.
 * ``release_runs.rst``: R19 and R20, the release builds that did not
   rebuild R18, the mirroring step that made them differ, and R21, the
-  release 1.0 build, which rebuilt R18 byte for byte.
+  release 1.0 build, which rebuilt R18 byte for byte, and R22, which did the
+  same on a second machine.

@@ -20,6 +20,9 @@ passed and none open. The sign-off run inside `make signoff` also passed,
 and so did the 7 project checks of `make checks`. R21 rebuilt every database
 of the earlier signed-off run R18 byte for byte, and the hand-off views in
 `handoff/` equal the ones it built (`runs/release_runs.rst`).
+Run R22 repeated the release build on a second machine of the same kind,
+with sign-off command 1.6d. It wrote the same databases and views again,
+and its `--release` run also gave `SIGNOFF PASS` with 31 checks passed.
 
 ## Targets and results
 
@@ -162,7 +165,7 @@ checks on the RTL, the flow through placement (`make place`) with its
 floorplan check, sign-off's early run on the placed database, the project's
 own checks that need only the RTL or the placed design (no unknown control
 output after reset, adaptation latency, utilization) and the tap store
-proof. It took 26 minutes on 4 threads at commit 1ae9049.
+proof. It took 24 minutes on 4 threads at commit 3264217.
 
 Other targets:
 
