@@ -245,13 +245,17 @@ handoff: views
 	mkdir -p handoff
 	cp $(addprefix $(VIEW_DIR)/,$(HANDOFF_FILES)) handoff/
 
-# Sign-off: the flow to GDS and the views, the sign-off command, then the project's own checks. The
-# command's verdict and the checks' are both kept, and either failing fails the target.
+# Sign-off of release 1.1: the base flow to GDS and its views, the CLIPS ECO on the base's routed
+# database and its views, then the sign-off command and the project's own checks on both databases.
+# Every verdict is kept, and any failing fails the target.
 .PHONY: signoff
-signoff: flow views
+signoff: flow views clips_views
 	@status=0; \
 	signoff run signoff/ilvaite_hrc.toml || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory clips_paths || status=1; \
+	signoff run signoff/ilvaite_hrc_clips.toml || status=1; \
+	$(MAKE) --no-print-directory clips_checks || status=1; \
 	exit $$status
 
 # Sign-off's early check of the constraints and taps on the placed design
@@ -266,3 +270,4 @@ clean_flow:
 include mk/test.mk
 include mk/checks.mk
 include mk/formal.mk
+include mk/clips.mk

@@ -189,3 +189,45 @@ reading and what followed from it. The runs are recorded in the run records.
      - The bench passed an LMS clock gate that opens one cycle early, which leaves the tap bus one update behind after the last update of a burst.
      - The ``lms`` run checks the outputs exactly after a single update with correction on, and the variant is planted as a fourth fault.
      - Sign-off ``faults`` and ``bench``.
+
+Review of the CLIPS ECO
+-----------------------
+
+Release 1.1 adds the ``CLIPS`` register as an ECO on the routed database of
+release 1.0. The cases below were worked through the register file's
+handshake, the output stage and the scan chains while the ECO was designed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 9 30 30 27
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 28
+     - serious
+     - A read that clears the count to zero at its take edge loses a saturated sample that the DAC interface takes at that same edge, so neither read counts it.
+     - The count after the take edge starts from the flag of that edge's sample. The specification assigns a sample taken at the take edge to the next read.
+     - Bench run ``clips`` (saturations one edge before, at and after the take edge), and the planted fault ``clips_take_loses_saturation``.
+   * - 29
+     - moderate
+     - A sampled copy of the count in the ``clk_cfg`` domain, as the status registers use, is read at one edge and cleared at a later one, and saturations in between are lost.
+     - The read goes through the register file's handshake to the core domain, which takes and clears the count at one core edge, the seventh after the read is accepted when nothing is ahead of it.
+     - Bench run ``clips``, whose model places each read's take edge from the accept edge.
+   * - 30
+     - moderate
+     - A configuration reset after the take edge drops the read, and the count that it took is lost with it.
+     - None, since every transfer outstanding at a configuration reset is dropped. The specification and the interface state it.
+     - Not tested. The README lists it.
+   * - 31
+     - moderate
+     - Eighteen new flops on the chains of release 1.0 (seven of 454 flops and five of 453) leave them unequal unless every chain takes one or two.
+     - Each chain takes one or two new flops in its clk_core segment, so eleven chains hold 455 flops and one 456.
+     - ``make clips_checks`` (``scan_shift``) on the ECO's final netlist.
+   * - 32
+     - minor
+     - The 16 outputs after ``CTRL.CORR_EN`` rises are not specified, so a count that includes them cannot be predicted.
+     - The specification leaves such a count unspecified and tells the host to read ``CLIPS`` once after those outputs.
+     - Bench runs ``clips`` and ``workload``, which compare no read that spans them.

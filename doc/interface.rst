@@ -115,6 +115,10 @@ Address     Name              Access  Reset        Description
 0x034       ``VALID_LO``      RO                   valid flags of sets 31 to 0
 0x038       ``VALID_HI``      RO                   valid flags of sets 63 to 32
 0x03C       ``STORE_SET``     RW      0            bits 5:0, set shown in the stored window
+0x040       ``CLIPS``         RO      0            bits 15:0, saturated valid outputs since the
+                                                   core reset or the last read, stopping at
+                                                   65,535; a read clears it; release 1.1 only,
+                                                   ``SLVERR`` in release 1.0
 0x100 +     ``LIVE[c]``       RW      0            accumulator of component c (c < NC),
 4c                                                 bits 23:0, read sign-extended
 0x200 +     ``STORED[w]``     RW                   bits 32w + 31 to 32w of set ``STORE_SET``,
@@ -122,9 +126,13 @@ Address     Name              Access  Reset        Description
 ==========  ================  ======  ===========  =============================================
 
 The core-domain values (``STATUS``, ``ORIGIN``, ``ORIGIN_STEPS``,
-``OBS_WORDS``, ``OBS_DROPS``, the valid flags and the two windows) are
-sampled when the read reaches the core domain, a few core cycles after
-``axi_arready``.
+``OBS_WORDS``, ``OBS_DROPS``, the valid flags, ``CLIPS`` and the two windows)
+are sampled when the read reaches the core domain, a few core cycles after
+``axi_arready``. A read of ``CLIPS`` takes and clears the count at one core
+edge. With no other access waiting or running, that is the seventh rising
+edge of ``clk_core`` after the ``clk_cfg`` edge at which ``axi_arvalid`` and
+``axi_arready`` are both high. The specification defines which read each
+saturated sample belongs to.
 
 Where requests meet
 -------------------
@@ -156,6 +164,17 @@ Access in the first cycle after the    Accepted as in any other cycle. A read re
 configuration reset ends               reset value.
 Access in the first cycle after the    Accepted. ``LIVE[c]`` reads zero and ``VALID_LO`` and
 core reset ends                        ``VALID_HI`` read zero.
+Read of ``CLIPS`` in the cycle of a    The read returns the saturated samples that the DAC interface
+saturation                             took before its take edge. A saturated sample taken at the take
+                                       edge is the first of the next count, which then stands at 1.
+Read of ``CLIPS`` in the first cycle   Accepted. It returns zero, because the core reset cleared the
+after the core reset ends              count and ``dac_valid`` stays low for 10 cycles after it.
+Read of ``CLIPS`` while the count      Returns 65,535 and clears the count. Saturations while the
+stands at 65,535                       count stood at 65,535 are lost.
+Configuration reset alone while        The count is kept and a later read returns it, together with
+``CLIPS`` holds a count                the saturations counted since. A ``CLIPS`` read cut off by the
+                                       reset after its take edge loses the count that it took.
+Write of ``CLIPS``                     Ignored, with ``OKAY``. The count is unchanged.
 First observation sample after the     Taken and counted. It is paired only if it, or a later word
 observation reset ends                 before it is paired, carries a marker.
 =====================================  ==============================================================

@@ -151,6 +151,36 @@ When ``CORR_EN`` goes from 0 to 1, the first 16 outputs that follow may be
 computed from stale basis history, because the FIR clock gates were closed.
 They are not specified.
 
+Saturation count
+~~~~~~~~~~~~~~~~
+
+Release 1.1 adds this count as an ECO on the routed database of release 1.0,
+in which the register does not exist and its address answers ``SLVERR``.
+
+An output sample is counted when ``dac_valid`` is high and correction
+clamped its I or Q value, that is, when x12 - r12 of either component lies
+outside -2048 to 2047. An output with correction disabled is never clamped,
+so it is never counted. ``CLIPS`` holds a 16-bit count of such samples in
+the core domain. It stops at 65,535, and later saturations are lost until
+the count is read. A core reset clears it, and a configuration reset leaves
+it unchanged.
+
+A read of ``CLIPS`` takes the count and clears it at one ``clk_core`` edge,
+the take edge. When the register file has no other access waiting or
+running, the take edge is the seventh rising edge of ``clk_core`` after the
+``clk_cfg`` edge at which ``axi_arvalid`` and ``axi_arready`` are both high.
+Otherwise the read waits in arrival order behind the access that is ahead
+of it, as any access to the core domain does, and its take edge comes later.
+A read returns every counted sample that the DAC interface
+took at an edge before its take edge. A sample that the DAC interface takes
+at the take edge, or later, belongs to the next read, so no sample is lost
+or counted twice. The count after the take edge is therefore 1 when the
+sample taken at that edge was saturated, and 0 otherwise.
+
+The 16 outputs that follow a rise of ``CORR_EN`` are not specified, so
+whether they are counted is not specified either. A host that needs an
+exact count reads ``CLIPS`` once after those outputs and discards the value.
+
 Latency
 ~~~~~~~
 
@@ -379,12 +409,14 @@ Reset alone     Effect
                 operation on the tap store is abandoned. After the reset the
                 taps are zero, so the input leaves unchanged, and the
                 registers of the configuration domain keep their values.
-                ``BAND`` returns to 0.
+                ``BAND`` returns to 0. The ``CLIPS`` count returns to 0.
 ``rst_cfg_n``   Returns every register of the configuration domain to its
                 default, which turns correction and adaptation off.
                 Outstanding AXI transfers are dropped, and ``axi_bvalid`` and
-                ``axi_rvalid`` are low. The taps, the tap store, ``BAND`` and
-                the valid flags are kept.
+                ``axi_rvalid`` are low. The taps, the tap store, ``BAND``,
+                the valid flags and the ``CLIPS`` count are kept. A ``CLIPS``
+                read that the reset cuts off after its take edge loses the
+                count that it took.
 ``rst_obs_n``   Restarts the observation count. The FIFO is emptied on both
                 sides, the origin is cleared, and words are discarded until
                 the first marker after the reset.

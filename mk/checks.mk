@@ -7,6 +7,7 @@ CHECK_ODB ?= $(FLOW_DIR)/6_final.odb
 CHECK_PLACED_ODB ?= $(FLOW_DIR)/3_place.odb
 CHECK_NETLIST ?= $(FLOW_DIR)/6_final.v
 CHECK_SPEF ?=
+CHECK_DESIGN ?= design.json
 
 CHECK_OPENROAD = THREADS=$(CHECK_THREADS) CHECK_DIR=$(CHECK_DIR) $(if $(CHECK_SPEF),SPEF=$(CHECK_SPEF)) \
   openroad -no_splash -exit -threads $(CHECK_THREADS)
@@ -41,7 +42,7 @@ check_scan_shift:
 	python3 scripts/checks/scan_shift.py --netlist $(CHECK_NETLIST) --check-dir $(CHECK_DIR)
 
 check_x_after_reset:
-	python3 scripts/checks/x_after_reset.py --check-dir $(CHECK_DIR)
+	python3 scripts/checks/x_after_reset.py --design $(CHECK_DESIGN) --check-dir $(CHECK_DIR)
 
 check_adaptation_latency:
-	python3 scripts/checks/adaptation_latency.py --check-dir $(CHECK_DIR)
+	python3 scripts/checks/adaptation_latency.py --design $(CHECK_DESIGN) --check-dir $(CHECK_DIR)

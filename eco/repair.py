@@ -1,0 +1,76 @@
+# CLIPS ECO timing repair on the routes
+
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from flow_settings import Flow
+
+from eco_common import legalize, snapshot, unroute_changed, write_lines
+
+flow = Flow()
+flow_dir = flow.flow_dir
+source = os.environ["INPUT"]
+target = os.environ["OUTPUT"]
+
+
+def say(line):
+    print(f"eco_repair: {line}", flush=True)
+
+
+# Load the routed ECO and its extracted parasitics at both corners
+flow.tcl("source flow/common.tcl")
+flow.tcl("read_corner_libraries $repair_flavours")
+flow.design.readDb(f"{flow_dir}/{source}.odb")
+block = flow.block
+flow.tcl("set ::clock_tree_built 1")
+flow.tcl("read_constraints constraints/ilvaite_hrc_flow.sdc")
+flow.tcl("source $platform_dir/setRC.tcl")
+flow.tcl("set_dont_use $place_dont_use")
+flow.tcl("set_routing_layers -signal $bottom_routing_layer-$top_routing_layer "
+         "-clock $bottom_clock_layer-$top_routing_layer")
+for corner in flow.words("list $slow_corner $fast_corner"):
+    flow.tcl(f"read_spef -corner {corner} {flow_dir}/{source}.spef")
+flow.tcl(f"stage_report {source}_extracted")
+
+# Keep the base out of the repair. Only the ECO's own cells may be resized, and only the nets whose
+# pins the ECO changed may be buffered, so that no path that the ECO left alone loses margin.
+new_cells = set(open(f"{flow_dir}/reports/clips_new_cells.txt").read().split())
+changed_nets = set(open(f"{flow_dir}/reports/clips_3_grt_nets.txt").read().split())
+protected_cells = [inst for inst in block.getInsts() if inst.getName() not in new_cells]
+protected_nets = [net for net in block.getNets() if not net.isSpecial() and net.getName() not in changed_nets]
+for item in protected_cells + protected_nets:
+    item.setDoNotTouch(True)
+say(f"{len(protected_cells)} cells and {len(protected_nets)} nets of the base held unchanged")
+
+# Repair slew, setup at SS and hold at both corners
+before = snapshot(block)
+flow.tcl("global_route -start_incremental")
+
+# Load every net's guides into the router. After -start_incremental on a routed database the router
+# holds no route for an old net, so a repair that rebuffers one skips it (RSZ-0075) or, where a load
+# shares the driver's gcell, stops (RSZ-0074), as the base flow's second repair does in every build.
+if flow.tcl("grt::have_routes") != "1":
+    flow.fail("the database holds no guides to load into the global router")
+flow.tcl("repair_design -slew_margin $eco_slew_margin")
+flow.tcl("repair_timing -setup -setup_margin $eco_setup_margin")
+flow.tcl("repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent")
+for item in protected_cells + protected_nets:
+    item.setDoNotTouch(False)
+
+# Legalize the new and resized cells alone, and route again what changed
+nets_before, cells_before = before
+changed_cells = {inst.getName() for inst in block.getInsts()
+                 if cells_before.get(inst.getName(), (None,))[0] != inst.getMaster().getName()}
+moved = legalize(flow, block, changed_cells)
+if moved:
+    flow.fail(f"legalization moved {len(moved)} cells that the repair did not change, {moved[:5]}")
+rerouted = unroute_changed(block, before)
+overflow = flow.tcl(f"routed_overflow {flow_dir}/reports/{target}_congestion.rpt -end_incremental -allow_congestion")
+say(f"{len(changed_cells)} cells added or resized, {len(rerouted)} nets routed again, global route overflow {overflow}")
+write_lines(f"{flow_dir}/reports/{target}_cells.txt", sorted(changed_cells))
+write_lines(f"{flow_dir}/reports/{target}_nets.txt", rerouted)
+flow.tcl(f"stage_report {target}")
+flow.design.writeDb(f"{flow_dir}/{target}.odb")
+flow.finish("eco_repair")

@@ -119,3 +119,47 @@ session that repaired it, the router stopped on a pin with no access point (DRT-
 
 The final stage places `FILLER` cells only, since decap added after routing can break spacing to the
 wires. The fakeram and fakeregfile macros ship no layout and stay empty in the GDS.
+
+## CLIPS ECO (release 1.1)
+
+Release 1.1 adds the `CLIPS` register as a functional ECO on the routed database of release 1.0.
+The base flow above is not changed by it, so `make` still writes the databases of release 1.0. The
+RTL, testbench and model changes are patches in `eco/`, which `make clips_src` applies to a copy of
+the sources in `build/clips/src/`, and every ECO stage writes into `build/clips/`.
+
+| Target | Output | Script | Work |
+|---|---|---|---|
+| `clips_src` | `src/`, `design.json` | `eco/design.py` | patched copy of the RTL, bench and model |
+| `clips_synth` | `1_synth.v` | `flow/synth.tcl` | the patched RTL through the base synthesis script and settings |
+| | `cones.json`, `reports/compare.txt` | `eco/compare.py` | registers whose inputs changed, and their fan-in cones |
+| | `clips_1_netlist.odb`, `clips_2_place.odb`, `clips_3_grt.odb` | `eco/netlist.py` | new cones and scan flops on `6_final.odb`, old cones removed, scan and clock, placement of the new cells, global route of the changed nets |
+| | `clips_4_route.odb` | `flow/detail_route.tcl` | detailed route of the nets without wires |
+| `clips_route` | `clips_5_repair_grt.odb`, `clips_5_repair.odb` | `eco/repair.py`, `flow/detail_route.tcl` | setup and hold repair of the ECO's own cells and nets on the extracted routes |
+| `clips` | `clips_6_final.odb`, `final/6_final.gds` | `eco/final.tcl` | fill, extraction, GDS and picture |
+| `clips_views`, `clips_handoff` | `final/views/` | `flow/views.tcl` | hand-off views, committed in `handoff/clips/` |
+| `clips_paths` | `reports/paths.txt` | `eco/paths.tcl`, `eco/paths_compare.py` | worst paths before and after, and the loss on paths without an ECO net |
+| `clips_checks` | `checks/` | `scripts/checks/` | the project's own checks on the ECO's database |
+
+`eco/compare.py` reads both synthesized netlists with the cell functions from Liberty. Every register,
+macro and clock gate input is evaluated under 16,384 random patterns on the same leaf values, and
+inputs inside the modules that the RTL patch changes are then proved equal or different with a SAT
+solver (z3) on the miter of their two cones, because a condition such as one address out of 1,024
+can hide from random patterns. Registers keep their names through synthesis, so the changed inputs
+are found in the routed database by register name. `eco/netlist.py` builds each changed cone anew
+from the patched netlist, with names that start with `clips_`, joins its leaves to the base's nets
+(a port through its input buffers), and removes every gate of the old cones that then drives
+nothing.
+
+The new flops are scan flops. Each is stitched into the clk_core segment of a chain, ahead of the
+nearest clk_core flop of that chain, and the chains are chosen so that their lengths stay within one
+flop. Each new flop takes its clock from the nearest ungated clk_core leaf net. The fill is taken out,
+the new cells are legalized with every other cell locked, and the fill is put back by the final
+stage, which names fill cells by row and site.
+
+`eco/repair.py` marks every cell of the base and every net whose pins the ECO left alone as
+`dont_touch`, so the repair can size only the ECO's cells and buffer only its nets. After
+`global_route -start_incremental` on a routed database, the router holds no route for an old net
+until it is asked for one, and a repair that rebuffers such a net stops with RSZ-0074 or skips it
+with RSZ-0075. The ECO's repair and netlist stages load the guides into the router first
+(`grt::have_routes`), so the ECO's repairs run to their end. The base flow keeps its recorded
+fallback.
