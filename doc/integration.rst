@@ -488,3 +488,32 @@ top flat (netlist, SPEF and flat SDC) before you rely on the models' hold.
 files are one extraction. The fakeram and fakeregfile macros ship no layout
 in the kit, so their cells in the GDS are empty, and you merge the memory
 layouts at the top.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register ``CLIPS`` at 0x040, a count of the
+valid outputs that the output stage saturated (interface, section Registers,
+and specification, section Saturation count). It was made as an ECO on the
+routed database of release 1.0, so the outline, the pins, the power grid,
+the port timing budgets and every cell of release 1.0 stay where they were.
+Sign-off's frozen check holds the ECO's database to that.
+
+=========================  ==============================  ==============================
+Item                       Release 1.0                     Release 1.1
+=========================  ==============================  ==============================
+Address 0x040              ``SLVERR``                      ``CLIPS``, read clears it
+Scan chains                seven of 454 flops, five of     eleven of 455 flops, one of
+                           453                             456
+Hand-off views             ``handoff``                     ``handoff/clips``
+=========================  ==============================  ==============================
+
+A 455-flop chain delivers its data inverted at ``scan_out`` and the
+456-flop chain as shifted. Each chain keeps its lockup latches and its
+domain changes, and the new flops sit in the ``clk_core`` part of each
+chain.
+
+Chain 4 holds 456 flops and every other chain 455, from the ECO's netlist
+report on R22's database. The insertion delays of release 1.1 and its timing
+models are given with its release build, which has not been run yet. Until
+then the views in ``handoff`` are those of release 1.0.

@@ -76,3 +76,42 @@ def legalize(flow, block, names):
 def write_lines(path, lines):
     with open(path, "w") as output:
         output.write("".join(f"{line}\n" for line in lines))
+
+
+# Move each load of a new cell from a net of the base onto the net of the same signal nearest to it,
+# among the nets that the net's buffers drive. A new load on the root of a buffer tree, such as the
+# core reset's, adds its wire to every path through the tree.
+def rehook_loads(block, names):
+    moved = []
+    for name in sorted(names):
+        inst = block.findInst(name)
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or not iterm.isInputSignal() or net.getSigType() != "SIGNAL":
+                continue
+            source = driver(net)
+            if source is not None and source.getInst().getName() in names:
+                continue
+            tree = [net]
+            for member in tree:
+                for load in member.getITerms():
+                    cell = load.getInst()
+                    if (load.isInputSignal() and cell.getMaster().getName().startswith("BUF")
+                            and not cell.getName().startswith("hold") and cell.getName() not in names):
+                        output = cell.findITerm("Y").getNet()
+                        if output is not None and output not in tree and len(tree) < 64:
+                            tree.append(output)
+            if len(tree) == 1:
+                continue
+
+            def reach(member):
+                source = driver(member)
+                x, y = centre(source.getInst()) if source is not None else centre(inst)
+                return abs(x - centre(inst)[0]) + abs(y - centre(inst)[1])
+
+            nearest = min(tree, key=reach)
+            if nearest != net:
+                iterm.disconnect()
+                iterm.connect(nearest)
+                moved.append((f"{name}/{iterm.getMTerm().getName()}", net.getName(), nearest.getName()))
+    return moved

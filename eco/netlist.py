@@ -206,22 +206,26 @@ for _ in range(60):
             estimate[name] = (sum(x for x, _ in centres) / len(centres), sum(y for _, y in centres) / len(centres))
 
 
-# Trace a clock net back through buffers to its domain root, refusing clock gates
+# Trace a clock net back through buffers, and through clock gates where asked, to its domain root
 roots = flow.words("set clock_roots")
 root_domains = dict(zip(roots[1::2], roots[0::2]))
 
 
-def ungated_domain(net):
+def clock_domain(net, through_gates):
     while net is not None:
         source = driver(net)
         if source is None:
             return None
         inst = source.getInst()
+        master = inst.getMaster().getName()
         if inst.getName() in root_domains:
             return root_domains[inst.getName()]
-        if not inst.getMaster().getName().startswith(("BUF", "CKINV", "INV", "CLKBUF")):
+        if master.startswith("ICG") and through_gates:
+            net = inst.findITerm("CLK").getNet()
+        elif master.startswith(("BUF", "CKINV", "INV", "CLKBUF")):
+            net = next(iterm.getNet() for iterm in inst.getITerms() if iterm.isInputSignal())
+        else:
             return None
-        net = next(iterm.getNet() for iterm in inst.getITerms() if iterm.isInputSignal())
     return None
 
 
@@ -232,7 +236,7 @@ for net in block.getNets():
         continue
     sinks = [iterm.getInst() for iterm in net.getITerms()
              if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith(family)]
-    if not sinks or ungated_domain(net) != "clk_core":
+    if not sinks or clock_domain(net, False) != "clk_core":
         continue
     leaves.append((net, sum(centre(inst)[0] for inst in sinks) / len(sinks),
                    sum(centre(inst)[1] for inst in sinks) / len(sinks), len(sinks)))
@@ -256,25 +260,6 @@ for name, (inst, register) in sorted(new_flops.items()):
 
 
 # Read the chains from each scan_out back to its scan_in
-def clock_domain(inst):
-    net = inst.findITerm("CLK").getNet()
-    while net is not None:
-        source = driver(net)
-        if source is None:
-            return None
-        source_inst = source.getInst()
-        if source_inst.getName() in root_domains:
-            return root_domains[source_inst.getName()]
-        master = source_inst.getMaster().getName()
-        if master.startswith("ICG"):
-            net = source_inst.findITerm("CLK").getNet()
-        elif master.startswith(("BUF", "INV", "CKINV", "CLKBUF")):
-            net = next(iterm.getNet() for iterm in source_inst.getITerms() if iterm.isInputSignal())
-        else:
-            return None
-    return None
-
-
 chain_count = int(flow.number("scan_chains"))
 chains = []
 for index in range(chain_count):
@@ -300,7 +285,7 @@ say(f"chain lengths before: {lengths}")
 # Share the new flops out so that the chains stay within one flop of each other
 total = sum(lengths) + len(new_flops)
 shortest, extra = divmod(total, chain_count)
-domains = {inst.getName(): clock_domain(inst) for chain in chains for inst in chain}
+domains = {inst.getName(): clock_domain(inst.findITerm("CLK").getNet(), True) for chain in chains for inst in chain}
 
 
 def insertion_points(chain):

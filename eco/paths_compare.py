@@ -66,7 +66,7 @@ def main():
     passed = worst_untouched >= -options.tolerance
     lines.append("")
     lines.append(f"{'PASS' if passed else 'FAIL'} paths: the largest loss on a path without an ECO net is "
-                 f"{-worst_untouched:.1f} ps (tolerance {options.tolerance:.1f} ps)")
+                 f"{max(0.0, -worst_untouched):.1f} ps (tolerance {options.tolerance:.1f} ps)")
     options.output.write_text("\n".join(lines) + "\n")
     for line in lines[-3:]:
         print(f"paths_compare: {line}")

@@ -7,7 +7,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from flow_settings import Flow
 
-from eco_common import legalize, snapshot, unroute_changed, write_lines
+from eco_common import legalize, rehook_loads, snapshot, unroute_changed, write_lines
 
 flow = Flow()
 flow_dir = flow.flow_dir
@@ -34,10 +34,27 @@ for corner in flow.words("list $slow_corner $fast_corner"):
     flow.tcl(f"read_spef -corner {corner} {flow_dir}/{source}.spef")
 flow.tcl(f"stage_report {source}_extracted")
 
+# Load every net's guides into the router. After -start_incremental on a routed database the router
+# holds no route for an old net, so a repair that rebuffers one skips it (RSZ-0075) or, where a load
+# shares the driver's gcell, stops (RSZ-0074), as the base flow's second repair does in every build.
+before = snapshot(block)
+flow.tcl("global_route -start_incremental")
+if flow.tcl("grt::have_routes") != "1":
+    flow.fail("the database holds no guides to load into the global router")
+
+# Move the new cells' loads off the roots of the base's buffer trees. On the ECO's first extracted
+# route the core reset's root net carried the new cones' reset loads, and the reset-gated paths of
+# the base lost up to 14 ps.
+new_cells = set(open(f"{flow_dir}/reports/clips_new_cells.txt").read().split())
+moved_loads = rehook_loads(block, new_cells)
+for pin, old, new in moved_loads:
+    say(f"{pin}: from {old} to {new}")
+say(f"{len(moved_loads)} loads of new cells moved onto nearer nets of the same signal")
+
 # Keep the base out of the repair. Only the ECO's own cells may be resized, and only the nets whose
 # pins the ECO changed may be buffered, so that no path that the ECO left alone loses margin.
-new_cells = set(open(f"{flow_dir}/reports/clips_new_cells.txt").read().split())
 changed_nets = set(open(f"{flow_dir}/reports/clips_3_grt_nets.txt").read().split())
+changed_nets |= {name for _, old, new in moved_loads for name in (old, new)}
 protected_cells = [inst for inst in block.getInsts() if inst.getName() not in new_cells]
 protected_nets = [net for net in block.getNets() if not net.isSpecial() and net.getName() not in changed_nets]
 for item in protected_cells + protected_nets:
@@ -45,14 +62,6 @@ for item in protected_cells + protected_nets:
 say(f"{len(protected_cells)} cells and {len(protected_nets)} nets of the base held unchanged")
 
 # Repair slew, setup at SS and hold at both corners
-before = snapshot(block)
-flow.tcl("global_route -start_incremental")
-
-# Load every net's guides into the router. After -start_incremental on a routed database the router
-# holds no route for an old net, so a repair that rebuffers one skips it (RSZ-0075) or, where a load
-# shares the driver's gcell, stops (RSZ-0074), as the base flow's second repair does in every build.
-if flow.tcl("grt::have_routes") != "1":
-    flow.fail("the database holds no guides to load into the global router")
 flow.tcl("repair_design -slew_margin $eco_slew_margin")
 flow.tcl("repair_timing -setup -setup_margin $eco_setup_margin")
 flow.tcl("repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent")

@@ -56,8 +56,15 @@ $(CLIPS_DIR)/cones.json: eco/compare.py $(FLOW_DIR)/1_synth.v $(CLIPS_DIR)/1_syn
 $(CLIPS_DIR)/clips_3_grt.odb: eco/netlist.py eco/eco_common.py $(PYTHON_STAGE) flow/common.tcl $(FLOW_SDC) $(CLIPS_DIR)/cones.json $(FLOW_DIR)/6_final.odb | $(CLIPS_LIBS)
 	$(CLIPS_ENV) BASE_DB=$(FLOW_DIR)/6_final.odb $(OPENROAD_PYTHON) eco/netlist.py 2>&1 | tee $(CLIPS_LOGS)/clips_netlist.log
 
-$(CLIPS_DIR)/clips_4_route.odb: flow/detail_route.tcl $(SETTINGS) $(CLIPS_DIR)/clips_3_grt.odb
-	$(CLIPS_ENV) INPUT=clips_3_grt OUTPUT=clips_4_route $(OPENROAD) -log $(CLIPS_LOGS)/clips_4_route.log flow/detail_route.tcl
+# Detailed route, again in a fresh session after each stop on a pin without an access point (exit 3)
+CLIPS_ROUTE = for attempt in 1 2 3; do \
+	  $(CLIPS_ENV) $(OPENROAD) -log $(CLIPS_LOGS)/$$OUTPUT.$$attempt.log eco/route.tcl && exit 0; \
+	  [ $$? -eq 3 ] || exit 1; \
+	done; exit 1
+
+$(CLIPS_DIR)/clips_4_route.odb: eco/route.tcl $(SETTINGS) $(CLIPS_DIR)/clips_3_grt.odb
+	rm -f $(CLIPS_REPORTS)/clips_4_route_retry.txt
+	export INPUT=clips_3_grt OUTPUT=clips_4_route; $(CLIPS_ROUTE)
 
 $(CLIPS_DIR)/%.spef: $(CLIPS_DIR)/%.odb flow/extract.tcl
 	$(CLIPS_ENV) STAGE=$* $(OPENROAD) -log $(CLIPS_LOGS)/$*_extract.log flow/extract.tcl
@@ -66,8 +73,9 @@ $(CLIPS_DIR)/%.spef: $(CLIPS_DIR)/%.odb flow/extract.tcl
 $(CLIPS_DIR)/clips_5_repair_grt.odb: eco/repair.py eco/eco_common.py $(PYTHON_STAGE) flow/common.tcl $(FLOW_SDC) $(CLIPS_DIR)/clips_4_route.spef | $(CLIPS_LIBS)
 	$(CLIPS_ENV) INPUT=clips_4_route OUTPUT=clips_5_repair_grt $(OPENROAD_PYTHON) eco/repair.py 2>&1 | tee $(CLIPS_LOGS)/clips_5_repair_grt.log
 
-$(CLIPS_DIR)/clips_5_repair.odb: flow/detail_route.tcl $(SETTINGS) $(CLIPS_DIR)/clips_5_repair_grt.odb
-	$(CLIPS_ENV) INPUT=clips_5_repair_grt OUTPUT=clips_5_repair $(OPENROAD) -log $(CLIPS_LOGS)/clips_5_repair.log flow/detail_route.tcl
+$(CLIPS_DIR)/clips_5_repair.odb: eco/route.tcl $(SETTINGS) $(CLIPS_DIR)/clips_5_repair_grt.odb
+	rm -f $(CLIPS_REPORTS)/clips_5_repair_retry.txt
+	export INPUT=clips_5_repair_grt OUTPUT=clips_5_repair; $(CLIPS_ROUTE)
 
 # Fill, final database and extraction
 $(CLIPS_DIR)/clips_6_final.odb: eco/final.tcl flow/common.tcl $(SETTINGS) $(FLOW_SDC) $(CLIPS_DIR)/clips_5_repair.odb | $(CLIPS_LIBS)

@@ -273,6 +273,26 @@ clocks before the clock tree. Cells exclude taps, fill and decap.
      - 0
      - 49,498
      - 6,921
+   * - E0
+     - not committed
+     - CLIPS ECO on R22, first extracted route
+     - -348.3
+     - -33,909.5
+     - -8.8 (FF)
+     - 0
+     - 0
+     - 49,921
+     - 6,964.7
+   * - E1
+     - this commit
+     - CLIPS ECO on R22, repair estimate before its route
+     - -14.0 (estimate)
+     - -43.0 (estimate)
+     - -0.5 (FF, estimate)
+     - 0
+     - 0 (first route)
+     - 
+     - 
 
 Figures of R2 to R8 are on extracted routes unless marked. R3 reused R2's
 stages through scan stitching, R4 reused R3's through the balancing step, and
@@ -300,3 +320,5 @@ The records:
   rebuild R18, the mirroring step that made them differ, and R21, the
   release 1.0 build, which rebuilt R18 byte for byte, and R22, which did the
   same on a second machine.
+* ``clips_eco.rst``: E0 and E1, the CLIPS ECO of release 1.1 on R22's
+  database, the cause of RSZ-0074, and the ECO's own route step.

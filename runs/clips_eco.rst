@@ -1,0 +1,173 @@
+CLIPS ECO runs
+==============
+
+Release 1.1 adds the ``CLIPS`` register (specification, section Saturation
+count) as a functional ECO on the routed database of release 1.0. These runs
+started from ``6_final.odb`` of R22 (md5 2caa4aeea3f609b8e9df270cdb41d3b6,
+the same bytes as R18 and R21) on 8 threads. No run of this record was made
+from an empty build folder, so none of them is the release build of 1.1.
+
+The change
+----------
+
+The patched RTL, synthesized with the base script and settings, has 45,673
+cells against 45,381. ``eco/compare.py`` evaluated every register, macro and
+clock gate input of both netlists under 16,384 random patterns, then proved
+the 787 inputs inside ``regs``, ``output_stage`` and the top equal or not with
+z3. Random patterns found 64 changed inputs, and the proofs found 8 more
+(``axi_rdata`` bits 4, 14, 15, 22, 23, 26, 30 and 31), which differ only when
+a read of address 0x040 meets a set read data bit::
+
+    compare: random patterns found 64 changed endpoints
+    compare: 779 endpoints in scope proved equal, 8 differ under a rare condition
+    compare: 72 changed, 36 added and 0 removed endpoints
+
+===========================================  ==============================
+Item                                         Count
+===========================================  ==============================
+New registers                                18 (``clip``, 16 bits of
+                                             ``regs.agent.clip_count``,
+                                             ``regs.read_kind[1]``)
+Changed register inputs                      72 (``axi_rdata``, ``axi_rresp``,
+                                             ``axi_bresp``, ``rvalid``,
+                                             ``read_waiting``, ``read_kind[0]``,
+                                             the agent's ``response_data``,
+                                             ``active``, ``done_toggle``,
+                                             ``request_kind[1]``)
+Cone cells in the patched synthesis          763
+Cone leaves                                  475 register outputs, 1 port
+===========================================  ==============================
+
+The first ECO netlist
+---------------------
+
+The first netlist (E0, not committed) placed each new cell at the mean of
+the cells it touched and hung every new flop on the nearest ungated
+clk_core leaf. Its first extracted route missed setup by 348.3 ps, with 526
+failing endpoints::
+
+    -348.3 clip$_SDFF_PP0_/D
+    -170.6 regs.agent.clip_count[15]$_SDFFE_PP0P_/D
+    -130.9 lms.accumulator[478]$_SDFF_PP0_/D
+
+Three causes showed in the paths. The counter sat in the middle of the strip,
+pulled by the 17 loads of the flag, so both the flag's deep cone and the
+counter's 16 outputs ran long wires (``clip/D`` carried 24.9 fF and
+``clip_count[9]/QN`` 36.3 fF at 462 ps of slew). Eleven of the 18 flops hung
+on one leaf of 7 registers. A new flop stitched into a far chain took its SI
+from the QN net of a functional flop, which put 30 fF on
+``lms.bases[0].taps_of_basis[0].lms_tap.plus_a[5]`` and cost the LMS
+accumulate 150 ps.
+
+The netlist step now places each gate at the mean of its nets' centres and
+each new flop at the driver of its D pin, gives a leaf two new flops at most,
+and reaches a chain point more than 20 um away through a ``BUFx4`` at each
+end. With placement parasitics the second netlist missed only on
+``clip/D``, by 87.2 ps, and the base had no miss on the same estimate.
+
+The repair error
+----------------
+
+The base flow's second repair on the routes stops with RSZ-0074 in every
+build. No earlier stage leaves that net short of its pins: the guides of
+``_01421_`` are the same eight boxes from ``5_1_grt`` to ``5_4_repair``, and
+they and the wire reach all four pins. After ``global_route
+-start_incremental`` on a routed database the router holds no route at all
+(``grt::write_segments`` wrote an empty file). The resizer then finds no route
+for a net that it rebuffers, skips it (RSZ-0075) when no load shares the
+driver's gcell, and stops (RSZ-0074) when one does, as ``place7503/A`` does
+on ``_01421_``::
+
+    [WARNING RSZ-0075] makeBufferedNet failed for driver place4375/Y
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'lms.bases\[1\].taps_of_basis\[0\].lms_tap.select\[1\]\[2\]$_SDFF_PP0_/QN' and net '_01421_' at grid (151905, 41895): found route to 1 pins, expected 3
+
+Asking the router for its routes (``grt::have_routes``) loads every net's
+guides. With that call after ``-start_incremental``, the base's second repair
+on R22's ``5_4_repair.odb`` ran both repairs to their end, setup from -10.5
+to +30.4 ps and hold from 7.9 to 8.0 ps on the resizer's estimate, with no
+RSZ-0075 or RSZ-0074. That trial was not routed or extracted. The ECO's
+netlist and repair steps make the call. Six nets of ``5_4_repair.odb`` and
+``6_final.odb`` have guides that miss a pin's gcell (``_00631_``,
+``_02148_``, ``_03500_``, ``_03580_``, ``_16275_``, ``_42115_``), and which
+stage left them so was not traced.
+
+The first routes
+----------------
+
+The route of the second netlist stopped in its second optimization iteration
+on a pin of a base flop, whose wires the ECO had not changed::
+
+    [ERROR DRT-1231] Pin regs.band\[0\]$_SDFFE_PP0P_/SE does not have access point
+    detail_route: WARNING regs.band\[0\]$_SDFFE_PP0P_/SE has no access point, so net270 is routed again
+
+The base script's fallback routed again in the same session. That route
+fell from 4,401 to 676 violations in four iterations and then kept 676 through
+iteration 64, each later iteration taking no time. The ECO has its own route
+step (``eco/route.tcl``), which ends the attempt on DRT-1231 and routes again
+in a fresh session with that net taken up, and which fails while any
+violation remains.
+
+Run E1
+------
+
+E1 is ``make clips`` at the commit that carries this record, on R22's base.
+Its netlist step gave 805 new cells (763 cone cells, 18 scan flops and 24
+scan buffers) and removed 358 gates of the old cones. No start cell moved,
+and 1,332 nets with changed pins were routed again globally, with no
+overflow. The chains went from seven of 454 flops and five of 453 to eleven
+of 455 and one of 456, and each new flop took its clock from a leaf with at
+most one other new flop.
+
+The detailed route stopped on ``regs.band[0]/SE`` with DRT-1231 in the first
+attempt, as before, and the second attempt, in a fresh session with
+``net270`` taken up, ended with no violation after 27 min::
+
+    eco_route: net270 is routed again
+    [INFO DRT-0199]   Number of violations = 0.
+    eco_route: clips_4_route routed with no violation
+
+On the first extracted route nine endpoints missed setup at SS::
+
+    -78.6 clip$_SDFF_PP0_/D
+    -63.4 regs.agent.clip_count[15]$_SDFFE_PP0P_/D
+    -43.4 regs.agent.clip_count[13]$_SDFFE_PP0P_/D
+    -14.0 basis.input_i[11]$_SDFF_PP0_/D
+    -7.8 fir1.gate.gate_tap2/ENA
+    -6.2 basis.nco3.cosine_two[1]$_SDFF_PP0_/D
+
+The three ECO endpoints are the new cones, whose cells come unsized from
+synthesis. The others are paths of the base behind the core reset's buffer
+tree, whose root net (the QN net of ``align.reset``) had taken the reset
+loads of the new cones. The repair step therefore first moves each load of a
+new cell onto the nearest net of the same signal in the base's buffer tree
+(29 loads moved), then repairs only the ECO's cells and nets. Its estimate,
+which still reads the moved nets' old parasitics, ended at -14.0 ps setup
+(``basis.input_i[11]``) and -0.5 ps hold at FF, with every ECO endpoint met::
+
+    eco_repair: 29 loads of new cells moved onto nearer nets of the same signal
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    clips_5_repair_grt: setup WNS at SS (ps)                         -14.0
+    clips_5_repair_grt: hold WNS at FF (ps)                          -0.5
+
+The route of the repair, the final stage, the views, the path comparison and
+the sign-off run of ``signoff/ilvaite_hrc_clips.toml`` on the full database
+were still to run when this record was written. The checks run so far on the
+ECO's sources, from this commit's patches:
+
+=========================================  =====================================
+Check                                      Result
+=========================================  =====================================
+``signoff --only lock,design,bench``       PASS, 12 runs (18 items), 57 s
+``signoff --only coverage,mutants``        PASS, two control survivors as on 1.0
+                                           (FIR2 gate held open, tap store
+                                           outstanding flag)
+``signoff --only faults``                  PASS, the bench catches
+                                           ``clips_take_loses_saturation``
+Patched model tests                        78 passed
+=========================================  =====================================
+
+The project's own new scripts were each seen to fail on a bad input:
+``eco/compare.py`` on a netlist with ten ``AND2`` gates turned into ``OR2``
+(46 endpoints outside the patch's scope changed, exit 1), and
+``eco/paths_compare.py`` on a report in which one path without an ECO net
+lost 5.0 ps (exit 1, against exit 0 on equal reports).

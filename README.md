@@ -24,6 +24,48 @@ Run R22 repeated the release build on a second machine of the same kind,
 with sign-off command 1.6d. It wrote the same databases and views again,
 and its `--release` run also gave `SIGNOFF PASS` with 31 checks passed.
 
+## Release 1.1 (in progress)
+
+Release 1.1 adds the read-only register `CLIPS` at 0x040, a count of the
+valid output samples that the output stage saturated, read and clear, which
+firmware reads to see whether the residue estimate runs away (specification,
+section Saturation count, and the interface). It is made as a functional ECO
+on the routed database of release 1.0, so `rtl/`, the flow and its settings
+are unchanged and `make` still rebuilds release 1.0's database byte for
+byte. The RTL, testbench and model changes are patches in `eco/`, which make
+applies to a copy in `build/clips/src/`, and `make clips` runs the ECO stage
+on `build/flow/6_final.odb` (`flow/README.md`, section CLIPS ECO). Its
+sign-off configuration is `signoff/ilvaite_hrc_clips.toml`, with a frozen
+table (ports, pins, pin order, outline, placement) and its own goals
+(cells added at most 1,526, twice the 763 cells of the changed registers'
+cones, cells moved 0, nets rerouted recorded).
+
+Release 1.1 is not built, signed off or tagged yet. What stands, from run E1
+on R22's database (`runs/clips_eco.rst`):
+
+* On the patched sources, sign-off's bench (12 runs), coverage, mutants and
+  the planted take-edge fault pass, and the patched model's 78 tests pass.
+* The ECO's netlist step adds 805 cells, removes 358 gates of the old
+  cones, moves no start cell, and keeps the twelve chains within one flop
+  (eleven of 455, one of 456). Its detailed route is clean after the
+  retry in a fresh session that the ECO's route step makes on DRT-1231.
+* The cause of the base flow's RSZ-0074 is found: after
+  `global_route -start_incremental` on a routed database the router holds
+  no routes until `grt::have_routes` loads the guides. The ECO's steps make
+  that call, and the base flow keeps its recorded fallback.
+* The repair's estimate before its route leaves -14.0 ps of setup at SS on
+  `basis.input_i[11]`, a base path behind the core reset's buffer tree,
+  and -0.5 ps of hold at FF. The repair's route, the final database, its
+  views and the ECO's sign-off run had not finished when this README was
+  written. These three items stand in `signoff/pending` (slack, the views
+  under `handoff/clips`, the recorded figures).
+* Not tested: a `CLIPS` read cut off by a configuration reset after its
+  take edge (the specification says its count is lost), a `CLIPS` read
+  queued behind another access, and `TAPS` other than 2.
+* The release run, `make signoff` from a clean checkout and an
+  empty build folder followed by `--release` on both configurations, comes
+  next.
+
 ## Targets and results
 
 Figures come from run R21, the release build at commit 7677232. `make
@@ -165,7 +207,11 @@ checks on the RTL, the flow through placement (`make place`) with its
 floorplan check, sign-off's early run on the placed database, the project's
 own checks that need only the RTL or the placed design (no unknown control
 output after reset, adaptation latency, utilization) and the tap store
-proof. It took 24 minutes on 4 threads at commit 3264217.
+proof. It took 24 minutes on 4 threads at commit 3264217. It also runs the
+CLIPS ECO's model tests and sign-off's lock, design and bench checks on the
+patched copy (`make test_clips`, 70 s here). The ECO's coverage and mutants
+take about 6 minutes more and run only in `make signoff`, to keep CI near
+its 20 minutes.
 
 Other targets:
 
@@ -175,7 +221,9 @@ Other targets:
 | `make flow` | the whole flow to the routed database and GDS (stages in `flow/README.md`) |
 | `make views` | the hand-off views of the final database: LEF, Liberty for each mode at SS, TT and FF, SDC, netlist, SPEF, GDS |
 | `make handoff` | the views, copied into `handoff/` for committing |
-| `make signoff` | the flow, the views, `signoff run signoff/ilvaite_hrc.toml` and the project's own checks |
+| `make signoff` | the flow, the views, the CLIPS ECO and its views, both sign-off configurations and the project's own checks on both databases |
+| `make clips` | the CLIPS ECO on the routed base, to `build/clips/clips_6_final.odb` and its GDS |
+| `make clips_signoff` | the ECO's views, path comparison, sign-off and own checks on a finished base |
 | `make prove` | the tap store proof |
 | `make place TAPS=3` | placement at another `TAPS`, in `build/flow/taps3/` |
 | `make bench` | every bench run, through `tb/run_bench.sh` |
@@ -200,4 +248,5 @@ Other targets:
 | `runs/` | the table of runs and a record of each run that decided something |
 | `scripts/` | the NCO table generator, the clock group report, and the project's own checks in `scripts/checks/` |
 | `tests/` | test inputs that the project writes (`cases/`) |
-| `mk/` | the make fragments for tests, checks and proofs |
+| `mk/` | the make fragments for tests, checks, proofs and the CLIPS ECO |
+| `eco/` | the CLIPS ECO's patches and stage scripts |
