@@ -149,9 +149,30 @@ which still reads the moved nets' old parasitics, ended at -14.0 ps setup
     clips_5_repair_grt: setup WNS at SS (ps)                         -14.0
     clips_5_repair_grt: hold WNS at FF (ps)                          -0.5
 
-The route of the repair, the final stage, the views, the path comparison and
-the sign-off run of ``signoff/ilvaite_hrc_clips.toml`` on the full database
-were still to run when this record was written. The checks run so far on the
+The route of the repair was clean in its first attempt. The final stage
+filled the sites again and extracted the routes. Its report, with the flow's
+constraints at SS and FF, against release 1.0's final report:
+
+=======================================  ==============  ==============
+Item                                     Release 1.0     E1
+=======================================  ==============  ==============
+Standard cells                           49,498          49,949
+Cell area (um2)                          6,921.0         6,967.6
+Setup WNS at SS (ps)                     +18.8           +17.6
+Hold WNS at FF (ps)                      +7.9            -0.4
+Hold WNS at SS (ps)                      +13.4           +16.2
+SLVT share, hold buffer share            4.44%, 1.71%    4.45%, 1.70%
+clk_core insertion at SS (ps)            276.9 to 314.3  280.9 to 318.8
+DRC markers, antenna violations          0, 0            0, 0
+=======================================  ==============  ==============
+
+The hold miss of 0.4 ps at FF is on the flow's constraints, which keep 8 ps
+of hold uncertainty. The views, the path comparison and the sign-off run of
+``signoff/ilvaite_hrc_clips.toml`` on E1 had not run when this record was
+written. A later ``make`` started the netlist step again because the
+netlist script had been edited (a merge of two clock tracing functions into
+one, with the same result), and it was stopped before it routed, so the
+databases from ``clips_4_route`` on are E1's. The checks run so far on the
 ECO's sources, from this commit's patches:
 
 =========================================  =====================================

@@ -284,15 +284,15 @@ clocks before the clock tree. Cells exclude taps, fill and decap.
      - 49,921
      - 6,964.7
    * - E1
-     - this commit
-     - CLIPS ECO on R22, repair estimate before its route
-     - -14.0 (estimate)
-     - -43.0 (estimate)
-     - -0.5 (FF, estimate)
+     - b85d6b7
+     - CLIPS ECO on R22, final database and GDS, flow's report
+     - +17.6
      - 0
-     - 0 (first route)
-     - 
-     - 
+     - -0.4 (FF)
+     - 0
+     - 0
+     - 49,949
+     - 6,967.6
 
 Figures of R2 to R8 are on extracted routes unless marked. R3 reused R2's
 stages through scan stitching, R4 reused R3's through the balancing step, and

@@ -53,12 +53,18 @@ on R22's database (`runs/clips_eco.rst`):
   `global_route -start_incremental` on a routed database the router holds
   no routes until `grt::have_routes` loads the guides. The ECO's steps make
   that call, and the base flow keeps its recorded fallback.
-* The repair's estimate before its route leaves -14.0 ps of setup at SS on
-  `basis.input_i[11]`, a base path behind the core reset's buffer tree,
-  and -0.5 ps of hold at FF. The repair's route, the final database, its
-  views and the ECO's sign-off run had not finished when this README was
-  written. These three items stand in `signoff/pending` (slack, the views
-  under `handoff/clips`, the recorded figures).
+* E1's final database (picture below) has 49,949 cells (6,967.6 um2), no
+  router violation and no antenna violation. The flow's own report on its
+  extraction, with the flow's constraints, gives setup +17.6 ps at SS
+  (release 1.0: +18.8 ps), hold -0.4 ps at FF (release 1.0: +7.9 ps), SLVT
+  4.45% and hold buffers 1.70%. The repair's estimate before that route had
+  left -14.0 ps on `basis.input_i[11]`, behind the core reset's buffer tree.
+  The ECO's views, its path comparison and its sign-off run had not run
+  when this README was written, so no sign-off figure of 1.1 exists. Three
+  items stand in `signoff/pending` (slack, the views under
+  `handoff/clips`, the recorded figures).
+
+![Routed design with the CLIPS ECO (run E1)](doc/images/ilvaite_hrc_clips.png)
 * Not tested: a `CLIPS` read cut off by a configuration reset after its
   take edge (the specification says its count is lost), a `CLIPS` read
   queued behind another access, and `TAPS` other than 2.
