@@ -155,7 +155,7 @@ diff -ruN a/tb/hrc_tb_drive.svh b/tb/hrc_tb_drive.svh
 diff -ruN a/tb/hrc_tb_flow.svh b/tb/hrc_tb_flow.svh
 --- a/tb/hrc_tb_flow.svh
 +++ b/tb/hrc_tb_flow.svh
-@@ -176,6 +176,112 @@
+@@ -176,6 +176,218 @@
    obs_mode = saved_mode;
  endtask
  
@@ -265,26 +265,136 @@ diff -ruN a/tb/hrc_tb_flow.svh b/tb/hrc_tb_flow.svh
 +  end
 +endtask
 +
++// Read CLIPS and cut the read off with a configuration reset after its take edge. axi_rready is held low, so
++// that the response cannot complete before the reset however early it comes. The pin falls waits clk_cfg
++// edges after acceptance, and the domain reset starts just after the second clk_cfg edge after that.
++task automatic perform_clips_cut(input int present_edge, input int waits, input string label);
++  bit accepted;
++  int take;
++  int reset_edge;
++  int lost;
++  int lost_unsure;
++
++  if (write_request || read_request) error($sformatf("bench: %s: CLIPS read with another access running", label));
++  cfg_drive_point();
++  axi_rready = 0;
++  if (cfg_core_edge > present_edge - 4) error($sformatf("bench: %s: too late for edge %0d", label, present_edge));
++  while (cfg_core_edge < present_edge - 4) @(posedge clk_cfg);
++  ar_present(ADDR_CLIPS);
++  ar_accept(accepted);
++  take = ar_accept_core_edge + CLIPS_TAKE;
++
++  repeat (waits) cfg_drive_point();
++  reset_edge = cfg_core_edge + 4;
++  if (reset_edge < take) error($sformatf("bench: %s: reset starts at edge %0d, before the take edge %0d", label,
++                                         reset_edge, take));
++  phase($sformatf("%s: take edge %0d, domain reset rises after edge %0d, axi_rvalid %b", label, take, reset_edge,
++                  axi_rvalid));
++  cfg_reset_pin(0);
++  repeat (8) cfg_drive_point();
++  cfg_reset_pin(1);
++  axi_rready = 1;
++
++  // Check that the dropped read gives no response after the reset
++  repeat (24) begin
++    @(cfg_sample_point);
++    if (axi_rvalid === 1'b1) error($sformatf("%s: response 0x%08h to the cut-off read", label, axi_rdata));
++  end
++
++  lost = clip_before[take & (CLIP_EDGES - 1)] - clip_before[clips_from_edge & (CLIP_EDGES - 1)];
++  lost_unsure = unsure_before[take & (CLIP_EDGES - 1)] - unsure_before[clips_from_edge & (CLIP_EDGES - 1)];
++  phase($sformatf("%s: %0d saturated samples taken and lost, %0d of them unsure", label, lost, lost_unsure));
++  if (lost - lost_unsure == 0) error($sformatf("bench: %s: no count for the cut-off read to lose", label));
++  clips_from_edge = take;
++endtask
++
++// Read CLIPS while a write to another register is still running in the core domain. A queued read has no
++// fixed take edge, so the edge is found from the value. It must come after the edge of an unqueued read and
++// before the response. Every sample must saturate, so that each edge gives its own count.
++task automatic perform_clips_queued(input int address, input int unsigned data, input string label);
++  bit accepted;
++  bit received;
++  int response;
++  int unsigned read_value;
++  int value;
++  int unqueued_take;
++  int response_edge;
++  int take;
++  int unsure;
++
++  if (write_request || read_request) error($sformatf("bench: %s: CLIPS read with another access running", label));
++  write_address = address;
++  write_data = data;
++  write_strobe = 15;
++  write_modelled = 1;
++  write_request = 1;
++
++  // Present the read in the clk_cfg cycle after the write is accepted
++  do @(cfg_sample_point); while (axi_awvalid !== 1'b1 || axi_awready !== 1'b1);
++  ar_present(ADDR_CLIPS);
++  ar_accept(accepted);
++  r_wait(received, read_value, response);
++  response_edge = core_edge + 1;
++  wait (!write_request);
++  if (b_core_edge <= ar_accept_core_edge) begin
++    error($sformatf("bench: %s: write answered at edge %0d, before the read was accepted at %0d", label,
++                    b_core_edge, ar_accept_core_edge));
++  end
++
++  // Find the edge whose count matches
++  value = int'(read_value & 32'hffff);
++  unqueued_take = ar_accept_core_edge + CLIPS_TAKE;
++  take = -1;
++  for (int t = clips_from_edge + 1; t < response_edge; t++) begin
++    if (clip_before[t & (CLIP_EDGES - 1)] - clip_before[clips_from_edge & (CLIP_EDGES - 1)] == value) begin
++      if (take < 0) take = t;
++      else error($sformatf("bench: %s: CLIPS %0d matches more than one edge", label, value));
++    end
++  end
++  if (take >= 0) begin
++    unsure = unsure_before[take & (CLIP_EDGES - 1)] - unsure_before[clips_from_edge & (CLIP_EDGES - 1)];
++    if (unsure > 0) error($sformatf("bench: %s: %0d samples of the count are not known to the model", label, unsure));
++  end
++
++  if (response != RESP_OKAY) error($sformatf("%s: CLIPS read response %0d", label, response));
++  if (take < 0) begin
++    error($sformatf("%s: CLIPS reads %0d (0x%08h), the count at no edge from %0d to the response at %0d", label,
++                    value, read_value, clips_from_edge, response_edge));
++    take = unqueued_take;
++  end else if (take <= unqueued_take) begin
++    error($sformatf("%s: CLIPS %0d was taken at edge %0d, not after %0d, though the write ahead ran until edge %0d",
++                    label, value, take, unqueued_take, b_core_edge));
++  end else begin
++    phase($sformatf("%s: CLIPS %0d, take edge %0d, %0d after the unqueued one, write answered at %0d, read at %0d",
++                    label, value, take, take - unqueued_take, b_core_edge, response_edge));
++  end
++  clips_from_edge = take;
++endtask
++
  task automatic measure_residue(input int cycles, output real power);
    residue_energy = 0.0;
    residue_count = 0;
-@@ -200,6 +306,7 @@
+@@ -200,6 +412,9 @@
  localparam int SERVICE_CALIBRATE = 5;
  localparam int SERVICE_FRAME = 6;
  localparam int SERVICE_REGISTER = 7;
 +localparam int SERVICE_CLIPS = 8;
++localparam int SERVICE_CLIPS_CUT = 9;
++localparam int SERVICE_CLIPS_QUEUED = 10;
  int service = SERVICE_NONE;
  int service_argument [6];
  string service_label = "";
-@@ -216,6 +323,7 @@
+@@ -216,6 +431,9 @@
        SERVICE_ORIGIN_READ: perform_origin_read(service_result[0], service_result[1], service_result[2]);
        SERVICE_CALIBRATE: perform_calibration(service_argument[0]);
        SERVICE_REGISTER: perform_register_check(service_argument[0], service_label);
 +      SERVICE_CLIPS: perform_clips_read(service_argument[0], service_argument[1] != 0, service_label);
++      SERVICE_CLIPS_CUT: perform_clips_cut(service_argument[0], service_argument[1], service_label);
++      SERVICE_CLIPS_QUEUED: perform_clips_queued(service_argument[0], service_argument[1], service_label);
        SERVICE_FRAME: begin
          perform_exact_frame(service_argument[0], service_argument[1], service_argument[2], service_argument[3],
                              service_argument[4], service_argument[5] != 0, service_label);
-@@ -273,3 +381,9 @@
+@@ -273,3 +491,21 @@
    service_argument[5] = loop_based;
    call_service(SERVICE_FRAME, label);
  endtask
@@ -293,6 +403,18 @@ diff -ruN a/tb/hrc_tb_flow.svh b/tb/hrc_tb_flow.svh
 +  service_argument[0] = present_edge;
 +  service_argument[1] = exact;
 +  call_service(SERVICE_CLIPS, label);
++endtask
++
++task automatic clips_cut(input int present_edge, input int waits, input string label);
++  service_argument[0] = present_edge;
++  service_argument[1] = waits;
++  call_service(SERVICE_CLIPS_CUT, label);
++endtask
++
++task automatic clips_queued(input int address, input int unsigned data, input string label);
++  service_argument[0] = address;
++  service_argument[1] = data;
++  call_service(SERVICE_CLIPS_QUEUED, label);
 +endtask
 diff -ruN a/tb/hrc_tb_model.svh b/tb/hrc_tb_model.svh
 --- a/tb/hrc_tb_model.svh
@@ -451,7 +573,7 @@ diff -ruN a/tb/hrc_tb_tests.svh b/tb/hrc_tb_tests.svh
    for (int u = 0; u < 12; u++) begin
      raw_read(unmapped[u], data, response);
      if (response != RESP_SLVERR || data != 0) begin
-@@ -1548,7 +1589,261 @@
+@@ -1548,7 +1589,303 @@
    if (words_after - words_before != words_driven) error("observation words lost in scan mode");
  endtask
  
@@ -686,6 +808,48 @@ diff -ruN a/tb/hrc_tb_tests.svh b/tb/hrc_tb_tests.svh
 +  reg_write(ADDR_CTRL, CTRL_CORR);
 +  core_cycles(NCO_WINDOW + 20);
 +
++  // Saturate the 24 samples before the take edge, which the cut-off read takes and loses, and none after it
++  phase("CLIPS read cut off by a configuration reset just after its take edge");
++  present = next_cfg_core_edge(core_edge + 40);
++  take = present + normal_delay + CLIPS_TAKE;
++  first = take - 10 - sample_zero_edge;
++  plan_window(first - 24, 24, PLAN_LOUD, PLAN_QUIET);
++  clips_cut(present, 2, "read cut off at once");
++  clips_read(-1, 1, "first read after the cut-off read");
++  if (clips_expected != 0) error($sformatf("bench: the model counts %0d after the take edge", clips_expected));
++  reg_write(ADDR_CTRL, CTRL_CORR);
++  core_cycles(NCO_WINDOW + 20);
++
++  // Saturate the 30 samples from the take edge on as well. They must survive the reset, and the pin falls
++  // only once they have left the DAC interface, because the bench does not know when correction stops.
++  phase("CLIPS read cut off by a configuration reset while its response waits");
++  present = next_cfg_core_edge(core_edge + 40);
++  take = present + normal_delay + CLIPS_TAKE;
++  first = take - 10 - sample_zero_edge;
++  plan_window(first - 24, 24, PLAN_LOUD, PLAN_QUIET);
++  for (int n = first; n < first + 30; n++) plan_set(n, 1, loud_value(test_seed), loud_value(test_seed));
++  clips_cut(present, 22, "read cut off later");
++  clips_read(-1, 1, "first read after the cut-off read");
++  if (clips_expected != 30) begin
++    error($sformatf("bench: the model counts %0d after the take edge, planned 30", clips_expected));
++  end
++  reg_write(ADDR_CTRL, CTRL_CORR);
++  core_cycles(NCO_WINDOW + 20);
++
++  // Every sample saturates, so the value of a queued read gives its take edge
++  phase("CLIPS read queued behind a write to another register");
++  plan_window(current_sample() + 2, HISTORY, PLAN_LOUD, PLAN_LOUD);
++  core_cycles(30);
++  clips_read(-1, 1, "read before the queued reads");
++  clips_queued(ADDR_TAP_CMD, 1, "read behind a tap store save");
++  clips_read(-1, 1, "read after it");
++  reg_write(ADDR_STORE_SET, 5);
++  clips_queued(ADDR_STORED + 4, 32'h13579bdf, "read behind a write of the stored window");
++  clips_read(-1, 1, "read after it");
++  plan_window(current_sample() + 2, 0, PLAN_QUIET, PLAN_QUIET);
++  core_cycles(30);
++  clips_read(-1, 1, "read after the saturations stopped");
++
 +  phase("observation reset in mid-traffic");
 +  obs_mode = OBS_RANDOM;
 +  obs_amplitude = 6000;
@@ -714,7 +878,7 @@ diff -ruN a/tb/hrc_tb_tests.svh b/tb/hrc_tb_tests.svh
  bit test_started = 0;
  bit test_finished = 0;
  
-@@ -1639,3 +1934,11 @@
+@@ -1639,3 +1976,11 @@
      test_finished = 1;
    end
  end

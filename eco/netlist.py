@@ -229,18 +229,45 @@ def clock_domain(net, through_gates):
     return None
 
 
-# Collect the ungated clk_core leaves, each at the mean of its register clock pins
+# Find each new flop's clock domain from a register of the base on the same clock net of the patched
+# synthesis. The first ECO hung regs.read_kind[1], a clk_cfg register, on a clk_core leaf.
+synth_clocks = {}
+instance = None
+with open(f"{flow_dir}/1_synth.v") as netlist:
+    for line in netlist:
+        header = re.match(r"\s*\w+\s+(\\?\S+)\s*\($", line)
+        if header:
+            instance = base_name(header.group(1))
+        pin = re.search(r"\.CLK\((\\?[^ )]+)\s*\)", line)
+        if pin and instance is not None:
+            synth_clocks[instance] = pin.group(1).replace("\\", "")
+domains_of_new = {}
+for name, (inst, register) in sorted(new_flops.items()):
+    clock = register["connections"]["CLK"].replace("\\", "")
+    partners = sorted(other for other, net in synth_clocks.items()
+                      if net == clock and other in registers and other not in new_flops)
+    domain = None
+    if partners:
+        domain = clock_domain(registers[partners[0]].findITerm("CLK").getNet(), False)
+    if domain is None:
+        flow.fail(f"{name}: no ungated register of the base shares its clock {clock}")
+    domains_of_new[name] = domain
+    say(f"{name}: {domain}, as {partners[0]} on {clock}")
+
+# Collect the ungated leaves of each domain, each at the mean of its register clock pins
 leaves = []
 for net in block.getNets():
     if net.getSigType() != "CLOCK":
         continue
     sinks = [iterm.getInst() for iterm in net.getITerms()
              if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith(family)]
-    if not sinks or clock_domain(net, False) != "clk_core":
+    domain = clock_domain(net, False) if sinks else None
+    if domain not in set(domains_of_new.values()):
         continue
     leaves.append((net, sum(centre(inst)[0] for inst in sinks) / len(sinks),
-                   sum(centre(inst)[1] for inst in sinks) / len(sinks), len(sinks)))
-say(f"{len(leaves)} ungated clk_core leaf nets")
+                   sum(centre(inst)[1] for inst in sinks) / len(sinks), len(sinks), domain))
+for domain in sorted(set(domains_of_new.values())):
+    say(f"{sum(1 for leaf in leaves if leaf[4] == domain)} ungated {domain} leaf nets")
 
 
 def distance(point, other):
@@ -251,8 +278,9 @@ def distance(point, other):
 leaf_capacity = 2
 taken = {}
 for name, (inst, register) in sorted(new_flops.items()):
-    free = [leaf for leaf in leaves if taken.get(leaf[0].getName(), 0) < leaf_capacity]
-    net, x, y, count = min(free, key=lambda leaf: distance(estimate[inst.getName()], leaf[1:3]))
+    free = [leaf for leaf in leaves
+            if leaf[4] == domains_of_new[name] and taken.get(leaf[0].getName(), 0) < leaf_capacity]
+    net, x, y, count, _ = min(free, key=lambda leaf: distance(estimate[inst.getName()], leaf[1:3]))
     taken[net.getName()] = taken.get(net.getName(), 0) + 1
     inst.findITerm("CLK").connect(net)
     say(f"{name}: clock from {net.getName()} ({count} registers, "
@@ -288,33 +316,39 @@ shortest, extra = divmod(total, chain_count)
 domains = {inst.getName(): clock_domain(inst.findITerm("CLK").getNet(), True) for chain in chains for inst in chain}
 
 
-def insertion_points(chain):
+def insertion_points(chain, domain):
     return [inst for previous, inst in zip(chain, chain[1:])
-            if domains[inst.getName()] == "clk_core" and domains[previous.getName()] == "clk_core"]
+            if domains[inst.getName()] == domain and domains[previous.getName()] == domain]
 
 
-points = [insertion_points(chain) for chain in chains]
+points = {domain: [insertion_points(chain, domain) for chain in chains] for domain in set(domains_of_new.values())}
+core_points = points.get("clk_core", [[] for _ in chains])
 mean = (sum(x for x, _ in estimate.values()) / len(estimate), sum(y for _, y in estimate.values()) / len(estimate))
 order = sorted(range(chain_count), key=lambda index: (-lengths[index],
-               min(distance(mean, centre(inst)) for inst in points[index]) if points[index] else math.inf))
+               min(distance(mean, centre(inst)) for inst in core_points[index]) if core_points[index] else math.inf))
 quota = {}
 for rank, index in enumerate(order):
     quota[index] = shortest + (1 if rank < extra else 0) - lengths[index]
 if min(quota.values()) < 0:
     flow.fail(f"chains of {lengths} cannot take {len(new_flops)} flops evenly")
 
-pairs = sorted((min(distance(estimate[inst.getName()], centre(point)) for point in points[index]), name, index)
-               for name, (inst, _) in new_flops.items() for index in range(chain_count) if points[index])
+pairs = sorted((min(distance(estimate[inst.getName()], centre(point)) for point in points[domains_of_new[name]][index]),
+                name, index)
+               for name, (inst, _) in new_flops.items() for index in range(chain_count)
+               if points[domains_of_new[name]][index])
 assigned = {}
 for _, name, index in pairs:
     if name not in assigned and quota[index] > 0:
         assigned[name] = index
         quota[index] -= 1
 
-# Stitch each new flop in ahead of the nearest clk_core flop of its chain. A flop far from that point
-# reaches it through a buffer at each end, so that the long scan wire loads neither the functional
-# net of the flop ahead nor that of the new flop.
+# Stitch the new flops of a chain in one run ahead of the nearest flop of their domain in that chain, so
+# that the chain leaves its own path once. A run far from that point reaches it through buffers
+# along the way, at each end and at most 60 um apart, so that the long scan wire loads neither the
+# functional nets at its ends nor one buffer alone. On the first ECO, each flop had its own detour
+# with a buffer at each end only, and a 223 um wire gave 0.38 ns of slew at SS, against 0.32.
 far = flow.dbu(20.0)
+spacing = flow.dbu(60.0)
 scan_buffer = db.findMaster("BUFx4_ASAP7_75t_R")
 scan_buffers = []
 
@@ -330,22 +364,52 @@ def isolate(net, place, name):
     return output
 
 
+def repeat(net, start, end, index):
+    count = max(2, math.ceil(distance(start, end) / spacing) + 1)
+    for step in range(count):
+        fraction = step / (count - 1)
+        place = (round(start[0] + fraction * (end[0] - start[0])), round(start[1] + fraction * (end[1] - start[1])))
+        net = isolate(net, place, f"clips_scan_{index}_{len(scan_buffers)}")
+    return net
+
+
+# Group the new flops by chain and by the flop that they go ahead of
+runs = {}
 for name, index in sorted(assigned.items()):
     inst = new_flops[name][0]
-    after = min(points[index], key=lambda point: distance(estimate[inst.getName()], centre(point)))
+    after = min(points[domains_of_new[name]][index], key=lambda point: distance(estimate[inst.getName()], centre(point)))
+    runs.setdefault((index, after.getName()), (after, []))[1].append(inst)
+
+for (index, _), (after, members) in sorted(runs.items()):
+
+    # Order the run from the flop nearest the insertion point onwards
+    order = []
+    here = centre(after)
+    while members:
+        inst = min(members, key=lambda member: (distance(here, estimate[member.getName()]), member.getName()))
+        members.remove(inst)
+        order.append(inst)
+        here = estimate[inst.getName()]
+
+    # Lead the chain out to the run, through it, and back
+    buffers = len(scan_buffers)
     scan_in = after.findITerm("SI").getNet()
-    scan_out = inst.findITerm("QN").getNet()
-    away = distance(estimate[inst.getName()], centre(after))
-    if away > far:
-        scan_in = isolate(scan_in, centre(after), f"clips_scan_{index}_{len(scan_buffers)}")
-        scan_out = isolate(scan_out, estimate[inst.getName()], f"clips_scan_{index}_{len(scan_buffers)}")
     after.findITerm("SI").disconnect()
-    inst.findITerm("SI").connect(scan_in)
-    after.findITerm("SI").connect(scan_out)
-    inst.findITerm("SE").connect(after.findITerm("SE").getNet())
-    chains[index].insert(chains[index].index(after), inst)
-    say(f"{name}: chain {index}, ahead of {after.getName()}, {flow.microns(away):.1f} um away"
-        f"{', through two scan buffers' if away > far else ''}")
+    away_in = distance(centre(after), estimate[order[0].getName()])
+    if away_in > far:
+        scan_in = repeat(scan_in, centre(after), estimate[order[0].getName()], index)
+    for inst in order:
+        inst.findITerm("SI").connect(scan_in)
+        inst.findITerm("SE").connect(after.findITerm("SE").getNet())
+        scan_in = inst.findITerm("QN").getNet()
+        chains[index].insert(chains[index].index(after), inst)
+    away_out = distance(estimate[order[-1].getName()], centre(after))
+    if away_out > far:
+        scan_in = repeat(scan_in, estimate[order[-1].getName()], centre(after), index)
+    after.findITerm("SI").connect(scan_in)
+    say(f"chain {index}: {', '.join(inst.getName() for inst in order)} ahead of {after.getName()}, "
+        f"{flow.microns(away_in):.1f} um out and {flow.microns(away_out):.1f} um back, "
+        f"{len(scan_buffers) - buffers} scan buffers")
 say(f"{len(scan_buffers)} scan buffers added")
 lengths = [len(chain) for chain in chains]
 say(f"chain lengths after: {lengths}")

@@ -64,6 +64,27 @@ say(f"{len(protected_cells)} cells and {len(protected_nets)} nets of the base he
 # Repair slew, setup at SS and hold at both corners
 flow.tcl("repair_design -slew_margin $eco_slew_margin")
 flow.tcl("repair_timing -setup -setup_margin $eco_setup_margin")
+
+# Let hold repair buffer the base endpoints that the ECO brought near a miss. Every hold slack of the
+# base at FF was at least 7.9 ps on the flow's constraints, so an endpoint under 4 ps lost that margin
+# to the ECO. On the first ECO, align.delay[8] fell to -0.4 ps after its capture leaf was rerouted and
+# the router took up its launch flop's output wire, which the ECO had not changed.
+released = flow.tcl("""
+  set names {}
+  foreach path_end [find_timing_paths -path_delay min -corner $fast_corner -slack_max 4 -group_path_count 100000 -endpoint_path_count 1] {
+    set net [get_nets -quiet -of_objects [$path_end pin]]
+    if {$net ne ""} {
+      lappend names [[sta::sta_to_db_net $net] getName]
+    }
+  }
+  join [lsort -unique $names] "\n"
+""").split()
+for name in released:
+    net = block.findNet(name)
+    if net is not None and name not in changed_nets:
+        net.setDoNotTouch(False)
+        say(f"{name}: released for hold repair")
+write_lines(f"{flow_dir}/reports/{target}_hold_released.txt", released)
 flow.tcl("repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent")
 for item in protected_cells + protected_nets:
     item.setDoNotTouch(False)

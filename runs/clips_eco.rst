@@ -192,3 +192,92 @@ The project's own new scripts were each seen to fail on a bad input:
 (46 endpoints outside the patch's scope changed, exit 1), and
 ``eco/paths_compare.py`` on a report in which one path without an ECO net
 lost 5.0 ps (exit 1, against exit 0 on equal reports).
+
+E1 against sign-off
+-------------------
+
+E1's views were built with ``make clips_views`` (every timing model in a
+session of its own), and ``signoff run signoff/ilvaite_hrc_clips.toml`` ran
+on E1 in two parts, ``--only slack,clocks,electrical,parasitics,corners`` and
+``--only`` the logic, layout and deck checks. It is not signed off. Sign-off
+found one hold miss, one slew miss and one fault of the configuration::
+
+    fail hold/func/FF: -0.000442 ns (at least 0), align.align_delay[8]$_SDFFE_PP0P_/QN
+         to align.delay[8]$_SDFF_PP0_/D; 1 of 11529 endpoints miss
+    fail slew/func/SS: 1 pins over; worst regs.agent.clip_count[8]$_SDFFE_PP0P_/SI
+         0.3778 ns (at most 0.32)
+    fail listed: 1 frozen.except names that match no change: FILLER*
+
+Setup at SS was +17.6 ps, equal to the flow's report.
+
+The logic checks found a fault of the netlist step. ``regs.read_kind[1]``, the
+new upper bit of the read kind, belongs to ``clk_cfg``, but the step hung
+every new flop on a ``clk_core`` leaf::
+
+    fail clocks: 1 of 5473 registers' clocks and edges differ from the synthesised netlist: regs.read_kind[1]
+    fail registers: 30 of 5475 registers' next states differ from the synthesised netlist:
+         regs.agent.response_data[16], ...
+    FAIL  equiv        4 of 6 items passed
+    FAIL  rtl          (the same clock, and 6 registers undecided)
+
+The 30 differing response registers read ``read_kind[1]``. The bench passed
+on E1's netlist (gatesim, 24 of 24), since the two clocks are edge aligned
+at 2:1 and the flop's value reaches its loads at the same edges in
+simulation. The other logic and layout checks passed (size, structure,
+crossings, grid, placement, macros, routing, power, IR drop, DRC, LVS, SDC,
+constrained, exceptions), ``goals`` could not judge the bench's figures in a
+run without the bench, and it gave ``nets_rerouted`` = 2,025.
+
+The hold miss is a crossing from ``clk_cfg`` into ``clk_core`` that the ECO
+did not change. Its data path gained nothing, but the launch flop's output
+net was routed again by the detailed router (5.94 fF before, 3.44 fF after,
+so the flop is 6 ps faster), and its capture leaf arrives 3.8 ps later. On
+this path the base had 12.1 ps at FF with the flow's extraction. The repair
+could not mend it, because it held every net of the base unchanged.
+
+The slew miss is a scan link. Chain 11 took ``clip_count[7]`` and
+``clip_count[8]``, which both went ahead of the same flop 184 um away, and
+each was stitched as a detour of its own with a buffer at each end only. The
+chain therefore crossed the strip four times, and one of those wires, 223 um
+long, had 0.38 ns of slew at SS.
+
+The path comparison (``make clips_paths``) failed::
+
+    endpoints of the base that lost slack: 15428, 3582 through a net of the ECO, 11846 through none
+    FAIL paths: the largest loss on a path without an ECO net is 17.7 ps (tolerance 0.5 ps)
+
+Of the 49,580 nets, 843 have other wires than in the base, and 301 of those
+had no pin changed by the ECO. The detailed router took them up while it
+routed the ECO's nets. They include four ``clk_cfg`` leaves, a ``clk_core``
+leaf, a ``fir2`` leaf and the tap store's clock tree. The rest of the losses
+come from new wires beside old ones. The worst losses on untouched paths
+were 17.7 ps on a scan input (``scan_in[4]`` to ``obs_fifo.sample_q[1]``) and
+13.1 ps on a tap store write into its macro, with every such endpoint still
+at 82 ps or more of setup slack. The worst 20 setup endpoints at SS moved by
++1.5 to -2.8 ps.
+
+E2
+--
+
+E2 keeps E1's cones and placement rules and changes four things:
+
+* The netlist step takes each new flop's clock domain from a register of
+  the base on the same clock net in the patched synthesis, and hangs it on
+  a leaf of that domain. ``regs.read_kind[1]`` goes to a ``clk_cfg`` leaf
+  (37 such leaves) and into a ``clk_cfg`` stretch of chain 1.
+
+* The netlist step stitches the new flops of one chain as a single run, out
+  from the insertion point and back, with buffers at most 60 um apart along
+  each long wire. It adds 54 scan buffers (E1: 24), and no chain leaves its
+  own path twice.
+* Before its hold repair, the repair step lets the repair buffer the nets of
+  base endpoints under 4 ps of hold slack at FF on the flow's constraints.
+  Every base endpoint had at least 7.9 ps there, so only endpoints that lost
+  margin to the ECO are released. They are listed in
+  ``reports/clips_5_repair_grt_hold_released.txt``.
+* ``FILLER*`` is no longer listed under ``[frozen] except``, since the
+  frozen check leaves fill out.
+
+The router's rerouting of untouched nets is not changed in E2. Holding them
+needs their wires as special wires in a scratch session, with the ECO's nets
+routed there and spliced back, and that step is not written yet.

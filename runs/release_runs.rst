@@ -197,6 +197,36 @@ The report's figures equal R21's, among them setup +18.769 ps and hold
 IR drop 2.830% and 68.79 mW. ``make checks`` passed 7 of 7 with the figures
 of R21.
 
+Base build R23 for release 1.1
+------------------------------
+
+R23 is ``make flow views NUM_CORES=8`` from a clean checkout of commit
+cd206c9, which changes no input of the base against 7677232, with an empty
+build folder. It ran beside other work of 4 to 8 threads (views, path
+reports and sign-off runs of the ECO) and took 160 min 18 s.
+
+Its ``6_final.odb`` does not have release 1.0's md5 (2e603583 against
+2caa4aee). The databases are equal up to ``4_cts.odb`` and differ from
+``5_1_grt.odb`` on, where one count in the written database is 46 instead
+of 45 and the file is 8 bytes longer. What the design holds is the same, as
+far as it was compared:
+
+=========================================  ====================================
+Compared with R22                          Result
+=========================================  ====================================
+``6_final.def``, ``6_final.v``             same md5
+``6_final.spef``                           same but for the ``*DATE`` line
+Every stage log from ``5_1_grt`` on        same but for run times and memory
+Global route guides of every net           same (odb, net by net)
+Timing models, abstract, port SDCs         same as the committed ``handoff/``
+=========================================  ====================================
+
+Which table of the database holds the differing count was not found, so the
+cause is open, and R23 does not meet the rule that the base rebuilds release
+1.0's database byte for byte. R22 had only ``make test`` beside it, for 25
+minutes, and R23 had runs of the ECO beside it for most of its time, which
+is the one difference in how the two were run that is known.
+
 Not checked
 -----------
 

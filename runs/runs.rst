@@ -293,6 +293,16 @@ clocks before the clock tree. Cells exclude taps, fill and decap.
      - 0
      - 49,949
      - 6,967.6
+   * - R23
+     - cd206c9, ``make flow views`` from an empty folder
+     - GDS and views, same DEF, netlist and views as R22, other odb md5
+     - +18.8
+     - 0
+     - +7.9 (FF, flow's report)
+     - 0
+     - 0
+     - 49,498
+     - 6,921
 
 Figures of R2 to R8 are on extracted routes unless marked. R3 reused R2's
 stages through scan stitching, R4 reused R3's through the balancing step, and
@@ -318,7 +328,9 @@ The records:
   routed block.
 * ``release_runs.rst``: R19 and R20, the release builds that did not
   rebuild R18, the mirroring step that made them differ, and R21, the
-  release 1.0 build, which rebuilt R18 byte for byte, and R22, which did the
-  same on a second machine.
+  release 1.0 build, which rebuilt R18 byte for byte, R22, which did the
+  same on a second machine, and R23, the base of release 1.1, whose database
+  differs from release 1.0's in bytes but not in design.
 * ``clips_eco.rst``: E0 and E1, the CLIPS ECO of release 1.1 on R22's
-  database, the cause of RSZ-0074, and the ECO's own route step.
+  database, the cause of RSZ-0074, the ECO's own route step, E1's sign-off
+  and the changes of E2.

@@ -18,14 +18,13 @@ synth = "$clips/1_synth.v"
 odb = "$clips/clips_6_final.odb"
 gds = "$clips/final/6_final.gds"
 
-# Nothing of release 1.0 moves. The ECO removes the gates of the old cones and takes out the fill
-# before it places the new cells, and fills the sites again after the repair.
+# Nothing of release 1.0 moves. The ECO removes the gates of the old cones, which are listed. The
+# frozen check leaves fill out, so the fill that the ECO takes out and places again is not listed.
 [frozen]
 start = "$flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# The names after FILLER* are written by eco/frozen_except.py from build/clips/reports/clips_removed.txt
+# The names are written by eco/frozen_except.py from build/clips/reports/clips_removed.txt
 except = [
-  "FILLER*",
   "_49857_",
   "_49858_",
   "_49859_",

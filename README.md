@@ -31,8 +31,7 @@ valid output samples that the output stage saturated, read and clear, which
 firmware reads to see whether the residue estimate runs away (specification,
 section Saturation count, and the interface). It is made as a functional ECO
 on the routed database of release 1.0, so `rtl/`, the flow and its settings
-are unchanged and `make` still rebuilds release 1.0's database byte for
-byte. The RTL, testbench and model changes are patches in `eco/`, which make
+are unchanged and `make` still builds release 1.0's design. The RTL, testbench and model changes are patches in `eco/`, which make
 applies to a copy in `build/clips/src/`, and `make clips` runs the ECO stage
 on `build/flow/6_final.odb` (`flow/README.md`, section CLIPS ECO). Its
 sign-off configuration is `signoff/ilvaite_hrc_clips.toml`, with a frozen
@@ -40,37 +39,47 @@ table (ports, pins, pin order, outline, placement) and its own goals
 (cells added at most 1,526, twice the 763 cells of the changed registers'
 cones, cells moved 0, nets rerouted recorded).
 
-Release 1.1 is not built, signed off or tagged yet. What stands, from run E1
-on R22's database (`runs/clips_eco.rst`):
+Release 1.1 is not built, signed off or tagged yet. What stands
+(`runs/clips_eco.rst`, `runs/release_runs.rst`):
 
 * On the patched sources, sign-off's bench (12 runs), coverage, mutants and
   the planted take-edge fault pass, and the patched model's 78 tests pass.
-* The ECO's netlist step adds 805 cells, removes 358 gates of the old
-  cones, moves no start cell, and keeps the twelve chains within one flop
-  (eleven of 455, one of 456). Its detailed route is clean after the
-  retry in a fresh session that the ECO's route step makes on DRT-1231.
+  The `clips` run also checks a `CLIPS` read cut off by a configuration
+  reset after its take edge, and a `CLIPS` read queued behind a write.
+* Run E1 on R22's database reached GDS with a clean route (49,949 cells,
+  setup +17.6 ps at SS). Sign-off on E1 failed on four counts: the new
+  flop `regs.read_kind[1]` was clocked from `clk_core` instead of `clk_cfg`
+  (equiv, rtl), one crossing of the base missed hold at FF by 0.44 ps after
+  the router took up its launch net (slack), one scan link of 223 um had
+  0.378 ns of slew against 0.32 (electrical), and the frozen table listed
+  the fill, which the check leaves out (frozen). Size, structure, crossings,
+  placement, grid, routing, power, IR drop, DRC, LVS and the SDC checks
+  passed on E1.
+* E1's path comparison (`make clips_paths`) failed: paths without a net of
+  the ECO lost up to 17.7 ps, because the detailed router took up 301 nets
+  that the ECO had not changed and new wires couple to old ones. The worst
+  20 setup endpoints at SS moved by +1.5 to -2.8 ps. Holding the base's
+  wires during the ECO's route is not written yet.
+* Run E2 takes each new flop's clock domain from the patched synthesis,
+  stitches the new flops of a chain in one run with buffers at most 60 um
+  apart, and lets the repair buffer base endpoints that the ECO takes under
+  4 ps of hold. Its netlist before routing passed equiv and rtl. It was
+  being routed when this README was written.
 * The cause of the base flow's RSZ-0074 is found: after
   `global_route -start_incremental` on a routed database the router holds
   no routes until `grt::have_routes` loads the guides. The ECO's steps make
   that call, and the base flow keeps its recorded fallback.
-* E1's final database (picture below) has 49,949 cells (6,967.6 um2), no
-  router violation and no antenna violation. The flow's own report on its
-  extraction, with the flow's constraints, gives setup +17.6 ps at SS
-  (release 1.0: +18.8 ps), hold -0.4 ps at FF (release 1.0: +7.9 ps), SLVT
-  4.45% and hold buffers 1.70%. The repair's estimate before that route had
-  left -14.0 ps on `basis.input_i[11]`, behind the core reset's buffer tree.
-  The ECO's views, its path comparison and its sign-off run had not run
-  when this README was written, so no sign-off figure of 1.1 exists. Three
-  items stand in `signoff/pending` (slack, the views under
-  `handoff/clips`, the recorded figures).
+* R23, the base's rebuild for release 1.1 from an empty folder, wrote the
+  same DEF, netlist, SPEF and views as release 1.0, but its `6_final.odb`
+  differs from release 1.0's in one count of the written database (md5
+  2e603583 against 2caa4aee). The cause is open.
+* Not tested: `TAPS` other than 2 with the ECO.
+* The release run, `make signoff` from a clean checkout and an empty build
+  folder followed by `--release` on both configurations, has not run.
+
+Open items stand in `signoff/pending`.
 
 ![Routed design with the CLIPS ECO (run E1)](doc/images/ilvaite_hrc_clips.png)
-* Not tested: a `CLIPS` read cut off by a configuration reset after its
-  take edge (the specification says its count is lost), a `CLIPS` read
-  queued behind another access, and `TAPS` other than 2.
-* The release run, `make signoff` from a clean checkout and an
-  empty build folder followed by `--release` on both configurations, comes
-  next.
 
 ## Targets and results
 
