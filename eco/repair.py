@@ -89,6 +89,21 @@ flow.tcl("repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hol
 for item in protected_cells + protected_nets:
     item.setDoNotTouch(False)
 
+# Put a buffer ahead of each endpoint that still misses hold at FF. On E2, hold repair stopped on a
+# released net of the base (RSZ-3009, no loads that it may move, since the loads were dont_touch) and
+# left align.delay[8] at -0.8 ps.
+leftover = flow.tcl("""
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -corner $fast_corner -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend pins [get_full_name [$path_end pin]]
+  }
+  join [lsort -unique $pins] "\n"
+""").split("\n")
+for index, pin in enumerate(pin for pin in leftover if pin):
+    flow.tcl(f"insert_buffer -buffer_cell [lindex $min_buffer 0] -load_pins [get_pins {{{pin}}}] "
+             f"-buffer_name clips_hold_{index} -net_name clips_hold_{index}_net")
+    say(f"{pin}: hold buffer clips_hold_{index}")
+
 # Legalize the new and resized cells alone, and route again what changed
 nets_before, cells_before = before
 changed_cells = {inst.getName() for inst in block.getInsts()

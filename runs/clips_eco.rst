@@ -193,6 +193,37 @@ The project's own new scripts were each seen to fail on a bad input:
 ``eco/paths_compare.py`` on a report in which one path without an ECO net
 lost 5.0 ps (exit 1, against exit 0 on equal reports).
 
+Two more bench checks
+---------------------
+
+The ``clips`` run gained two directed checks, written from the
+specification: a ``CLIPS`` read cut off by a configuration reset after its
+take edge (once right after the edge, once while its response waits with
+``axi_rready`` low), and a ``CLIPS`` read presented in the cycle after a
+write is accepted (a tap store save, and a write of the stored window). A
+queued read has no fixed take edge, so the check finds the edge whose count
+the value equals, and requires it to be later than the take edge of an
+unqueued read and earlier than the response. On the patched RTL the take
+came 4 core edges after the unqueued one in both cases. With the new bench,
+``signoff --only lock,design,bench,coverage,mutants`` passed (bench 18 of
+18, the same two control survivors) and ``--only faults`` passed.
+
+Each new check was seen to fail on an RTL copy with a planted error:
+
+==================================================  =====================================
+RTL copy                                            Failing line
+==================================================  =====================================
+A configuration reset within 8 edges of a take      ``first read after the cut-off read:
+gives the taken count back                          CLIPS reads 24 (0x00000018), expected 0``
+The count is taken 7 edges after the read's         ``read behind a tap store save: CLIPS
+handshake, queued or not                            reads 0 (0x00000000), the count at no
+                                                    edge from 72114 to the response at
+                                                    72143``
+==================================================  =====================================
+
+A take that is uniformly one edge late passes the queued check, since it
+still gives a valid later edge. The older steps of the run catch it.
+
 E1 against sign-off
 -------------------
 

@@ -133,8 +133,8 @@ the sources in `build/clips/src/`, and every ECO stage writes into `build/clips/
 | `clips_synth` | `1_synth.v` | `flow/synth.tcl` | the patched RTL through the base synthesis script and settings |
 | | `cones.json`, `reports/compare.txt` | `eco/compare.py` | registers whose inputs changed, and their fan-in cones |
 | | `clips_1_netlist.odb`, `clips_2_place.odb`, `clips_3_grt.odb` | `eco/netlist.py` | new cones and scan flops on `6_final.odb`, old cones removed, scan and clock, placement of the new cells, global route of the changed nets |
-| | `clips_4_route.odb` | `flow/detail_route.tcl` | detailed route of the nets without wires |
-| `clips_route` | `clips_5_repair_grt.odb`, `clips_5_repair.odb` | `eco/repair.py`, `flow/detail_route.tcl` | setup and hold repair of the ECO's own cells and nets on the extracted routes |
+| | `clips_4_route.odb` | `eco/route.tcl` | detailed route of the nets without wires, again in a fresh session after DRT-1231 |
+| `clips_route` | `clips_5_repair_grt.odb`, `clips_5_repair.odb` | `eco/repair.py`, `eco/route.tcl` | setup and hold repair of the ECO's own cells and nets on the extracted routes |
 | `clips` | `clips_6_final.odb`, `final/6_final.gds` | `eco/final.tcl` | fill, extraction, GDS and picture |
 | `clips_views`, `clips_handoff` | `final/views/` | `flow/views.tcl` | hand-off views, committed in `handoff/clips/` |
 | `clips_paths` | `reports/paths.txt` | `eco/paths.tcl`, `eco/paths_compare.py` | worst paths before and after, and the loss on paths without an ECO net |
@@ -150,14 +150,20 @@ from the patched netlist, with names that start with `clips_`, joins its leaves 
 (a port through its input buffers), and removes every gate of the old cones that then drives
 nothing.
 
-The new flops are scan flops. Each is stitched into the clk_core segment of a chain, ahead of the
-nearest clk_core flop of that chain, and the chains are chosen so that their lengths stay within one
-flop. Each new flop takes its clock from the nearest ungated clk_core leaf net. The fill is taken out,
-the new cells are legalized with every other cell locked, and the fill is put back by the final
-stage, which names fill cells by row and site.
+Each new flop belongs to the clock domain of the base registers that share its clock net in the
+patched synthesis, and takes its clock from the nearest ungated leaf net of that domain, with at most
+two new flops on a leaf. The new flops are scan flops. The new flops of one chain are stitched in one
+run, ahead of the nearest flop of their domain in that chain, and the chains are chosen so that their
+lengths stay within one flop. A run more than 20 um from its insertion point is reached through
+`BUFx4` scan buffers at most 60 um apart, so that the long wire loads no functional net. The fill is
+taken out, the new cells are legalized with every other cell locked, and the fill is put back by the
+final stage, which names fill cells by row and site.
 
 `eco/repair.py` marks every cell of the base and every net whose pins the ECO left alone as
-`dont_touch`, so the repair can size only the ECO's cells and buffer only its nets. After
+`dont_touch`, so the repair can size only the ECO's cells and buffer only its nets. The one exception
+is a base endpoint with less than 4 ps of hold slack at FF, which the base never had, so the ECO's
+routes took that margin. Its net is freed for hold repair and listed in
+`reports/clips_5_repair_grt_hold_released.txt`. After
 `global_route -start_incremental` on a routed database, the router holds no route for an old net
 until it is asked for one, and a repair that rebuffers such a net stops with RSZ-0074 or skips it
 with RSZ-0075. The ECO's repair and netlist stages load the guides into the router first
