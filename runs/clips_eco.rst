@@ -213,12 +213,12 @@ Each new check was seen to fail on an RTL copy with a planted error:
 ==================================================  =====================================
 RTL copy                                            Failing line
 ==================================================  =====================================
-A configuration reset within 8 edges of a take      ``first read after the cut-off read:
-gives the taken count back                          CLIPS reads 24 (0x00000018), expected 0``
-The count is taken 7 edges after the read's         ``read behind a tap store save: CLIPS
+A configuration reset within 8 edges of a take      first read after the cut-off read:
+gives the taken count back                          CLIPS reads 24 (0x00000018), expected 0
+The count is taken 7 edges after the read's         read behind a tap store save: CLIPS
 handshake, queued or not                            reads 0 (0x00000000), the count at no
                                                     edge from 72114 to the response at
-                                                    72143``
+                                                    72143
 ==================================================  =====================================
 
 A take that is uniformly one edge late passes the queued check, since it
@@ -309,6 +309,94 @@ E2 keeps E1's cones and placement rules and changes four things:
 * ``FILLER*`` is no longer listed under ``[frozen] except``, since the
   frozen check leaves fill out.
 
-The router's rerouting of untouched nets is not changed in E2. Holding them
-needs their wires as special wires in a scratch session, with the ECO's nets
-routed there and spliced back, and that step is not written yet.
+The netlist step put ``regs.read_kind[1]`` on a ``clk_cfg`` leaf and into a
+``clk_cfg`` stretch of chain 1, and added 835 cells, 54 of them scan
+buffers. Before routing, ``signoff --only equiv,rtl`` on ``clips_3_grt.odb``
+passed both (6 of 6 and 7 of 7 items). The first detailed route stopped
+with DRT-1231 on ``basis.nco5.cosine_two[2]/D`` and was clean in the second
+attempt (4,038 violations after the first iteration, none after the last).
+
+The repair released six base nets for hold repair. Hold repair then stopped
+on one of them::
+
+    [INFO RSZ-0046] Found 51 endpoints with hold violations.
+    [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'align.align_delay\[8\]$_SDFFE_PP0P_/QN'.
+    clips_5_repair_grt: setup WNS at SS (ps)                         9.1
+    clips_5_repair_grt: hold WNS at FF (ps)                          -0.8
+
+The net was free, but its loads were cells of the base, still
+``dont_touch``, so the repair had no load that it could move behind a
+buffer. The repair now ends by putting a ``BUFx2`` ahead of each endpoint
+that still misses hold at FF, after the base's cells are free again. On the
+same first route its estimate then read +2.1 ps of hold at FF and +9.1 ps of
+setup. E2 was stopped there, and run E3 repeats its repair and the rest
+from E2's first route.
+
+E3
+--
+
+E3 is E2's netlist and first route with the repair of commit 411e31c and
+the rest of the stage. The repair released the same six nets, stopped hold
+repair with RSZ-3009 as in E2, and then put one buffer ahead of
+``align.delay[8]/D``. The route of the repair's 215 nets was clean in its
+first attempt, in 20 minutes. From the start of the repair to the GDS, E3
+took 34 minutes on 8 threads.
+
+``signoff run signoff/ilvaite_hrc_clips.toml`` ran on E3 in two parts,
+``--only slack,clocks,electrical,parasitics,corners`` and ``--only``
+``equiv,rtl,frozen,goals,structure,placement,routing,size,crossings``. Slack
+and electrical met every item, so their pending rows (E1's misses) were
+removed. Frozen, equiv, routing, placement, structure, crossings and size
+passed. The sign-off figures against release 1.0 (R22):
+
+=======================================  ==============  ==============
+Item                                     Release 1.0     E3
+=======================================  ==============  ==============
+Standard cells                           49,498          49,981
+Cell area (um2)                          6,921.0         6,970.7
+Setup at SS, func (ps)                   +18.8           +15.3
+Hold at FF, func (ps)                    +6.0            +1.9
+Hold at FF, shift (ps)                   +6.0 or more    +2.8
+Hold at TT, func (ps)                    +12.3           +12.4
+Slew, capacitance                        met             met
+SLVT share, hold buffer share            4.44%, 1.71%    4.53%, 1.70%
+clk_core insertion at SS (ps)            276.9 to 314.3  279.8 to 317.5
+DRC markers, antenna violations          0, 0            0, 0
+=======================================  ==============  ==============
+
+The cells, area, SLVT, hold buffer and insertion rows come from the flow's
+final report. The path comparison failed as on E1::
+
+    endpoints of the base that lost slack: 14577, 3186 through a net of the ECO, 11391 through none
+    FAIL paths: the largest loss on a path without an ECO net is 17.2 ps (tolerance 0.5 ps)
+
+The LMS accumulate, the block's worst path, went from +18.8 to +15.3 ps
+(``lms.accumulator[53]``), and the worst hold at FF from +6.0 to +1.9 ps
+(``align.delay[6]``, a ``clk_cfg`` to ``clk_core`` crossing). E3's views,
+the full sign-off run with the bench, the project's own checks on its
+database and the release build have not run.
+
+Holding the base's wires
+------------------------
+
+Two trials routed E2's ``clips_3_grt.odb`` in a scratch session read from
+LEF and DEF, with the base's routed nets turned into special wiring, so that
+the router could not take them up. The new wires were then to be copied
+into the database shape by shape. Neither trial became part of the flow:
+
+=========================================  ======================================
+Trial, 4 threads                           Violations after each iteration
+=========================================  ======================================
+Every routed net held (48,664), 1,362      7,448, 3,371, 2,883, 2,011, 1,721,
+nets to route                              1,555, then stopped
+Nets with wires within 1 um of a pin to    4,143, 669, 613, 367, 273, 255, 219,
+route left free (12,033), 36,631 held      201, 195, 191, 186, 177, then 174 five
+                                           times, 575, 350, then stopped after
+                                           70 min
+=========================================  ======================================
+
+With every net held, the router could not reach many of the new cells'
+pins. The ordinary route of the same nets ended clean after a few
+iterations, so the ECO still uses it, and the losses on untouched paths
+stand open.

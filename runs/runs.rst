@@ -303,6 +303,26 @@ clocks before the clock tree. Cells exclude taps, fill and decap.
      - 0
      - 49,498
      - 6,921
+   * - E2
+     - fcac1f6
+     - CLIPS ECO on R22, first route and repair estimate, stopped
+     - +9.1 (estimate)
+     - 0
+     - -0.8 (FF, estimate)
+     - 0
+     - 0
+     - 49,980
+     - 6,970.6
+   * - E3
+     - 411e31c
+     - CLIPS ECO on R22, GDS, sign-off's timing and logic checks pass
+     - +15.3
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 0
+     - 49,981
+     - 6,970.7
 
 Figures of R2 to R8 are on extracted routes unless marked. R3 reused R2's
 stages through scan stitching, R4 reused R3's through the balancing step, and
@@ -331,6 +351,6 @@ The records:
   release 1.0 build, which rebuilt R18 byte for byte, R22, which did the
   same on a second machine, and R23, the base of release 1.1, whose database
   differs from release 1.0's in bytes but not in design.
-* ``clips_eco.rst``: E0 and E1, the CLIPS ECO of release 1.1 on R22's
-  database, the cause of RSZ-0074, the ECO's own route step, E1's sign-off
-  and the changes of E2.
+* ``clips_eco.rst``: E0 to E3, the CLIPS ECO of release 1.1 on R22's
+  database, the cause of RSZ-0074, the ECO's own route step, E1's sign-off,
+  the fixes of E2 and E3, and two trials that held the base's wires.

@@ -46,25 +46,27 @@ Release 1.1 is not built, signed off or tagged yet. What stands
   the planted take-edge fault pass, and the patched model's 78 tests pass.
   The `clips` run also checks a `CLIPS` read cut off by a configuration
   reset after its take edge, and a `CLIPS` read queued behind a write.
-* Run E1 on R22's database reached GDS with a clean route (49,949 cells,
-  setup +17.6 ps at SS). Sign-off on E1 failed on four counts: the new
-  flop `regs.read_kind[1]` was clocked from `clk_core` instead of `clk_cfg`
-  (equiv, rtl), one crossing of the base missed hold at FF by 0.44 ps after
-  the router took up its launch net (slack), one scan link of 223 um had
-  0.378 ns of slew against 0.32 (electrical), and the frozen table listed
-  the fill, which the check leaves out (frozen). Size, structure, crossings,
-  placement, grid, routing, power, IR drop, DRC, LVS and the SDC checks
-  passed on E1.
-* E1's path comparison (`make clips_paths`) failed: paths without a net of
-  the ECO lost up to 17.7 ps, because the detailed router took up 301 nets
-  that the ECO had not changed and new wires couple to old ones. The worst
-  20 setup endpoints at SS moved by +1.5 to -2.8 ps. Holding the base's
-  wires during the ECO's route is not written yet.
-* Run E2 takes each new flop's clock domain from the patched synthesis,
-  stitches the new flops of a chain in one run with buffers at most 60 um
-  apart, and lets the repair buffer base endpoints that the ECO takes under
-  4 ps of hold. Its netlist before routing passed equiv and rtl. It was
-  being routed when this README was written.
+* Run E1 on R22's database reached GDS with a clean route, but sign-off
+  found four faults: the new flop `regs.read_kind[1]` was clocked from
+  `clk_core` instead of `clk_cfg` (equiv, rtl), a crossing of the base
+  missed hold at FF by 0.44 ps after the router took up its launch net, a
+  223 um scan link had 0.378 ns of slew against 0.32, and the frozen table
+  listed the fill, which the check leaves out.
+* Run E3 on the same base fixes all four. The netlist step takes each new
+  flop's clock domain from the patched synthesis, stitches the new flops of
+  a chain in one run with scan buffers at most 60 um apart, and the repair
+  buffers base endpoints that the ECO takes under its hold margin. On E3,
+  sign-off's slack, clocks, electrical, parasitics, corners, equiv, rtl,
+  frozen, routing, placement, structure, crossings and size checks pass:
+  setup +15.3 ps at SS (release 1.0: +18.8), hold +1.9 ps at FF (release
+  1.0: +6.0), TT hold +12.4 ps, 49,981 cells (6,970.7 um2), no DRC marker.
+  Its views, the full sign-off run and the project's own checks on it have
+  not run.
+* The path comparison (`make clips_paths`) fails on E3: paths without a net
+  of the ECO lost up to 17.2 ps, among them the LMS accumulate (3.5 ps),
+  because the detailed router takes up nets that the ECO did not change and
+  new wires couple to old ones. Two trials that held the base's wires as
+  special wiring did not route clean.
 * The cause of the base flow's RSZ-0074 is found: after
   `global_route -start_incremental` on a routed database the router holds
   no routes until `grt::have_routes` loads the guides. The ECO's steps make
@@ -79,7 +81,7 @@ Release 1.1 is not built, signed off or tagged yet. What stands
 
 Open items stand in `signoff/pending`.
 
-![Routed design with the CLIPS ECO (run E1)](doc/images/ilvaite_hrc_clips.png)
+![Routed design with the CLIPS ECO (run E3)](doc/images/ilvaite_hrc_clips.png)
 
 ## Targets and results
 
