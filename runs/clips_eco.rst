@@ -373,9 +373,21 @@ final report. The path comparison failed as on E1::
 
 The LMS accumulate, the block's worst path, went from +18.8 to +15.3 ps
 (``lms.accumulator[53]``), and the worst hold at FF from +6.0 to +1.9 ps
-(``align.delay[6]``, a ``clk_cfg`` to ``clk_core`` crossing). E3's views,
-the full sign-off run with the bench, the project's own checks on its
-database and the release build have not run.
+(``align.delay[6]``, a ``clk_cfg`` to ``clk_core`` crossing).
+
+A third run, ``--only`` the function, layout, deck and constraint checks,
+passed lock, design, bench (18 of 18), coverage, mutants (the same two
+control survivors), gatesim (24 of 24), grid, macros, power (68.91 mW), IR
+drop, DRC, LVS, SDC, constrained and exceptions. Its goals item could not
+judge the layout figures, which the second run had judged (841 cells
+added, none moved, 2,091 nets rerouted), and its fault run could not patch
+``build/clips/src``, which was a link to E3's folder and is left out of the
+check's copy of the project. The fault was caught with the same bench
+earlier, in a run on a plain folder. E3's views were built with ``make
+clips_views`` (the abstract and both port SDCs equal release 1.0's) and
+committed in ``handoff/clips``, and ``--only rebuilt`` then passed. No
+single run covers every check, so E3 is not signed off, and the release
+build has not run.
 
 Holding the base's wires
 ------------------------

@@ -60,8 +60,12 @@ Release 1.1 is not built, signed off or tagged yet. What stands
   frozen, routing, placement, structure, crossings and size checks pass:
   setup +15.3 ps at SS (release 1.0: +18.8), hold +1.9 ps at FF (release
   1.0: +6.0), TT hold +12.4 ps, 49,981 cells (6,970.7 um2), no DRC marker.
-  Its views, the full sign-off run and the project's own checks on it have
-  not run.
+  Further sign-off runs on E3 passed bench, coverage, mutants, gatesim,
+  DRC, LVS, power, IR drop, grid, macros, SDC, constrained and exceptions,
+  and the rebuilt check against E3's views, which are committed in
+  `handoff/clips` (same abstract and port SDCs as release 1.0). The planted
+  take-edge fault was caught with the current bench in a run on a plain
+  ECO folder. No single sign-off run covers E3 yet, so E3 is not signed off.
 * The path comparison (`make clips_paths`) fails on E3: paths without a net
   of the ECO lost up to 17.2 ps, among them the LMS accumulate (3.5 ps),
   because the detailed router takes up nets that the ECO did not change and
