@@ -510,10 +510,13 @@ Hand-off views             ``handoff``                     ``handoff/clips``
 
 A 455-flop chain delivers its data inverted at ``scan_out`` and the
 456-flop chain as shifted. Each chain keeps its lockup latches and its
-domain changes, and the new flops sit in the ``clk_core`` part of each
-chain.
+domain changes. The new flops sit in the part of a chain that belongs to
+their own clock: ``regs.read_kind[1]`` in the ``clk_cfg`` part of chain 1,
+and the count and its saturation flag in the ``clk_core`` parts.
 
 Chain 4 holds 456 flops and every other chain 455, from the ECO's netlist
-report on R22's database. The insertion delays of release 1.1 and its timing
-models are given with its release build, which has not been run yet. Until
-then the views in ``handoff`` are those of release 1.0.
+report of run E3. The views in ``handoff/clips`` come from E3 and keep the
+abstract and port constraints of release 1.0. Their clock insertion at SS
+is 267.9 to 321.5 ps for ``clk_core``, and ``handoff/clips`` lists every
+mode and corner. E3 is not
+the release build, so these views can still change with it.
