@@ -65,7 +65,10 @@ Release 1.1 is not built, signed off or tagged yet. What stands
   and the rebuilt check against E3's views, which are committed in
   `handoff/clips` (same abstract and port SDCs as release 1.0). The planted
   take-edge fault was caught with the current bench in a run on a plain
-  ECO folder. No single sign-off run covers E3 yet, so E3 is not signed off.
+  ECO folder. `make clips_checks` passed all seven own checks on E3, among
+  them the scan shift through the twelve chains at their new lengths and
+  the clock tree (insertion at most 346.3 ps, skew 45.6 ps). No single
+  sign-off run covers E3 yet, so E3 is not signed off.
 * The path comparison (`make clips_paths`) fails on E3: paths without a net
   of the ECO lost up to 17.2 ps, among them the LMS accumulate (3.5 ps),
   because the detailed router takes up nets that the ECO did not change and
