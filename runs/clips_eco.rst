@@ -425,3 +425,40 @@ With every net held, the router could not reach many of the new cells'
 pins. The ordinary route of the same nets ended clean after a few
 iterations, so the ECO still uses it, and the losses on untouched paths
 stand open.
+
+Where the untouched paths lose
+------------------------------
+
+E3's path reports were read again, with the nets whose wires differ from
+the base's counted apart. A script compared every net's wire in the base's
+and E3's final databases (length and shape count): 874 nets differ, and 330
+of them had no pin changed by the ECO, so the detailed router took them up
+while it routed the ECO's nets. Of the 4,075 endpoint checks that lost more
+than 0.5 ps without a net of the ECO on the path, 1,259 run through one of
+those 330 nets (worst 14.9 ps) and 2,816 through none (worst 17.2 ps):
+
+=============================  ==========  ==========
+Check, mode                    Endpoints   Worst (ps)
+=============================  ==========  ==========
+Setup at SS, func              1,690       17.2
+Setup at SS, shift             1,795       17.2
+Hold at FF, func               296         5.2
+Hold at FF, shift              294         5.4
+=============================  ==========  ==========
+
+The worst of them shows the cause. On ``align.obs_reset_seen`` to
+``obs_fifo.read_gray[4]`` no net changed pins or wires, but the load of
+``place6231`` (``net6231``, 154.6 um, mostly a run on M6 along the bottom
+edge of the core) went from 25.05 to 29.09 fF, and its load ``_43348_``
+became 13.8 ps slower::
+
+    base  1   25.0455   74.5368   41.8220  654.5391 ^ place6231/Y (BUFx6f_ASAP7_75t_R)
+          5    4.3430   75.2039  103.9930  758.5320 v _43348_/Y (OAI21x1_ASAP7_75t_R)
+    E3    1   29.0931   85.7017   41.9092  658.6862 ^ place6231/Y (BUFx6f_ASAP7_75t_R)
+          5    4.3469   81.3046  117.7854  776.4717 v _43348_/Y (OAI21x1_ASAP7_75t_R)
+
+The wire is the same shape for shape, so the 4 fF is coupling to wires of
+the ECO beside it. The LMS accumulate, which lost 3.5 ps, has no changed or
+rerouted net on its path either. Holding the base's wires therefore cannot
+meet the tolerance alone, even had it routed clean, since new wires beside
+old ones slow the old ones.

@@ -221,11 +221,29 @@ Global route guides of every net           same (odb, net by net)
 Timing models, abstract, port SDCs         same as the committed ``handoff/``
 =========================================  ====================================
 
-Which table of the database holds the differing count was not found, so the
-cause is open, and R23 does not meet the rule that the base rebuilds release
-1.0's database byte for byte. R22 had only ``make test`` beside it, for 25
-minutes, and R23 had runs of the ECO beside it for most of its time, which
-is the one difference in how the two were run that is known.
+The differing bytes were then traced in the databases themselves. With the
+congestion map, guides, wires, special wires, properties, instances, nets,
+blockages and rows taken out of both ``5_1_grt.odb`` by script, the two files
+still differed by 8 bytes. Every remaining difference is a list of 4-byte
+instance terminal ids that the database keeps for each access point of the
+pin access: two such lists are one entry longer in R23. The extra entries are
+``hold9255/A`` and ``hold9255/Y``, a hold buffer that the global route
+stage's repair adds, and each was already in its list once. R22's lists hold
+``hold9230/A`` twice as well. In ``6_final.odb`` the same two lists (1,325
+entries against 1,326) are the only difference between R22 and R23, and the
+rest of the 134.7 MB file is equal byte for byte once those 8 bytes are
+skipped. The preferred access point of every terminal is the same in both.
+
+The lists are the router's own bookkeeping of which terminals use an access
+point, and they do not reach DEF, the netlist, SPEF or any report, which is
+why the design is the same. How often a terminal of a newly inserted cell is
+entered again depends on the order in which OpenROAD updates pin access
+after the repair and legalization, and that order varied between R22 and
+R23 at the same thread count. R22 had only ``make test`` beside it, for 25
+minutes, and R23 had runs of the ECO beside it for most of its time. Whether
+load alone decides it was not tested. The base scripts are frozen, so the
+flow keeps this step as it is, and R23 does not meet the rule that the base
+rebuilds release 1.0's database byte for byte.
 
 Not checked
 -----------
