@@ -6,7 +6,7 @@ set_thread_count $threads
 
 # Load the repaired ECO at both corners
 read_corner_libraries $repair_flavours
-read_db $flow_dir/clips_5_repair.odb
+read_db $flow_dir/clips_5_recover.odb
 set ::clock_tree_built 1
 read_constraints constraints/ilvaite_hrc_flow.sdc
 

@@ -77,8 +77,13 @@ $(CLIPS_DIR)/clips_5_repair.odb: eco/route.tcl $(SETTINGS) $(CLIPS_DIR)/clips_5_
 	rm -f $(CLIPS_REPORTS)/clips_5_repair_retry.txt
 	export INPUT=clips_5_repair_grt OUTPUT=clips_5_repair; $(CLIPS_ROUTE)
 
+# Setup recovery of the base's paths by threshold swaps on the extracted routes
+$(CLIPS_DIR)/clips_5_recover.odb: eco/recover.tcl flow/common.tcl $(SETTINGS) constraints/ilvaite_hrc_func.sdc $(CLIPS_DIR)/clips_5_repair.spef $(CLIPS_REPORTS)/paths_base_func.txt | $(CLIPS_LIBS)
+	$(CLIPS_ENV) INPUT=clips_5_repair OUTPUT=clips_5_recover BASE_PATHS=$(CLIPS_REPORTS)/paths_base_func.txt \
+	  $(OPENROAD) -log $(CLIPS_LOGS)/clips_5_recover.log eco/recover.tcl
+
 # Fill, final database and extraction
-$(CLIPS_DIR)/clips_6_final.odb: eco/final.tcl flow/common.tcl $(SETTINGS) $(FLOW_SDC) $(CLIPS_DIR)/clips_5_repair.odb | $(CLIPS_LIBS)
+$(CLIPS_DIR)/clips_6_final.odb: eco/final.tcl flow/common.tcl $(SETTINGS) $(FLOW_SDC) $(CLIPS_DIR)/clips_5_recover.odb | $(CLIPS_LIBS)
 	$(CLIPS_ENV) $(OPENROAD) -log $(CLIPS_LOGS)/clips_6_final.log eco/final.tcl
 
 # The final folder holds the ECO's final database under the base's names, so that the base's rules
@@ -95,7 +100,7 @@ CLIPS_FINAL_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(CLIPS_FINAL) -o $(CLI
 clips: $(CLIPS_FINAL_FILES)
 	$(CLIPS_FINAL_MAKE) $(CLIPS_FINAL)/6_final.gds $(CLIPS_FINAL)/reports/6_final.png
 
-clips_route: $(CLIPS_DIR)/clips_5_repair.odb
+clips_route: $(CLIPS_DIR)/clips_5_recover.odb
 
 clips_views: clips
 	$(CLIPS_FINAL_MAKE) -o $(CLIPS_FINAL)/6_final.gds views
@@ -116,10 +121,9 @@ $(CLIPS_REPORTS)/paths_clips_%.txt: eco/paths.tcl $(CLIPS_DIR)/clips_6_final.odb
 	$(CLIPS_ENV) MODE=$* DATABASE=$(CLIPS_DIR)/clips_6_final.odb SPEF=$(CLIPS_DIR)/clips_6_final.spef REPORT=$@ \
 	  $(OPENROAD) -log $(CLIPS_LOGS)/paths_clips_$*.log eco/paths.tcl
 
-$(CLIPS_REPORTS)/paths.txt: eco/paths_compare.py $(CLIPS_PATHS) $(CLIPS_DIR)/clips_6_final.odb
-	python3 eco/paths_compare.py --reports $(CLIPS_REPORTS) --output $@
-
-clips_paths: $(CLIPS_REPORTS)/paths.txt
+# Compare them in a phony target, so that make keeps the report of a failing comparison
+clips_paths: $(CLIPS_PATHS) $(CLIPS_DIR)/clips_6_final.odb
+	python3 eco/paths_compare.py --reports $(CLIPS_REPORTS) --output $(CLIPS_REPORTS)/paths.txt
 
 # The project's own checks on the ECO's database and patched sources
 clips_checks:

@@ -462,3 +462,36 @@ the ECO beside it. The LMS accumulate, which lost 3.5 ps, has no changed or
 rerouted net on its path either. Holding the base's wires therefore cannot
 meet the tolerance alone, even had it routed clean, since new wires beside
 old ones slow the old ones.
+
+Threshold swaps on untouched paths
+----------------------------------
+
+Two trials swapped cells of the base on E3's final database and extraction
+to their faster threshold twins, endpoint by endpoint, the largest loss
+first, keeping the swap that gained most on each round. The twins share
+footprint and pins, so wires and parasitics stand. The path reports were
+then written again on the swapped database with E3's SPEF:
+
+=========================  ==========  =================  =================  ===========  ========
+Run                        Swaps       Setup at SS, func  Hold at FF, func   Setup WNS    LMS
+                                       endpoints, worst   endpoints, worst   at SS        acc. 53
+=========================  ==========  =================  =================  ===========  ========
+E3                         none        1,690, 17.2 ps     296, 5.2 ps        +15.3 ps     +15.3 ps
+Setup alone                461         259, 8.2 ps        642, 11.3 ps       +20.8 ps     +28.6 ps
+Setup, hold kept           347         688, 10.8 ps       288, 5.2 ps        +20.8 ps     +28.6 ps
+=========================  ==========  =================  =================  ===========  ========
+
+The endpoint columns count base endpoints that lost more than 0.5 ps
+without a net of the ECO on the path, as ``make clips_paths`` does. Swapping
+for setup alone moved the losses to hold, because a faster cell also speeds
+up the short paths through it. With each swap kept only where no hold
+endpoint behind the cell lost more than 0.4 ps against the base, hold stays
+as on E3, and the block's worst setup path ends 2.0 ps better than release
+1.0's. What setup loss remains is mostly on scan inputs, where a base flop
+drives the next flop's ``SI`` directly and nothing can be swapped (381 of
+the 808 endpoints that the second trial left under its 0.4 ps target), on
+macro inputs and output ports (130), and on paths where every swap would cost a hold
+endpoint. A pass that swapped hold paths to slower twins
+under the same rule for setup found 2 swaps for 390 endpoints and was left
+out. The second trial became ``eco/recover.tcl``, a stage between the
+repair's route and the final stage.

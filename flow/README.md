@@ -135,6 +135,7 @@ the sources in `build/clips/src/`, and every ECO stage writes into `build/clips/
 | | `clips_1_netlist.odb`, `clips_2_place.odb`, `clips_3_grt.odb` | `eco/netlist.py` | new cones and scan flops on `6_final.odb`, old cones removed, scan and clock, placement of the new cells, global route of the changed nets |
 | | `clips_4_route.odb` | `eco/route.tcl` | detailed route of the nets without wires, again in a fresh session after DRT-1231 |
 | `clips_route` | `clips_5_repair_grt.odb`, `clips_5_repair.odb` | `eco/repair.py`, `eco/route.tcl` | setup and hold repair of the ECO's own cells and nets on the extracted routes |
+| | `clips_5_recover.odb` | `eco/recover.tcl` | threshold swaps that give base endpoints their setup slack back where the ECO took it without a net of its own on the path |
 | `clips` | `clips_6_final.odb`, `final/6_final.gds` | `eco/final.tcl` | fill, extraction, GDS and picture |
 | `clips_views`, `clips_handoff` | `final/views/` | `flow/views.tcl` | hand-off views, committed in `handoff/clips/` |
 | `clips_paths` | `reports/paths.txt` | `eco/paths.tcl`, `eco/paths_compare.py` | worst paths before and after, and the loss on paths without an ECO net |
@@ -169,3 +170,12 @@ until it is asked for one, and a repair that rebuffers such a net stops with RSZ
 with RSZ-0075. The ECO's repair and netlist stages load the guides into the router first
 (`grt::have_routes`), so the ECO's repairs run to their end. The base flow keeps its recorded
 fallback.
+
+New wires of the ECO run beside unchanged ones, and the coupling slows nets that the ECO did not
+touch. `eco/recover.tcl` therefore compares every endpoint's setup slack at SS on the extracted routes
+with the base's, and where an endpoint lost more than 0.4 ps without a net of the ECO on its path, it
+swaps combinational cells of the base on that path to their faster threshold twin (RVT to LVT, LVT to
+SLVT), which keeps footprint, pins and routes. A swap is kept only if no hold endpoint behind the
+cell falls below its base slack at FF by more than the same 0.4 ps. The swapped cells are listed in
+`reports/clips_5_recover_swapped.txt` and, with the removed gates, under `[frozen] except` by
+`eco/frozen_except.py`. The endpoints that stay short are listed in `reports/clips_5_recover_left.txt`.
