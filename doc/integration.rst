@@ -515,8 +515,8 @@ their own clock: ``regs.read_kind[1]`` in the ``clk_cfg`` part of chain 1,
 and the count and its saturation flag in the ``clk_core`` parts.
 
 Chain 4 holds 456 flops and every other chain 455, from the ECO's netlist
-report of run E3. The views in ``handoff/clips`` come from E3 and keep the
-abstract and port constraints of release 1.0. Their clock insertion at SS
-is 267.9 to 321.5 ps for ``clk_core``, and ``handoff/clips`` lists every
-mode and corner. E3 is not
-the release build, so these views can still change with it.
+report of runs E3 and E4. The views in ``handoff/clips`` come from E4 and
+keep the abstract and port constraints of release 1.0. Their clock
+insertion at SS is 267.9 to 321.5 ps for ``clk_core``, and
+``handoff/clips`` lists every mode and corner. E4 is not the release build,
+so these views can still change with it.

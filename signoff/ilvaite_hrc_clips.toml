@@ -18,15 +18,14 @@ synth = "$clips/1_synth.v"
 odb = "$clips/clips_6_final.odb"
 gds = "$clips/final/6_final.gds"
 
-# Nothing of release 1.0 moves. The ECO removes the gates of the old cones, and swaps cells of the
-# base on paths that its new wires slowed to their faster threshold twin, in place and with the same
-# pins; both are listed. The frozen check leaves fill out, so the fill that the ECO takes out and
-# places again is not listed.
+# Nothing of release 1.0 moves. The ECO removes the gates of the old cones, which are listed. The
+# threshold twins that the ECO swaps in keep place, size and pins, and the frozen check counts no
+# change there. The frozen check leaves fill out, so the fill that the ECO takes out and places again
+# is not listed.
 [frozen]
 start = "$flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# The names are written by eco/frozen_except.py from build/clips/reports/clips_removed.txt and
-# clips_5_recover_swapped.txt
+# The names are written by eco/frozen_except.py from build/clips/reports/clips_removed.txt
 except = [
   "_49857_",
   "_49858_",
@@ -386,351 +385,6 @@ except = [
   "place5878",
   "place6092",
   "place7088",
-  "place5763",
-  "_43346_",
-  "scan_in_buffer_7",
-  "_46507_",
-  "scan_in_buffer_4",
-  "_46523_",
-  "_46526_",
-  "_46533_",
-  "wire10411",
-  "_46685_",
-  "hold10432",
-  "scan_in_buffer_1",
-  "_46745_",
-  "hold9645",
-  "_59326_",
-  "_45648_",
-  "_48398_",
-  "_63950_",
-  "_51788_",
-  "_51799_",
-  "_46831_",
-  "_55917_",
-  "_46731_",
-  "_46812_",
-  "_46083_",
-  "_46679_",
-  "_49785_",
-  "_45619_",
-  "_46628_",
-  "_46606_",
-  "_48457_",
-  "place5710",
-  "place5262",
-  "place5263",
-  "_46792_",
-  "_48401_",
-  "place5258",
-  "place5716",
-  "place5715",
-  "place5714",
-  "place5713",
-  "place5712",
-  "place5254",
-  "place5257",
-  "_51823_",
-  "_51801_",
-  "_79510_",
-  "place5249",
-  "place5711",
-  "place5246",
-  "_58896_",
-  "place5247",
-  "place5250",
-  "_48402_",
-  "place5245",
-  "_79234_",
-  "place5251",
-  "_46759_",
-  "place4461",
-  "_46515_",
-  "_51805_",
-  "_52296_",
-  "_43876_",
-  "_44912_",
-  "_74182_",
-  "_45578_",
-  "_46785_",
-  "_46704_",
-  "_59251_",
-  "_59257_",
-  "_46725_",
-  "_43418_",
-  "_50249_",
-  "_46718_",
-  "_52031_",
-  "_51917_",
-  "_46667_",
-  "hold8932",
-  "_46573_",
-  "_50749_",
-  "_52785_",
-  "_46082_",
-  "_50776_",
-  "place4411",
-  "_49079_",
-  "_59330_",
-  "_46016_",
-  "scan_in_buffer_2",
-  "_46587_",
-  "_46818_",
-  "place5708",
-  "_46692_",
-  "_45524_",
-  "_50664_",
-  "_46874_",
-  "_51053_",
-  "_50978_",
-  "_66933_",
-  "place5244",
-  "_46218_",
-  "_51830_",
-  "_51790_",
-  "_51794_",
-  "_46600_",
-  "_62989_",
-  "_78343_",
-  "_51814_",
-  "_78331_",
-  "_51812_",
-  "_48417_",
-  "_51781_",
-  "_51803_",
-  "_57432_",
-  "_46490_",
-  "_45789_",
-  "_63649_",
-  "_45640_",
-  "_59254_",
-  "_48403_",
-  "_78176_",
-  "_59220_",
-  "_59226_",
-  "_59239_",
-  "_48407_",
-  "_44795_",
-  "_59204_",
-  "_51808_",
-  "_63496_",
-  "_51768_",
-  "_59217_",
-  "_46880_",
-  "_59296_",
-  "_59291_",
-  "_59280_",
-  "_59319_",
-  "_59276_",
-  "_47163_",
-  "_46870_",
-  "_63656_",
-  "_59300_",
-  "_58384_",
-  "_59320_",
-  "_59198_",
-  "_43769_",
-  "place7099",
-  "_81372_",
-  "_59278_",
-  "_46444_",
-  "place4698",
-  "_43746_",
-  "_46470_",
-  "_44684_",
-  "_45674_",
-  "_46612_",
-  "_45986_",
-  "_59100_",
-  "_80796_",
-  "_46650_",
-  "_43959_",
-  "_46063_",
-  "_66713_",
-  "_59223_",
-  "place7166",
-  "_43541_",
-  "_45936_",
-  "_45682_",
-  "_46624_",
-  "_46450_",
-  "_46634_",
-  "_73804_",
-  "_46350_",
-  "_44794_",
-  "_66707_",
-  "_46671_",
-  "_46404_",
-  "_46264_",
-  "_46476_",
-  "_51766_",
-  "_46656_",
-  "_73640_",
-  "_76701_",
-  "_46660_",
-  "_45909_",
-  "_65761_",
-  "_65574_",
-  "_45568_",
-  "_74226_",
-  "_43942_",
-  "_74202_",
-  "_45304_",
-  "_43957_",
-  "_46496_",
-  "_46135_",
-  "_79175_",
-  "_73682_",
-  "_45826_",
-  "_80560_",
-  "_46483_",
-  "_46180_",
-  "_51818_",
-  "_46862_",
-  "_45799_",
-  "_47506_",
-  "_45531_",
-  "_46112_",
-  "_56670_",
-  "_51792_",
-  "_44055_",
-  "_60758_",
-  "_45546_",
-  "place5848",
-  "_74051_",
-  "_48404_",
-  "_51786_",
-  "_48400_",
-  "_44137_",
-  "_46151_",
-  "place7057",
-  "_45515_",
-  "_73627_",
-  "_57765_",
-  "_57620_",
-  "_44945_",
-  "_46551_",
-  "place7004",
-  "_73658_",
-  "_43543_",
-  "place7002",
-  "_57485_",
-  "_46510_",
-  "place7058",
-  "_43351_",
-  "_57837_",
-  "_57562_",
-  "_45809_",
-  "_45957_",
-  "_43873_",
-  "_78438_",
-  "_43935_",
-  "_43890_",
-  "_59153_",
-  "_66699_",
-  "_76758_",
-  "_54090_",
-  "_43946_",
-  "_46155_",
-  "_56530_",
-  "_46027_",
-  "_65101_",
-  "_45336_",
-  "_65883_",
-  "_48932_",
-  "_45689_",
-  "_74838_",
-  "_66540_",
-  "_45553_",
-  "_46212_",
-  "place6745",
-  "_78590_",
-  "_46372_",
-  "_66349_",
-  "_81526_",
-  "_78415_",
-  "place4888",
-  "_56441_",
-  "_45926_",
-  "_78533_",
-  "_78367_",
-  "_77142_",
-  "_78358_",
-  "_74222_",
-  "_46946_",
-  "_74536_",
-  "_72656_",
-  "_74867_",
-  "_76933_",
-  "_65792_",
-  "_76864_",
-  "_78804_",
-  "_66354_",
-  "_72456_",
-  "_79318_",
-  "_74884_",
-  "_74879_",
-  "_74863_",
-  "_52495_",
-  "_45657_",
-  "_74375_",
-  "_54638_",
-  "_51243_",
-  "_78160_",
-  "_65730_",
-  "_78406_",
-  "_74890_",
-  "_71002_",
-  "_45818_",
-  "_65688_",
-  "_46537_",
-  "_47230_",
-  "_47224_",
-  "_60818_",
-  "_65904_",
-  "_48933_",
-  "_65839_",
-  "_45725_",
-  "_45898_",
-  "_46640_",
-  "_46072_",
-  "_45705_",
-  "_46054_",
-  "_47241_",
-  "_65936_",
-  "_65934_",
-  "_82075_",
-  "_65758_",
-  "_74382_",
-  "_77479_",
-  "_45697_",
-  "_59315_",
-  "_62171_",
-  "_66538_",
-  "_76849_",
-  "_66564_",
-  "_64978_",
-  "_65631_",
-  "_71598_",
-  "_59472_",
-  "_78578_",
-  "_78756_",
-  "_45447_",
-  "_80248_",
-  "_45750_",
-  "_78210_",
-  "_45888_",
-  "_45877_",
-  "_45446_",
-  "_75354_",
-  "_45946_",
-  "_72153_",
-  "_59306_",
-  "_75295_",
-  "_76899_",
-  "_74935_",
-  "_78571_",
-  "_72550_",
 ]
 reason = "fill cells are taken out and put back by row and site, so those next to the new cells change; the other names are the gates of the replaced cones that drove nothing after the change (build/clips/reports/clips_removed.txt)"
 

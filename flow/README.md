@@ -177,5 +177,6 @@ with the base's, and where an endpoint lost more than 0.4 ps without a net of th
 swaps combinational cells of the base on that path to their faster threshold twin (RVT to LVT, LVT to
 SLVT), which keeps footprint, pins and routes. A swap is kept only if no hold endpoint behind the
 cell falls below its base slack at FF by more than the same 0.4 ps. The swapped cells are listed in
-`reports/clips_5_recover_swapped.txt` and, with the removed gates, under `[frozen] except` by
-`eco/frozen_except.py`. The endpoints that stay short are listed in `reports/clips_5_recover_left.txt`.
+`reports/clips_5_recover_swapped.txt`. A twin keeps place, size and pins, so sign-off's frozen check
+counts no change there and they are not listed under `[frozen] except`. The endpoints that stay short
+are listed in `reports/clips_5_recover_left.txt`.
