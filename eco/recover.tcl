@@ -173,11 +173,17 @@ puts "eco_recover: [llength $losers] endpoints lost setup without a net of the E
 
 # Recover them, the largest loss first
 set swapped {}
-set left {}
 foreach loser [lsort -real -index 0 $losers] {
+  recover [lindex $loser 1]
+}
+
+# Measure them again at the end, since a later swap can mend an endpoint that failed on its own
+set left {}
+foreach loser $losers {
   set name [lindex $loser 1]
-  if {![recover $name]} {
-    lappend left [format "%.1f %s" [expr {[endpoint_slack $name setup] - [dict get $base_slack setup $name]}] $name]
+  set loss [expr {[endpoint_slack $name setup] - [dict get $base_slack setup $name]}]
+  if {$loss < -$tolerance} {
+    lappend left [format "%.1f %s" $loss $name]
   }
 }
 puts "eco_recover: [dict size $swapped] cells swapped, [llength $left] endpoints still short of their base slack"

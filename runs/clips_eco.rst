@@ -488,10 +488,62 @@ up the short paths through it. With each swap kept only where no hold
 endpoint behind the cell lost more than 0.4 ps against the base, hold stays
 as on E3, and the block's worst setup path ends 2.0 ps better than release
 1.0's. What setup loss remains is mostly on scan inputs, where a base flop
-drives the next flop's ``SI`` directly and nothing can be swapped (381 of
-the 808 endpoints that the second trial left under its 0.4 ps target), on
-macro inputs and output ports (130), and on paths where every swap would cost a hold
-endpoint. A pass that swapped hold paths to slower twins
+drives the next flop's ``SI`` directly and nothing can be swapped (277 of
+the 687 func endpoints that still lose more than 0.5 ps), on macro inputs
+and output ports (130), and on paths where every swap would cost a hold
+endpoint (280, on ``D`` pins). A pass that swapped hold paths to slower twins
 under the same rule for setup found 2 swaps for 390 endpoints and was left
 out. The second trial became ``eco/recover.tcl``, a stage between the
 repair's route and the final stage.
+
+E4
+--
+
+E4 is E3's netlist, routes and repair with the recovery stage of commit
+2f6c3d9 and the final stage after it, made with ``make clips clips_paths``
+on 4 threads in a copy of E3's folder. The stage found 1,957 endpoints that
+had lost setup at SS without a net of the ECO and swapped 345 cells. Its
+log counted 808 endpoints still short of their base slack by more than 0.4
+ps, but it took each count when it left that endpoint, and later swaps
+mended some of them: ``obs_fifo.read_gray[4]``, listed 17.2 ps short, ends
+9.1 ps above its base slack. The stage now measures every endpoint again at
+the end, which changes no swap. By the path reports, 687 func setup
+endpoints still lose more than 0.5 ps. The swaps equal the second trial's
+setup pass, so the stage repeats it. From the
+extraction of the repair's route to the GDS, E4 took 32 minutes on 4
+threads, 27 of them in the recovery stage.
+
+=======================================  ==============  ==============  ==============
+Item                                     Release 1.0     E3              E4
+=======================================  ==============  ==============  ==============
+Setup at SS, func (ps)                   +18.8           +15.3           +20.8
+Hold at FF, func (ps)                    +6.0            +1.9            +1.9
+Hold at FF, shift (ps)                   +6.0 or more    +2.8            +2.8
+Hold at TT, func (ps)                    +12.3           +12.4           +12.4
+Cells resized (sign-off's count)         none            0               345
+SLVT share                               4.44%           4.53%           4.55%
+Untouched endpoints losing over 0.5 ps   none            4,075           2,065
+Worst loss without an ECO net (ps)       none            17.2            10.8
+=======================================  ==============  ==============  ==============
+
+The timing rows are sign-off's (``--only slack,clocks,electrical,parasitics,
+corners``, all passed), and the untouched rows come from ``make
+clips_paths``, which still fails::
+
+    endpoints of the base that lost slack: 12145, 3144 through a net of the ECO, 9001 through none
+    FAIL paths: the largest loss on a path without an ECO net is 10.8 ps (tolerance 0.5 ps)
+
+The 20 worst setup endpoints at SS now all have more slack than release
+1.0's 20 worst: ``lms.accumulator[53]``, release 1.0's worst at +18.8 ps,
+has +28.6 ps, and the worst is ``lms.accumulator[502]`` at +20.8 ps, which
+the ECO left at its base slack (+20.7 ps).
+
+A sign-off run of the logic checks passed equiv, rtl, structure, placement,
+routing, size and crossings. Its frozen check failed because the swapped
+cells were listed under ``[frozen] except``::
+
+    fail listed: 345 frozen.except names that match no change: place5763, _43346_, ...
+
+The check counts a swap to a twin of the same size as no change of
+placement, while its goals count 345 resized cells, so the names were taken
+out of the list again.

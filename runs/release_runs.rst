@@ -245,6 +245,26 @@ load alone decides it was not tested. The base scripts are frozen, so the
 flow keeps this step as it is, and R23 does not meet the rule that the base
 rebuilds release 1.0's database byte for byte.
 
+Base rebuild R24
+----------------
+
+R24 is ``make signoff NUM_CORES=8`` from a clean checkout of commit
+0a0c17d, with the build folder empty at the start, meant as the release
+build of 1.1. Beside it ran path reports, trials and ECO stages of 4 threads
+for most of its time. Once the base's views were written, after 213
+minutes, it was stopped before the ECO's synthesis had ended, because the
+ECO gained a recovery stage during the run (``clips_eco.rst``, E4), so its
+ECO part would no longer be the one to release.
+
+Every database of the base had the md5 of R22's, from ``2_1_floorplan.odb``
+to ``6_final.odb`` (2caa4aeea3f609b8e9df270cdb41d3b6), and ``1_synth.v``,
+``6_final.v`` and ``6_final.def`` were equal as well. ``6_final.spef``
+differed only in its ``*DATE`` line, and the six timing models, the
+abstract and both port SDCs were equal to the committed ``handoff/``. So
+the base rebuilt release 1.0 byte for byte under load, and R23's two extra
+list entries were not repeated. Load alone therefore does not decide them,
+and what does is not known.
+
 Not checked
 -----------
 

@@ -323,6 +323,26 @@ clocks before the clock tree. Cells exclude taps, fill and decap.
      - 0
      - 49,981
      - 6,970.7
+   * - R24
+     - 0a0c17d, ``make signoff`` from an empty folder, stopped after the views
+     - GDS and views, every database and view equal to release 1.0's
+     - +18.8
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 49,498
+     - 6,921
+   * - E4
+     - 2f6c3d9, on E3's repair route
+     - CLIPS ECO with the setup recovery stage, GDS
+     - +20.8
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 0
+     - 49,981
+     - 6,970.7
 
 Figures of R2 to R8 are on extracted routes unless marked. R3 reused R2's
 stages through scan stitching, R4 reused R3's through the balancing step, and
@@ -349,8 +369,10 @@ The records:
 * ``release_runs.rst``: R19 and R20, the release builds that did not
   rebuild R18, the mirroring step that made them differ, and R21, the
   release 1.0 build, which rebuilt R18 byte for byte, R22, which did the
-  same on a second machine, and R23, the base of release 1.1, whose database
-  differs from release 1.0's in bytes but not in design.
+  same on a second machine, R23, the base of release 1.1, whose database
+  differs from release 1.0's in the router's access-point bookkeeping but
+  not in design, and R24, which rebuilt release 1.0 byte for byte again.
 * ``clips_eco.rst``: E0 to E3, the CLIPS ECO of release 1.1 on R22's
   database, the cause of RSZ-0074, the ECO's own route step, E1's sign-off,
-  the fixes of E2 and E3, and two trials that held the base's wires.
+  the fixes of E2 and E3, two trials that held the base's wires, where the
+  untouched paths lose, and E4 with the setup recovery by threshold swaps.

@@ -23,6 +23,8 @@ of the earlier signed-off run R18 byte for byte, and the hand-off views in
 Run R22 repeated the release build on a second machine of the same kind,
 with sign-off command 1.6d. It wrote the same databases and views again,
 and its `--release` run also gave `SIGNOFF PASS` with 31 checks passed.
+Run R24 rebuilt the same databases and views once more from an empty
+folder.
 
 ## Release 1.1 (in progress)
 
@@ -47,48 +49,51 @@ Release 1.1 is not built, signed off or tagged yet. What stands
   The `clips` run also checks a `CLIPS` read cut off by a configuration
   reset after its take edge, and a `CLIPS` read queued behind a write.
 * Run E1 on R22's database reached GDS with a clean route, but sign-off
-  found four faults: the new flop `regs.read_kind[1]` was clocked from
-  `clk_core` instead of `clk_cfg` (equiv, rtl), a crossing of the base
-  missed hold at FF by 0.44 ps after the router took up its launch net, a
-  223 um scan link had 0.378 ns of slew against 0.32, and the frozen table
-  listed the fill, which the check leaves out.
-* Run E3 on the same base fixes all four. The netlist step takes each new
-  flop's clock domain from the patched synthesis, stitches the new flops of
-  a chain in one run with scan buffers at most 60 um apart, and the repair
-  buffers base endpoints that the ECO takes under its hold margin. On E3,
-  sign-off's slack, clocks, electrical, parasitics, corners, equiv, rtl,
-  frozen, routing, placement, structure, crossings and size checks pass:
-  setup +15.3 ps at SS (release 1.0: +18.8), hold +1.9 ps at FF (release
-  1.0: +6.0), TT hold +12.4 ps, 49,981 cells (6,970.7 um2), no DRC marker.
-  Further sign-off runs on E3 passed bench, coverage, mutants, gatesim,
-  DRC, LVS, power, IR drop, grid, macros, SDC, constrained and exceptions,
-  and the rebuilt check against E3's views, which are committed in
-  `handoff/clips` (same abstract and port SDCs as release 1.0). The planted
-  take-edge fault was caught with the current bench in a run on a plain
-  ECO folder. `make clips_checks` passed all seven own checks on E3, among
-  them the scan shift through the twelve chains at their new lengths and
-  the clock tree (insertion at most 346.3 ps, skew 45.6 ps). No single
-  sign-off run covers E3 yet, so E3 is not signed off.
-* The path comparison (`make clips_paths`) fails on E3: paths without a net
-  of the ECO lost up to 17.2 ps, among them the LMS accumulate (3.5 ps),
-  because the detailed router takes up nets that the ECO did not change and
-  new wires couple to old ones. Two trials that held the base's wires as
-  special wiring did not route clean.
+  found four faults (a new flop on the wrong clock, a base crossing 0.44 ps
+  short of hold at FF, a scan link over the slew limit, and the fill listed
+  as frozen exceptions). Run E3 fixed all four: the netlist step takes each
+  new flop's clock domain from the patched synthesis and stitches the new
+  flops of a chain in one run with scan buffers at most 60 um apart, and
+  the repair buffers base endpoints that the ECO takes under its hold
+  margin.
+* New wires of the ECO couple onto unchanged ones. On E3 a 154 um net that
+  the ECO did not change gained 4 fF, which cost its path 17.2 ps, and the
+  LMS accumulate lost 3.5 ps with no net of its path changed or rerouted.
+  The ECO now has a recovery stage (`eco/recover.tcl`), which swaps cells of
+  the base on such paths to their faster threshold twin, in place and with
+  the same pins, wherever no hold endpoint loses by it.
+* Run E4 is E3 with that stage. Setup at SS is +20.8 ps (release 1.0:
+  +18.8, E3: +15.3), hold at FF +1.9 ps in func and +2.8 ps in shift, TT
+  hold +12.4 ps, 49,981 cells (6,970.7 um2), 841 cells added, 345 resized by
+  swap, none moved, 2,091 nets rerouted, no DRC marker. Its views are
+  committed in `handoff/clips` (same abstract and port SDCs as release
+  1.0).
+* The path comparison (`make clips_paths`) still fails on E4: 2,065
+  endpoint checks without a net of the ECO lose more than 0.5 ps, the worst
+  10.8 ps (E3: 4,075 and 17.2 ps). What is left is mostly scan inputs driven
+  straight from a flop, macro inputs, and paths where every swap would cost
+  a hold endpoint. Two trials that held the base's wires during the ECO's
+  route did not route clean.
+* R24, `make signoff` from a clean checkout of 0a0c17d and an empty build
+  folder, rebuilt every database and view of release 1.0 byte for byte
+  (`6_final.odb` md5 2caa4aee), and was stopped after the base's views
+  because the ECO gained the recovery stage during the run. R23's earlier
+  difference is traced: two lists of OpenROAD's pin-access bookkeeping held
+  one hold buffer's terminals once more, with the design itself equal. What
+  decides those lists is not known, so the byte-for-byte rebuild stays
+  listed open.
 * The cause of the base flow's RSZ-0074 is found: after
   `global_route -start_incremental` on a routed database the router holds
   no routes until `grt::have_routes` loads the guides. The ECO's steps make
   that call, and the base flow keeps its recorded fallback.
-* R23, the base's rebuild for release 1.1 from an empty folder, wrote the
-  same DEF, netlist, SPEF and views as release 1.0, but its `6_final.odb`
-  differs from release 1.0's in one count of the written database (md5
-  2e603583 against 2caa4aee). The cause is open.
 * Not tested: `TAPS` other than 2 with the ECO.
 * The release run, `make signoff` from a clean checkout and an empty build
-  folder followed by `--release` on both configurations, has not run.
+  folder at one commit followed by `--release` on both configurations, has
+  not run with the recovery stage. It needs about four hours.
 
 Open items stand in `signoff/pending`.
 
-![Routed design with the CLIPS ECO (run E3)](doc/images/ilvaite_hrc_clips.png)
+![Routed design with the CLIPS ECO (runs E3 and E4, which draw the same)](doc/images/ilvaite_hrc_clips.png)
 
 ## Targets and results
 
