@@ -265,6 +265,18 @@ the base rebuilt release 1.0 byte for byte under load, and R23's two extra
 list entries were not repeated. Load alone therefore does not decide them,
 and what does is not known.
 
+``signoff run signoff/ilvaite_hrc.toml --release -j 6`` then ran in R24's
+checkout, with its reports in a folder of its own and the lock compared.
+It ended as R21's and R22's did, with the same figures (setup +18.769 ps
+and hold +5.964 ps in func, 68.795 mW) and ``"release": true``::
+
+    PASS  rebuilt      9 of 9 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  faults       4 of 4 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS ilvaite_hrc: 31 passed; not applicable: frozen, antenna, levels
+
 Not checked
 -----------
 

@@ -24,7 +24,7 @@ Run R22 repeated the release build on a second machine of the same kind,
 with sign-off command 1.6d. It wrote the same databases and views again,
 and its `--release` run also gave `SIGNOFF PASS` with 31 checks passed.
 Run R24 rebuilt the same databases and views once more from an empty
-folder.
+folder, and its `--release` run gave `SIGNOFF PASS` with 31 checks passed.
 
 ## Release 1.1 (in progress)
 
