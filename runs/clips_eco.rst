@@ -547,3 +547,26 @@ cells were listed under ``[frozen] except``::
 The check counts a swap to a twin of the same size as no change of
 placement, while its goals count 345 resized cells, so the names were taken
 out of the list again.
+
+E4's folder was a copy of E3's, whose ``design.json`` still named
+``build/clips_e2/src``, so the first full sign-off run compiled the bench
+from there and the planted take-edge fault, patched into
+``build/clips/src``, was not caught. With ``design.json`` written again by
+``eco/design.py`` (only the folder changed), a second full run of
+``signoff run signoff/ilvaite_hrc_clips.toml -j 8`` on E4 covered every
+check in one run, with only ``record`` open, as listed::
+
+    PASS  rebuilt      9 of 9 items passed
+    PASS  bench        18 of 18 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  frozen       6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        6 of 6 items passed
+    PASS  faults       1 of 1 items passed
+    OPEN  record       0 of 1 items passed
+    SIGNOFF OPEN ilvaite_hrc_clips (not signed off): 31 passed; open: record; not applicable: antenna, levels
+
+Its power is 68.91 mW at TT, and ``make clips_checks`` passed all seven own
+checks on E4 with E3's figures but the SLVT share (4.55%). E4 is not the
+release build, so these figures are not recorded in ``runs/signoff.csv``.

@@ -65,9 +65,13 @@ Release 1.1 is not built, signed off or tagged yet. What stands
 * Run E4 is E3 with that stage. Setup at SS is +20.8 ps (release 1.0:
   +18.8, E3: +15.3), hold at FF +1.9 ps in func and +2.8 ps in shift, TT
   hold +12.4 ps, 49,981 cells (6,970.7 um2), 841 cells added, 345 resized by
-  swap, none moved, 2,091 nets rerouted, no DRC marker. Its views are
-  committed in `handoff/clips` (same abstract and port SDCs as release
-  1.0).
+  swap, none moved, 2,091 nets rerouted, no DRC marker. One full run of
+  `signoff/ilvaite_hrc_clips.toml` on E4 gave `SIGNOFF OPEN` with 31
+  checks passed (bench, mutants, the take-edge fault, frozen, DRC, LVS and
+  rebuilt among them) and only `record` open, which the release build is
+  to write. `make clips_checks` passed all seven own checks on E4. Its
+  views are committed in `handoff/clips` (same abstract and port SDCs as
+  release 1.0).
 * The path comparison (`make clips_paths`) still fails on E4: 2,065
   endpoint checks without a net of the ECO lose more than 0.5 ps, the worst
   10.8 ps (E3: 4,075 and 17.2 ps). What is left is mostly scan inputs driven
