@@ -570,3 +570,19 @@ check in one run, with only ``record`` open, as listed::
 Its power is 68.91 mW at TT, and ``make clips_checks`` passed all seven own
 checks on E4 with E3's figures but the SLVT share (4.55%). E4 is not the
 release build, so these figures are not recorded in ``runs/signoff.csv``.
+
+The ECO's bench at TAPS 1 and 3
+-------------------------------
+
+The ECO is made on the routed database of ``TAPS`` = 2, the only one that is
+released, but the patched RTL keeps the parameter. Every run of the patched
+bench, ``clips`` included, was run at ``TAPS`` = 1 and 3 on a copy of the
+sources patched by this commit's patches, as ``tb/run_bench.sh -t 1`` and
+``-t 3`` in that copy (Verilator, RTL only)::
+
+    clips        PASS    1.43 s  0 errors      (TAPS 1)
+    0 of 12 runs failed
+    clips        PASS    1.86 s  0 errors      (TAPS 3)
+    0 of 12 runs failed
+
+Neither value was synthesized or laid out with the ECO.

@@ -90,7 +90,10 @@ Release 1.1 is not built, signed off or tagged yet. What stands
   `global_route -start_incremental` on a routed database the router holds
   no routes until `grt::have_routes` loads the guides. The ECO's steps make
   that call, and the base flow keeps its recorded fallback.
-* Not tested: `TAPS` other than 2 with the ECO.
+* The patched bench, the `clips` run included, passes at `TAPS` = 1 and 3
+  on the RTL (Verilator, 12 of 12 runs each). Neither value was
+  synthesized or laid out with the ECO, which is made on the released
+  `TAPS` = 2 database.
 * The release run, `make signoff` from a clean checkout and an empty build
   folder at one commit followed by `--release` on both configurations, has
   not run with the recovery stage. It needs about four hours.
