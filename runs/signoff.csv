@@ -16,3 +16,20 @@ ilvaite_hrc,setup_slack_ns,0.018769
 ilvaite_hrc,synth_cells,45373
 ilvaite_hrc,timed_endpoints,23218
 ilvaite_hrc,wire_length_um,333505
+ilvaite_hrc_clips,bench_cycles,4532
+ilvaite_hrc_clips,bench_latency_cycles,10
+ilvaite_hrc_clips,bench_obs_samples_per_cycle,1
+ilvaite_hrc_clips,bench_samples_per_cycle,1
+ilvaite_hrc_clips,cell_area_um2,6970.68
+ilvaite_hrc_clips,core_area_um2,16796.2
+ilvaite_hrc_clips,die_area_um2,18214.5
+ilvaite_hrc_clips,excepted_endpoints,92
+ilvaite_hrc_clips,exceptions,16
+ilvaite_hrc_clips,hold_slack_ns,0.001865
+ilvaite_hrc_clips,max_delays_ns,1
+ilvaite_hrc_clips,period_ns,1
+ilvaite_hrc_clips,power_mw,68.9134
+ilvaite_hrc_clips,setup_slack_ns,0.020824
+ilvaite_hrc_clips,synth_cells,45665
+ilvaite_hrc_clips,timed_endpoints,23290
+ilvaite_hrc_clips,wire_length_um,343890
