@@ -515,8 +515,43 @@ their own clock: ``regs.read_kind[1]`` in the ``clk_cfg`` part of chain 1,
 and the count and its saturation flag in the ``clk_core`` parts.
 
 Chain 4 holds 456 flops and every other chain 455, from the ECO's netlist
-report of runs E3 and E4. The views in ``handoff/clips`` come from E4 and
-keep the abstract and port constraints of release 1.0. Their clock
-insertion at SS is 267.9 to 321.5 ps for ``clk_core``, and
-``handoff/clips`` lists every mode and corner. E4 is not the release build,
-so these views can still change with it.
+report of run R25, the build of release 1.1. The views in ``handoff/clips``
+are R25's and keep the abstract and port constraints of release 1.0, and
+only the timing models differ.
+
+The new flops hang on leaves of the existing trees, so the clock trees are
+those of release 1.0 with a few more loads. The insertion delay below is
+measured as in section Clocks, by the project's clock-tree check (``make
+clips_checks``) on R25's ECO database.
+
+============  ================  ==============  ==============  ==============
+Clock         Sinks             SS (ps)         TT (ps)         FF (ps)
+============  ================  ==============  ==============  ==============
+``clk_core``  registers         287.3 to 316.3  227.5 to 253.5  195.9 to 221.7
+``clk_core``  macro clock pins  up to 324.5     up to 260.0     up to 226.1
+``clk_cfg``   registers         290.1 to 295.4  216.7 to 221.1  175.8 to 179.9
+``clk_obs``   registers         278.7 to 293.5  207.6 to 221.3  170.3 to 183.8
+``clk_obs``   FIFO write clock  292.2           218.9           180.3
+``scan_clk``  registers         300.7 to 338.0  224.1 to 269.8  183.6 to 234.8
+``scan_clk``  macro clock pins  up to 346.3     up to 276.2     up to 239.2
+============  ================  ==============  ==============  ==============
+
+The ``clk_core`` registers are clocked about 3 ps later than in release 1.0
+at every corner, and ``clk_core`` now has 5,051 registers against 5,034.
+
+The block's margins for flat timing change as follows, all from R25's
+sign-off of the ECO. Note that the hold margin at FF is 4 to 5 ps smaller
+than release 1.0's, on the path from ``align.align_delay[6]`` to
+``align.delay[6]`` in both modes, so the hold uncertainty that the block
+can take in your flat timing is smaller by as much.
+
+================================  ===================  ==================
+Item                              Release 1.0          Release 1.1
+================================  ===================  ==================
+Worst hold slack, FF, func        +6.0 ps              +1.9 ps
+Worst hold slack, FF, shift       +7.9 ps              +2.8 ps
+Worst hold slack, TT              +12.3 ps             +12.4 ps
+Worst setup slack, SS, func       +18.8 ps             +20.8 ps
+Worst setup slack, SS, shift      +3,052 ps            +3,047 ps
+Worst recovery slack, SS, shift   +1,204 ps            +1,204 ps
+================================  ===================  ==================

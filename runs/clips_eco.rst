@@ -570,6 +570,8 @@ check in one run, with only ``record`` open, as listed::
 Its power is 68.91 mW at TT, and ``make clips_checks`` passed all seven own
 checks on E4 with E3's figures but the SLVT share (4.55%). E4 is not the
 release build, so these figures are not recorded in ``runs/signoff.csv``.
+The release build R25 (``release_runs.rst``) later wrote E4's figures and
+views again from an empty folder, and a run on it recorded them.
 
 The ECO's bench at TAPS 1 and 3
 -------------------------------

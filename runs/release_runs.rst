@@ -1,4 +1,4 @@
-Release runs R19 to R22
+Release runs R19 to R25
 =======================
 
 R19 and R20 were to be the release build. Each is ``make signoff`` on 8
@@ -276,6 +276,193 @@ and hold +5.964 ps in func, 68.795 mW) and ``"release": true``::
     PASS  faults       4 of 4 items passed
     PASS  record       19 of 19 items passed
     SIGNOFF PASS ilvaite_hrc: 31 passed; not applicable: frozen, antenna, levels
+
+Release run R25
+---------------
+
+R25 is the build of release 1.1. It is ``make signoff NUM_CORES=8`` from a
+clean checkout of commit 42f0534 on a newly installed machine of the same
+kind, with the build folder empty at the start and sign-off command 1.6d.
+Beside it ran ``.ci/run`` at the same commit on 4 threads, from its 46th to
+its 73rd minute (passed), and then these, the sign-off runs with their
+reports in folders of their own:
+
+=============================================================  ============
+Run beside ``make signoff``                                    Minutes
+=============================================================  ============
+``signoff run signoff/ilvaite_hrc.toml --release -j 4``        220 to 256
+``make checks`` on the base                                    293 to 305
+``signoff run signoff/ilvaite_hrc_clips.toml --record -j 6``   346 to 376
+``make clips_checks``                                          347 to 363
+``signoff run signoff/ilvaite_hrc_clips.toml --release -j 8``  376 to 403
+=============================================================  ============
+
+The base
+~~~~~~~~
+
+Each of the seven databases in the table of R21 had the same md5 again,
+``6_final.odb`` included (2caa4aeea3f609b8e9df270cdb41d3b6), and the six
+timing models, the abstract and both port SDCs were equal to the committed
+``handoff/``. The flow reached ``6_final.odb`` after 211 minutes and the
+views after 220. The base's release run ended as R21's, R22's and R24's,
+with the same figures (setup +18.769 ps and hold +5.964 ps in func,
+68.795 mW)::
+
+    PASS  rebuilt      9 of 9 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  faults       4 of 4 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS ilvaite_hrc: 31 passed; not applicable: frozen, antenna, levels
+
+The ECO
+~~~~~~~
+
+The ECO stage started on R25's own base after its views, at minute 220,
+and wrote the same figures as E4 at every step: the same 72 changed and 36
+added register inputs, 835 new cells placed with no start cell moved, the
+first detailed route stopped by DRT-1231 on ``basis.nco5.cosine_two[2]/D``
+and clean in the second attempt, the repair of 215 nets, and 345 cells
+swapped by the recovery stage. The picture of the routed ECO and all nine
+views in ``handoff/clips`` (E4's) were equal byte for byte, so E4's views
+are the release's.
+
+=======================================  ==============  =================
+Stage of the ECO                         Minutes         Ended at minute
+=======================================  ==============  =================
+Patched synthesis and cone comparison    2               222
+Netlist, placement, global route         2               224
+Detailed route, two attempts             60              284
+Extraction, repair, global route         4               288
+Detailed route of the repair             25              313
+Extraction and setup recovery            21              334
+Fill and final database                  1               335
+GDS and picture                          3               338
+Views, one corner a session              6               344
+=======================================  ==============  =================
+
+The base's release run ran beside the ECO from minute 220 to 256.
+
+Sign-off's figures for the two databases of R25:
+
+=======================================  ==============  ==============
+Item                                     Base            ECO
+=======================================  ==============  ==============
+Standard cells, routed                   49,498          49,981
+Cells synthesized                        45,373          45,665
+Cell area (um2)                          6,921.0         6,970.7
+Cells added, removed, swapped, moved                     841, 358, 345, 0
+Nets routed again                                        2,091
+Setup at SS, func (ps)                   +18.8           +20.8
+Hold at FF, func and shift (ps)          +6.0, +7.9      +1.9, +2.8
+Hold at TT (ps)                          +12.3           +12.4
+Worst slew (ps, limit 320)               276.7           304.9
+IR drop, worse rail                      2.83%           2.83%
+Power, workload at TT (mW)               68.79           68.91
+=======================================  ==============  ==============
+
+The frozen check found no change of ports, pins, pin order, outline or
+placement against the base's ``6_final.odb``, and the 358 removed gates of
+the old cones are the names listed under ``except``. The worst slew is the
+scan enable of the new ``regs.agent.clip_count[15]``.
+
+Paths before and after
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make clips_paths``, inside ``make signoff``, wrote the 20 worst endpoints
+of each mode before and after the ECO (``build/clips/reports/paths.txt``).
+The first five in func::
+
+    func setup at SS, 20 worst endpoints before and after
+    before ps  endpoint                              after ps  endpoint
+         18.8  lms.accumulator[53]$_SDFF_PP0_/D          20.8  lms.accumulator[502]$_SDFF_PP0_/D
+         20.4  refline.banks[3].memory.macro/raddr_in[6] 21.4  lms.accumulator[499]$_SDFF_PP0_/D
+         20.7  lms.accumulator[502]$_SDFF_PP0_/D         23.1  lms.accumulator[490]$_SDFF_PP0_/D
+         21.3  lms.accumulator[499]$_SDFF_PP0_/D         23.9  lms.accumulator[482]$_SDFF_PP0_/D
+         22.7  lms.accumulator[169]$_SDFF_PP0_/D         25.1  regs.agent.clip_count[15]$_SDFFE_PP0P_/D
+
+    func hold at FF, 20 worst endpoints before and after
+    before ps  endpoint                              after ps  endpoint
+          7.0  obs_fifo.sample_i[7]$_DFF_P_/D             1.9  align.delay[6]$_SDFF_PP0_/D
+          7.1  regs.write_data[10]$_DFFE_PP_/D            2.6  basis.nco3.phase_low[5]$_DFF_P_/D
+          7.3  regs.write_data[11]$_DFFE_PP_/D            2.6  basis.nco3.step[5]$_DFFE_PP_/D
+          7.5  regs.write_busy$_SDFFE_PP0P_/D             3.0  basis.nco3.target_word[6]$_DFFE_PP_/D
+          7.9  regs.agent.valid_flags[53]$_SDFFE_PP0P_/SI 3.5  basis.nco3.phase_low[4]$_DFF_P_/D
+
+Setup at SS gained on the LMS accumulate, by the recovery stage's swaps. Hold
+at FF lost 4 to 5 ps on endpoints of the base that the ECO did not touch.
+The clock-tree check shows the ``clk_core`` registers clocked about 3 ps
+later than in the base at every corner, although the ECO routed only leaf
+nets of that tree again. The cause of that shift was not looked into in this
+run. Every endpoint still meets hold, the 8 ps uncertainty included.
+
+The comparison still fails, with E4's figures::
+
+    endpoints of the base that lost slack: 12145, 3144 through a net of the ECO, 9001 through none
+    FAIL paths: the largest loss on a path without an ECO net is 10.8 ps (tolerance 0.5 ps)
+
+The ECO routed 1,362 nets again in its netlist step and 215 in its repair,
+listed in ``clips_3_grt_nets.txt`` and ``clips_5_repair_grt_nets.txt``
+under ``build/clips/reports/``. Sign-off counts 2,091 nets whose wires
+differ from the base, which includes the nets that the detailed router took
+up on its own.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release --record`` is refused by the command::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+So the ECO's figures were recorded first by ``signoff run
+signoff/ilvaite_hrc_clips.toml --record -j 6`` in R25's checkout, with the
+``ilvaite_hrc_clips:record`` row taken out of ``signoff/pending``, and that
+run's ``runs/signoff.csv`` and ``signoff/pending`` were committed as c249ba4,
+which changes no other file. ``signoff run signoff/ilvaite_hrc_clips.toml
+--release`` then ran in the checkout at c249ba4.
+
+It ended with ``SIGNOFF PASS``, ``"release": true`` and nothing left
+out::
+
+    PASS  rebuilt      9 of 9 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  bench        18 of 18 items passed
+    PASS  frozen       6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        6 of 6 items passed
+    PASS  faults       1 of 1 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS ilvaite_hrc_clips: 32 passed; not applicable: antenna, levels
+
+The recording run had also passed every check (31, with ``record`` not
+applicable while it wrote the figures). ``make clips_checks`` passed 7 of 7,
+with the SLVT share at 4.55%, hold buffers at 1.70% with TT hold +12.4 ps,
+utilization 55.77%, clock skew 45.6 ps and insertion 346.3 ps at SS
+(``scan_clk``), scan shift through 12 of 12 chains at the new lengths, 0 of
+54 unknown outputs and an adaptation latency of 5. ``make checks`` on the
+base passed 7 of 7 with R21's figures.
+
+``make signoff`` ran its own sign-off runs, checks and path comparison
+after the ECO's views, at the same commit but with the checkout's
+``runs/signoff.csv`` and ``signoff/pending`` as in c249ba4 once the
+recording run had written them. It ended after 415 min 44 s (24,944 s) with
+exit status 2, because ``make clips_paths`` failed as listed::
+
+    SIGNOFF PASS ilvaite_hrc: 31 passed; not applicable: frozen, antenna, levels
+    checks: 0 of 7 failed
+    paths_compare: FAIL paths: the largest loss on a path without an ECO net is 10.8 ps (tolerance 0.5 ps)
+    SIGNOFF PASS ilvaite_hrc_clips: 32 passed; not applicable: antenna, levels
+    checks: 0 of 7 failed
+
+Not checked in R25
+~~~~~~~~~~~~~~~~~~
+
+The cause of the 3 ps later ``clk_core`` clock in the ECO's database, and
+of the hold lost on endpoints that the ECO did not touch, was not looked
+into. The ECO was built only at 8 threads and only on this base, so whether
+it repeats at another thread count is not known.
 
 Not checked
 -----------

@@ -343,6 +343,16 @@ clocks before the clock tree. Cells exclude taps, fill and decap.
      - 0
      - 49,981
      - 6,970.7
+   * - R25
+     - 42f0534, ``make signoff`` from an empty folder, release 1.1
+     - base and ECO to GDS and views, base equal to release 1.0's, ECO equal to E4
+     - +18.8 / +20.8
+     - 0
+     - +6.0 / +1.9 (FF)
+     - 0
+     - 0
+     - 49,498 / 49,981
+     - 6,921 / 6,970.7
 
 Figures of R2 to R8 are on extracted routes unless marked. R3 reused R2's
 stages through scan stitching, R4 reused R3's through the balancing step, and
@@ -371,7 +381,8 @@ The records:
   release 1.0 build, which rebuilt R18 byte for byte, R22, which did the
   same on a second machine, R23, the base of release 1.1, whose database
   differs from release 1.0's in the router's access-point bookkeeping but
-  not in design, and R24, which rebuilt release 1.0 byte for byte again.
+  not in design, R24, which rebuilt release 1.0 byte for byte again, and
+  R25, the release 1.1 build of the base and the ECO.
 * ``clips_eco.rst``: E0 to E3, the CLIPS ECO of release 1.1 on R22's
   database, the cause of RSZ-0074, the ECO's own route step, E1's sign-off,
   the fixes of E2 and E3, two trials that held the base's wires, where the

@@ -2,7 +2,9 @@
 
 These are the views of `ilvaite_hrc` with the CLIPS ECO, in the same form as the release 1.0 views
 one folder up. `make clips_views` wrote them from the ECO's routed database of run E4 (commit
-2f6c3d9, with the setup recovery stage), and they were copied here as `make clips_handoff` does. Sign-off's rebuilt check in
+2f6c3d9, with the setup recovery stage), and they were copied here as `make clips_handoff` does.
+Run R25, the release 1.1 build from an empty folder at commit 42f0534, wrote all nine files again
+byte for byte. Sign-off's rebuilt check in
 `signoff/ilvaite_hrc_clips.toml` compares them with the views that `make clips_views` writes into
 `build/clips/final/views/`. The ECO keeps every port, pin and the outline, so the abstract and the
 port constraints are those of release 1.0. The timing models differ in their clock insertion and
