@@ -1,9 +1,10 @@
 # Ilvaite-HRC build
 
 TAPS ?= 2
+GRADE ?= 1100
 NUM_CORES ?= 8
 FLOW_DIR ?= build/flow$(if $(filter-out 2,$(TAPS)),/taps$(TAPS))
-export TAPS FLOW_DIR NUM_CORES
+export TAPS GRADE FLOW_DIR NUM_CORES
 export TMPDIR = /tmp
 
 .DEFAULT_GOAL := flow
@@ -245,23 +246,21 @@ handoff: views
 	mkdir -p handoff
 	cp $(addprefix $(VIEW_DIR)/,$(HANDOFF_FILES)) handoff/
 
-# Sign-off of release 1.1: the base flow to GDS and its views, the CLIPS ECO on the base's routed
-# database and its views, then the sign-off command and the project's own checks on both databases.
-# Every verdict is kept, and any failing fails the target.
+# Failing setup endpoints of one stage's database, by domain and class
+STAGE ?= 3_place
+.PHONY: timing_classes
+timing_classes: $(FLOW_DIR)/$(STAGE).odb | $(LIBS) $(LOG_DIR)
+	STAGE=$(STAGE) $(OPENROAD) -log $(LOG_DIR)/timing_classes_$(STAGE).log flow/timing_classes.tcl
+
+# Sign-off: the flow to GDS and its views, both grades' sign-off runs on the one final database, and
+# the project's own checks. Every verdict is kept, and any failing fails the target.
 .PHONY: signoff
-signoff: flow views clips_views
+signoff: flow views
 	@status=0; \
 	signoff run signoff/ilvaite_hrc.toml || status=1; \
+	signoff run signoff/ilvaite_hrc_1100.toml || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory clips_paths || status=1; \
-	signoff run signoff/ilvaite_hrc_clips.toml || status=1; \
-	$(MAKE) --no-print-directory clips_checks || status=1; \
 	exit $$status
-
-# Sign-off's early check of the constraints and taps on the placed design
-.PHONY: early
-early: $(FLOW_DIR)/3_place.odb
-	signoff run signoff/ilvaite_hrc.toml --early $(FLOW_DIR)/3_place.odb
 
 clean_flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.v $(FLOW_DIR)/*.def $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.gds \
@@ -270,4 +269,3 @@ clean_flow:
 include mk/test.mk
 include mk/checks.mk
 include mk/formal.mk
-include mk/clips.mk

@@ -89,7 +89,8 @@
       "+test=reset_obs",
       "+test=align",
       "+test=overflow",
-      "+test=directed"
+      "+test=directed",
+      "+test=clips"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,24 +1,27 @@
 # Ilvaite-HRC implementation constraints, functional and shift timing together
 
+# Clock and port figures of the grade
+source constraints/ilvaite_hrc_grades.tcl
+
 # clk_core
-create_clock -name clk_core -period 1000 [get_ports clk_core]
-set_clock_uncertainty -setup 30 [get_clocks clk_core]
-set_clock_uncertainty -hold 8 [get_clocks clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk_core]
 
 # clk_cfg, edge-aligned 2:1 with clk_core and timed with it
-create_clock -name clk_cfg -period 2000 [get_ports clk_cfg]
-set_clock_uncertainty -setup 60 [get_clocks clk_cfg]
-set_clock_uncertainty -hold 8 [get_clocks clk_cfg]
+create_clock -name clk_cfg -period $cfg_period [get_ports clk_cfg]
+set_clock_uncertainty -setup $cfg_setup_uncertainty [get_clocks clk_cfg]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk_cfg]
 
 # clk_obs
-create_clock -name clk_obs -period 2000 [get_ports clk_obs]
-set_clock_uncertainty -setup 60 [get_clocks clk_obs]
-set_clock_uncertainty -hold 8 [get_clocks clk_obs]
+create_clock -name clk_obs -period $obs_period [get_ports clk_obs]
+set_clock_uncertainty -setup $obs_setup_uncertainty [get_clocks clk_obs]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk_obs]
 
 # scan_clk
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-set_clock_uncertainty -setup 60 [get_clocks scan_clk]
-set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+set_clock_uncertainty -setup $scan_setup_uncertainty [get_clocks scan_clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks scan_clk]
 
 # scan_mode and scan_en stay free, so that both the functional and the shift paths are timed and
 # repaired, shift paths behind the clock gates included. scan_clk meets the functional clocks only at
@@ -47,49 +50,49 @@ set obs_arrival [at_mean_arrival clk_obs]
 set scan_arrival [at_mean_arrival scan_clk]
 
 # DFE input
-set_input_delay {*}$core_arrival -max 400 [get_ports {tx_valid tx_i* tx_q*}]
+set_input_delay {*}$core_arrival -max $dfe_input_delay [get_ports {tx_valid tx_i* tx_q*}]
 set_input_delay {*}$core_arrival -min 0 [get_ports {tx_valid tx_i* tx_q*}]
 
 # DAC output
-set_output_delay {*}$core_arrival -max 500 [get_ports {dac_valid dac_i* dac_q*}]
+set_output_delay {*}$core_arrival -max $dac_output_delay [get_ports {dac_valid dac_i* dac_q*}]
 set_output_delay {*}$core_arrival -min 0 [get_ports {dac_valid dac_i* dac_q*}]
 
 # Observation input
-set_input_delay {*}$obs_arrival -max 800 [get_ports {obs_valid obs_frame obs_i* obs_q*}]
+set_input_delay {*}$obs_arrival -max $obs_input_delay [get_ports {obs_valid obs_frame obs_i* obs_q*}]
 set_input_delay {*}$obs_arrival -min 0 [get_ports {obs_valid obs_frame obs_i* obs_q*}]
 
 # AXI4-Lite
-set_input_delay {*}$cfg_arrival -max 1100 [get_ports axi_* -filter "direction == input"]
+set_input_delay {*}$cfg_arrival -max $axi_delay [get_ports axi_* -filter "direction == input"]
 set_input_delay {*}$cfg_arrival -min 0 [get_ports axi_* -filter "direction == input"]
-set_output_delay {*}$cfg_arrival -max 1100 [get_ports axi_* -filter "direction == output"]
+set_output_delay {*}$cfg_arrival -max $axi_delay [get_ports axi_* -filter "direction == output"]
 set_output_delay {*}$cfg_arrival -min 0 [get_ports axi_* -filter "direction == output"]
 
 # Scan chains and scan enable
-set_input_delay {*}$scan_arrival -max 4000 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$scan_arrival -max $scan_delay [get_ports {scan_in* scan_en}]
 set_input_delay {*}$scan_arrival -min 0 [get_ports {scan_in* scan_en}]
-set_output_delay {*}$scan_arrival -max 4000 [get_ports scan_out*]
+set_output_delay {*}$scan_arrival -max $scan_delay [get_ports scan_out*]
 set_output_delay {*}$scan_arrival -min 0 [get_ports scan_out*]
 
 # The scan ports are also timed against clk_core in functional mode, with the DFE and DAC budgets
-set_input_delay {*}$core_arrival -max 400 -add_delay [get_ports scan_in*]
+set_input_delay {*}$core_arrival -max $dfe_input_delay -add_delay [get_ports scan_in*]
 set_input_delay {*}$core_arrival -min 0 -add_delay [get_ports scan_in*]
-set_output_delay {*}$core_arrival -max 500 -add_delay [get_ports scan_out*]
+set_output_delay {*}$core_arrival -max $dac_output_delay -add_delay [get_ports scan_out*]
 set_output_delay {*}$core_arrival -min 0 -add_delay [get_ports scan_out*]
 
 # scan_mode selects the clock ahead of every register, so its delay takes no reference pin
-set_input_delay -clock scan_clk -max 4000 [get_ports scan_mode]
+set_input_delay -clock scan_clk -max $scan_delay [get_ports scan_mode]
 set_input_delay -clock scan_clk -min 0 [get_ports scan_mode]
 
 # The reset pins are asynchronous and reach only the first two stages of their reset synchronizers,
 # so their assertion is bounded at one core period.
-set_max_delay 1000 -from [get_ports {rst_core_n rst_cfg_n rst_obs_n}]
+set_max_delay $crossing_bound -from [get_ports {rst_core_n rst_cfg_n rst_obs_n}]
 
 # Reset release is retimed inside the synchronizers, so the reset pins need no hold check.
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_obs_n}]
 
 # The FIFO write pointer and drop counter cross from clk_obs in Gray code into two-stage synchronizers.
 # One core period bounds the skew between their bits.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_obs] \
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_obs] \
   -to [get_pins {*write_pointer_sync.first_stage*/D *drop_count_sync.first_stage*/D}]
 
 # Hold has no meaning between the asynchronous clk_obs and clk_core.
@@ -98,7 +101,7 @@ set_false_path -hold -from [get_clocks clk_obs] \
 
 # The FIFO read pointer crosses from clk_core in Gray code into a two-stage synchronizer. One core
 # period bounds the skew between its bits.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] \
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] \
   -to [get_pins *read_pointer_sync.first_stage*/D]
 
 # Hold has no meaning between the asynchronous clk_core and clk_obs.
@@ -108,7 +111,7 @@ set_false_path -hold -from [get_clocks clk_core] \
 # The observation reset, and the observation side's copy of the core reset on its way back, enter
 # core-side reset synchronizers at the asynchronous pins of their first two stages. Their assertion
 # is bounded at one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_obs] \
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_obs] \
   -to [get_pins {*obs_reset_to_core.first_stage/RESETN *obs_reset_to_core.second_stage/SETN *core_reset_back.first_stage/RESETN *core_reset_back.second_stage/SETN}]
 
 # Their release is retimed in the core domain, so they need no hold check.
@@ -117,7 +120,7 @@ set_false_path -hold -from [get_clocks clk_obs] \
 
 # The core reset enters the observation side's reset synchronizer at the asynchronous pins of its first
 # two stages, so its assertion is bounded at one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] \
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] \
   -to [get_pins {*core_reset_to_obs.first_stage/RESETN *core_reset_to_obs.second_stage/SETN}]
 
 # The core reset's release is retimed in the observation domain, so it needs no hold check.

@@ -1,9 +1,12 @@
 # Ilvaite-HRC scan shift mode
 
+# Clock and port figures of the grade
+source constraints/ilvaite_hrc_grades.tcl
+
 # scan_clk
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-set_clock_uncertainty -setup 60 [get_clocks scan_clk]
-set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+set_clock_uncertainty -setup $scan_setup_uncertainty [get_clocks scan_clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks scan_clk]
 
 # Shift mode holds scan_mode high, so the clock muxes pass scan_clk to every domain and the reset
 # synchronizers hold their outputs released.
@@ -33,24 +36,24 @@ source /opt/signoff/sdc.tcl
 set scan_arrival [at_mean_arrival scan_clk]
 
 # Scan chains
-set_input_delay {*}$scan_arrival -max 4000 [get_ports scan_in*]
+set_input_delay {*}$scan_arrival -max $scan_delay [get_ports scan_in*]
 set_input_delay {*}$scan_arrival -min 0 [get_ports scan_in*]
-set_output_delay {*}$scan_arrival -max 4000 [get_ports scan_out*]
+set_output_delay {*}$scan_arrival -max $scan_delay [get_ports scan_out*]
 set_output_delay {*}$scan_arrival -min 0 [get_ports scan_out*]
 
 # Scan enable
-set_input_delay {*}$scan_arrival -max 4000 [get_ports scan_en]
+set_input_delay {*}$scan_arrival -max $scan_delay [get_ports scan_en]
 set_input_delay {*}$scan_arrival -min 0 [get_ports scan_en]
 
 # Functional ports, which the tester drives and strobes on scan_clk while it shifts
-set_input_delay {*}$scan_arrival -max 4000 [get_ports {tx_* obs_* axi_*} -filter "direction == input"]
+set_input_delay {*}$scan_arrival -max $scan_delay [get_ports {tx_* obs_* axi_*} -filter "direction == input"]
 set_input_delay {*}$scan_arrival -min 0 [get_ports {tx_* obs_* axi_*} -filter "direction == input"]
-set_output_delay {*}$scan_arrival -max 4000 [get_ports {dac_* axi_*} -filter "direction == output"]
+set_output_delay {*}$scan_arrival -max $scan_delay [get_ports {dac_* axi_*} -filter "direction == output"]
 set_output_delay {*}$scan_arrival -min 0 [get_ports {dac_* axi_*} -filter "direction == output"]
 
 # The reset pins are asynchronous and reach only the first two stages of their reset synchronizers,
 # so their assertion is bounded at one core period.
-set_max_delay 1000 -from [get_ports {rst_core_n rst_cfg_n rst_obs_n}]
+set_max_delay $crossing_bound -from [get_ports {rst_core_n rst_cfg_n rst_obs_n}]
 
 # Reset release is retimed inside the synchronizers, so the reset pins need no hold check.
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_obs_n}]

@@ -190,12 +190,13 @@ reading and what followed from it. The runs are recorded in the run records.
      - The ``lms`` run checks the outputs exactly after a single update with correction on, and the variant is planted as a fourth fault.
      - Sign-off ``faults`` and ``bench``.
 
-Review of the CLIPS ECO
------------------------
+Review of the CLIPS register
+----------------------------
 
-Release 1.1 adds the ``CLIPS`` register as an ECO on the routed database of
-release 1.0. The cases below were worked through the register file's
-handshake, the output stage and the scan chains while the ECO was designed.
+The ``CLIPS`` register was first built in release 1.1 as an ECO on the routed
+database of release 1.0, and is now part of the RTL. The cases below were
+worked through the register file's handshake, the output stage and the scan
+chains while it was designed.
 
 .. list-table::
    :header-rows: 1
@@ -225,9 +226,58 @@ handshake, the output stage and the scan chains while the ECO was designed.
      - moderate
      - Eighteen new flops on the chains of release 1.0 (seven of 454 flops and five of 453) leave them unequal unless every chain takes one or two.
      - Each chain takes one or two new flops in its clk_core segment, so eleven chains hold 455 flops and one 456.
-     - ``make clips_checks`` (``scan_shift``) on the ECO's final netlist.
+     - ``make checks`` (``scan_shift``) on the ECO's final netlist in release 1.1. A new layout stitches every chain afresh, within one flop of the others.
    * - 32
      - minor
      - The 16 outputs after ``CTRL.CORR_EN`` rises are not specified, so a count that includes them cannot be predicted.
      - The specification leaves such a count unspecified and tells the host to read ``CLIPS`` once after those outputs.
      - Bench runs ``clips`` and ``workload``, which compare no read that spans them.
+
+Review of the 1.1 GHz grade
+---------------------------
+
+Release 2.0 is one layout of the same function, closed against 1.1 GHz
+constraints and signed off in both grades. The change was read against the
+requirements and the whole plan in one pass, which ran no flow or
+simulation. The last column says what covers each finding on the head, and
+a finding whose run has not been made is marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 2.1
+     - serious
+     - The outline is fixed and the utilization check allows 54 plus or minus 2 points. The function placed at about 53.5%, and duplicating the four update terms at each of the six tap groups would cost about 175 um2 (1.0 point).
+     - About 410 um2 of placed cell area is the budget for every speed fix, the repair at 0.909 ns and the hold buffers. Fixes are ranked by picoseconds gained per um2, threshold swaps first.
+     - Trial T1 (``runs/grade_1100.rst``): placed at 53.56% with 140 um2 more than release 1.0's placement, and no RTL change was needed to reach placement. ``make check_utilization`` on every placement. Open until the routed layout is measured.
+   * - 2.2
+     - serious
+     - Insertion reached 343.1 ps (release 1.0) and 346.3 ps (release 1.1) at the macro clock pins in shift, against 350 ps. One more buffer level of about 15 ps fails both grades.
+     - Plan 330 ps at SS with the macro clock pins counted. New registers hang on existing leaf buffers, and insertion is measured at tree synthesis of the trial before an RTL fix lands.
+     - Trial T1's tree (``runs/grade_1100.rst``). Open until ``make checks`` (``clock_tree``) runs on the routed layout.
+   * - 2.3
+     - minor
+     - Late derate on launch and early derate on capture together cost about 10% of the clock path that the two do not share, about 29 ps on release 1.0's worst accumulate path, not 5%.
+     - Clock tree changes are ranked with 10% of the unshared path.
+     - Open. Ranked in ``runs/grade_1100.rst`` when the tree is changed.
+   * - 2.4
+     - minor
+     - ``clk_cfg`` and ``clk_obs`` lose 182 ps at 1.1 GHz while their port budgets stay in ps, so a ``clk_cfg`` path at +150 ps passes a +91 ps screen and fails by 32 ps.
+     - The trial runs with all four 1.1 GHz periods and sorts the failing endpoints by domain, each at its own period.
+     - Trial T1, ``flow/timing_classes.tcl``, which reports every domain's worst slack with the grade's own periods (``runs/grade_1100.rst``).
+   * - 2.5
+     - minor
+     - 1,000 samples of ``ALIGN_DELAY`` are 909 ns at 1.1 GHz. A loopback of 950 ns works at 1.0 GHz and is beyond the clamp at 1.1 GHz, so every word pairs about 45 samples early.
+     - The specification and the integration notes state the usable loop delay in ns for each grade.
+     - Specification, section Alignment, and integration notes, section Clocks.
+   * - 2.6
+     - minor
+     - With the crossing bound left at 1.0 ns, two Gray pointer changes 0.909 ns apart can be in flight together, and the IR drop would be judged with the macro powers of 1.0 GHz.
+     - The 1.1 GHz limits bound crossings at 0.909 ns and take 3.3, 2.2 and 1.1 mW for the macros. The constraints take the bound from the grade's core period.
+     - ``signoff validate`` on the 1.1 GHz limits. Sign-off ``sdc`` and ``ir`` in ``signoff/ilvaite_hrc_1100.toml``.

@@ -8,11 +8,16 @@ DAC interface to the east and the register bus, clocks, resets and scan
 ports to the west. Its function, ports and registers are described in the
 Ilvaite-HRC specification and the Ilvaite-HRC interface.
 
-Every measured figure here comes from run R21, the build of release 1.0
-(commit 7677232), and sits in a table with the run named. R21 rebuilt the
+The block is one layout of the function of release 1.1, in the outline and
+with the pins and macros of release 1.0, signed off in a 1.0 GHz grade and a
+1.1 GHz grade. This layout has not been built yet, so every measured figure
+here was measured on the layout of an earlier release, and its run is named
+beside it. Most come from run R21, the build of release 1.0 (commit
+7677232), and a few from run R25, the build of release 1.1 (section Releases
+1.0 and 1.1). Both releases were signed off at 1.0 GHz only. R21 rebuilt the
 earlier signed-off run R18 byte for byte, so figures measured on R18 hold
 for R21 too and are named as R18's where only R18 was measured. When the
-block is rebuilt, the tables are renewed from the later run.
+current layout is built, the tables are renewed from its run.
 
 Outline and pins
 ----------------
@@ -28,9 +33,9 @@ Supply pins                     ``VDD`` and ``VSS`` on M7 (Power, below)
 ==============================  ==================================
 
 Every pin is 0.024 um wide. Positions below are pin centres in um, taken
-from R21's routed DEF. A bus runs at an even pitch from the first position
-to the last. On the west and east edges its highest bit is at the south end,
-and on the north and south edges bit 0 is at the west end.
+from R21's routed DEF (release 1.0). A bus runs at an even pitch from the
+first position to the last. On the west and east edges its highest bit is at
+the south end, and on the north and south edges bit 0 is at the west end.
 
 West edge, M4, pitch 0.432 um, listed south to north:
 
@@ -135,24 +140,27 @@ both nets. The static IR drop was judged with the supply fed at these pins
 on their top layer, so a strap that you leave unconnected is not covered by
 the figure below.
 
-The limit is a static drop of 3% on each rail (specification, section
-Budgets). It was judged at the workload's power at TT, with a fixed power
-added to each macro instance:
+The limit is a static drop of 3% on each rail in both grades
+(specification, section Budgets). It is judged at the workload's power at
+TT, with a fixed power added to each macro instance that scales with the
+clock:
 
-========================  ===========  =====  ==============
-Macro                     Ports        Count  Power, each
-========================  ===========  =====  ==============
-``fakeregfile_128x64``    two          4      3 mW
-``fakeram7_128x64``       one          3      2 mW
-``fakeregfile_32x46``     FIFO         1      1 mW
-========================  ===========  =====  ==============
+========================  ===========  =====  ==============  ==============
+Macro                     Ports        Count  Each, 1.0 GHz   Each, 1.1 GHz
+========================  ===========  =====  ==============  ==============
+``fakeregfile_128x64``    two          4      3 mW            3.3 mW
+``fakeram7_128x64``       one          3      2 mW            2.2 mW
+``fakeregfile_32x46``     FIFO         1      1 mW            1.1 mW
+========================  ===========  =====  ==============  ==============
 
-============================  ==================
-Figure                        R21
-============================  ==================
+R21 judged release 1.0 with the 1.0 GHz powers:
+
+============================  ====================
+Figure                        R21, release 1.0
+============================  ====================
 Power, workload at TT         68.8 mW
 Static IR drop, worse rail    2.83% (19.8 mV)
-============================  ==================
+============================  ====================
 
 If your memory models give other powers, the drop must be judged again.
 
@@ -170,18 +178,41 @@ Clocks
 
 Each functional clock enters on its west pin and reaches its domain through a
 clock mux, which passes ``scan_clk`` instead in scan mode. The constraints take
-every clock at a 50% duty cycle.
+every clock at a 50% duty cycle. You run the block in one of two grades, and
+the uncertainties are the same in both:
 
-==============  ========  =============  ==============  ==============
-Clock           Period    Relation       Setup           Hold
-                                         uncertainty     uncertainty
-==============  ========  =============  ==============  ==============
-``clk_core``    1.0 ns    reference      30 ps           8 ps
-``clk_cfg``     2.0 ns    2:1 with       60 ps           8 ps
-                          ``clk_core``
-``clk_obs``     2.0 ns    asynchronous   60 ps           8 ps
-``scan_clk``    10 ns     scan only      60 ps           8 ps
-==============  ========  =============  ==============  ==============
+==============  ==========  ==========  =============  ===========  ===========
+Clock           Period,     Period,     Relation       Setup        Hold
+                1.0 GHz     1.1 GHz                    uncertainty  uncertainty
+==============  ==========  ==========  =============  ===========  ===========
+``clk_core``    1.0 ns      0.909 ns    reference      30 ps        8 ps
+``clk_cfg``     2.0 ns      1.818 ns    2:1 with       60 ps        8 ps
+                                        ``clk_core``
+``clk_obs``     2.0 ns      1.818 ns    asynchronous   60 ps        8 ps
+``scan_clk``    10 ns       10 ns       scan only      60 ps        8 ps
+==============  ==========  ==========  =============  ===========  ===========
+
+The layout is closed against the 1.1 GHz grade and signed off in both.
+
+The grade also sets the loop delay that the aligner can cover, because the
+alignment delay (``ALIGN_DELAY``) counts samples and is clamped to 16
+through 1,000. The loop runs from the edge at which the input register
+captures a sample, through the chain, your DAC, the loopback and the
+observation receiver, to the edge at which the aligner registers the
+observation word of that sample (specification, section Alignment). Its
+delay must lie within the range of your grade:
+
+==========  ==============================
+Grade       Loop delay
+==========  ==============================
+1.0 GHz     16 to 1,000 ns
+1.1 GHz     about 14.5 to 909 ns
+==========  ==============================
+
+Check a long loop against the 1.1 GHz figure in particular. A loop of 950 ns
+aligns in the 1.0 GHz grade, but in the 1.1 GHz grade it is beyond the
+clamp, and every word is paired with a sample about 45 samples later than
+the one that it observed.
 
 You must guarantee the following at the pins:
 
@@ -202,10 +233,10 @@ The insertion delay below is the latency of the rising edge from the pin to
 each register clock pin, with the extracted routes, without OCV derates, and
 with the ``BUFx4_ASAP7_75t_R`` driver that the constraints put on every
 input. Macro clock pins are listed apart. Every figure is from the project's
-clock-tree check (``make checks``) on R21's final database, one corner in
-each session. The timing models carry the latency with the block's OCV
-derates and without the port driver, so their range is wider than this
-table.
+clock-tree check (``make checks``) on R21's final database (release 1.0),
+one corner in each session. The timing models carry the latency with the
+block's OCV derates and without the port driver, so their range is wider
+than this table.
 
 ============  ================  ==============  ==============  ==============
 Clock         Sinks             SS (ps)         TT (ps)         FF (ps)
@@ -219,9 +250,10 @@ Clock         Sinks             SS (ps)         TT (ps)         FF (ps)
 ``scan_clk``  macro clock pins  up to 343.1     up to 273.6     up to 236.8
 ============  ================  ==============  ==============  ==============
 
-Note that ``clk_cfg`` was delayed to meet the mean of ``clk_core`` at SS
-only. At FF its latest register is clocked 13.8 ps before the earliest
-``clk_core`` register, and the block's own timing at FF covers that.
+Note that ``clk_cfg`` is delayed to meet the mean of ``clk_core`` at SS
+only. On release 1.0, at FF its latest register was clocked 13.8 ps before
+the earliest ``clk_core`` register, and the block's own timing at FF covered
+that.
 
 Resets
 ------
@@ -314,7 +346,8 @@ is known only to within those cycles.
 Port timing
 -----------
 
-The block was built and signed off with the budgets below at its ports. The
+The block is signed off with the budgets below at its ports. They are the
+delays of your logic, so they keep their values in ps in both grades. The
 constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and load every
 output with 10 fF. OCV is 5% on cells and nets and 10% on the macros, whose
 Liberty has a typical view only. A delay counts from the mean arrival of the
@@ -352,43 +385,48 @@ first of them. You keep them in your own constraints:
 =====================================================  ======================================
 Paths                                                  Constraint
 =====================================================  ======================================
-From ``rst_core_n``, ``rst_cfg_n`` and ``rst_obs_n``   max delay 1,000 ps, no hold check
-``clk_obs`` into the FIFO write pointer and drop       max delay 1,000 ps without clock
-counter synchronizers                                  latency, no hold check
-``clk_core`` into the FIFO read pointer synchronizer   max delay 1,000 ps without clock
-                                                       latency, no hold check
-Reset crossings between the FIFO's two sides           max delay 1,000 ps without clock
-                                                       latency, no hold check
+From ``rst_core_n``, ``rst_cfg_n`` and ``rst_obs_n``   max delay of one core period, no hold
+                                                       check
+``clk_obs`` into the FIFO write pointer and drop       max delay of one core period without
+counter synchronizers                                  clock latency, no hold check
+``clk_core`` into the FIFO read pointer synchronizer   max delay of one core period without
+                                                       clock latency, no hold check
+Reset crossings between the FIFO's two sides           max delay of one core period without
+                                                       clock latency, no hold check
 =====================================================  ======================================
+
+One core period is 1,000 ps in the 1.0 GHz grade and 909 ps in the 1.1 GHz
+grade.
 
 Margins for flat timing
 -----------------------
 
 If you time the block flat in your own STA, you read the same paths that the
-block was signed off on, with your own clock arrival at its pins. The block
-leaves these margins:
+block was signed off on, with your own clock arrival at its pins. The slacks
+below are those of release 1.0's layout at 1.0 GHz. The current layout will
+have its own, in both grades.
 
-================================  ===================  ======
+================================  ===================  ================
 Item                              Value                Source
-================================  ===================  ======
+================================  ===================  ================
 Hold uncertainty in the block     8 ps                 constraints
 Hold repair target above that     8 ps                 flow
-Worst hold slack, FF, func        +6.0 ps              R21
-Worst hold slack, TT              +12.3 ps func and    R21
+Worst hold slack, FF, func        +6.0 ps              R21, release 1.0
+Worst hold slack, TT              +12.3 ps func and    R21, release 1.0
                                   shift
-Worst setup slack, SS, func       +18.8 ps             R21
-Worst setup slack, SS, shift      +3,052 ps            R21
-Worst recovery slack, SS, shift   +1,204 ps            R21
-================================  ===================  ======
+Worst setup slack, SS, func       +18.8 ps             R21, release 1.0
+Worst setup slack, SS, shift      +3,052 ps            R21, release 1.0
+Worst recovery slack, SS, shift   +1,204 ps            R21, release 1.0
+================================  ===================  ================
 
 The flow repairs hold to 8 ps above the uncertainty, because its fast corner
 read 6 ps better than sign-off's on earlier blocks. If your flat
 timing uses more than 15 ps of hold uncertainty in total, or larger early
-derates than the block's, expect hold misses inside the block. Setup has
-little slack at SS, so any setup uncertainty that you add to ``clk_core``
-beyond the block's shows first as a miss in the LMS accumulate, the block's
-worst path (run record Closure from an empty folder, section The LMS
-accumulate).
+derates than the block's, expect hold misses inside the block. On release
+1.0 setup had little slack at SS, and the block's worst path was the LMS
+accumulate (run record Closure from an empty folder, section The LMS
+accumulate), so any setup uncertainty added to ``clk_core`` beyond the
+block's showed first as a miss there.
 
 Scan
 ----
@@ -433,9 +471,11 @@ Chain  Flops  Latches  At scan_out   Domain changes
 11     453    0        inverted      none
 =====  =====  =======  ============  =============================================
 
-These are R21's chains, from its stitching report. The chains are stitched
-after placement, so the RTL has no chains and drives ``scan_out`` low. You
-must run scan patterns on the netlist view.
+These are the chains of release 1.0, from R21's stitching report. Release
+1.1's chains were longer (section Releases 1.0 and 1.1), and the current
+layout is stitched anew. The chains are stitched after placement, so the RTL
+has no chains and drives ``scan_out`` low. You must run scan patterns on the
+netlist view.
 
 A test runs as follows:
 
@@ -458,8 +498,9 @@ Hand-off views
 ``make views`` writes the views of the final database into the ``views``
 folder of the build folder, and ``make handoff`` copies the abstract, the
 timing models and the port SDCs into the ``handoff`` folder of the
-repository, where they are committed. The committed views were written from
-R18's final database and its extraction, and R21 wrote the same bytes.
+repository, where they are committed. The views committed at present are
+release 1.0's, written from R18's final database and its extraction, and R21
+wrote the same bytes. They are replaced when the current layout is built.
 
 =================  =====================================  ===========================================  =========
 View               File                                   Covers                                       Committed
@@ -480,8 +521,8 @@ port driving cell and the output load taken out of the constraints. They
 carry no OCV derate and no clock uncertainty, so the block's internal 5%
 derate (18 to 21 ps at SS, 10.5 to 13 ps at FF on R18's port paths) is not in
 their setup and hold values. Each output has one clock-to-output arc, taken
-from the late path, so hold at the top on an output reads 8.5 to 21.4 ps
-better on the models than in flat timing. Input setup and hold are given for
+from the late path, so hold at the top on an output read 8.5 to 21.4 ps
+better on R18's models than in flat timing. Input setup and hold are given for
 an ideal edge at the pin and do not change with the driving slew. Time the
 top flat (netlist, SPEF and flat SDC) before you rely on the models' hold.
 ``VDD`` and ``VSS`` are power and ground pins in the models. The kit has one set of extraction rules, so the three parasitics
@@ -489,40 +530,37 @@ files are one extraction. The fakeram and fakeregfile macros ship no layout
 in the kit, so their cells in the GDS are empty, and you merge the memory
 layouts at the top.
 
-Release 1.1
------------
+Releases 1.0 and 1.1
+--------------------
 
-Release 1.1 adds the read-only register ``CLIPS`` at 0x040, a count of the
-valid outputs that the output stage saturated (interface, section Registers,
-and specification, section Saturation count). It was made as an ECO on the
-routed database of release 1.0, so the outline, the pins, the power grid,
-the port timing budgets and every cell of release 1.0 stay where they were.
-Sign-off's frozen check holds the ECO's database to that.
+Release 1.0 is the first layout of the block and has no ``CLIPS`` register,
+so its address 0x040 answers ``SLVERR``. Release 1.1 has the function of the
+current design. It was made by adding the ``CLIPS`` logic to the routed
+database of release 1.0, so its outline, pins, power grid, port budgets and
+every cell of release 1.0 stayed where they were. The current layout is
+placed and routed anew, and the figures in this section describe those two
+releases only.
 
 =========================  ==============================  ==============================
-Item                       Release 1.0                     Release 1.1
+Item                       Release 1.0 (R21)               Release 1.1 (R25)
 =========================  ==============================  ==============================
 Address 0x040              ``SLVERR``                      ``CLIPS``, read clears it
 Scan chains                seven of 454 flops, five of     eleven of 455 flops, one of
                            453                             456
-Hand-off views             ``handoff``                     ``handoff/clips``
 =========================  ==============================  ==============================
 
-A 455-flop chain delivers its data inverted at ``scan_out`` and the
-456-flop chain as shifted. Each chain keeps its lockup latches and its
-domain changes. The new flops sit in the part of a chain that belongs to
-their own clock: ``regs.read_kind[1]`` in the ``clk_cfg`` part of chain 1,
-and the count and its saturation flag in the ``clk_core`` parts.
+On release 1.1, chain 4 held 456 flops and every other chain 455, from
+R25's netlist report. A 455-flop chain delivered its data inverted at
+``scan_out`` and the 456-flop chain as shifted. Each chain kept its lockup
+latches and its domain changes. The added flops sat in the part of a chain
+that belongs to their own clock: ``regs.read_kind[1]`` in the ``clk_cfg``
+part of chain 1, and the count and its saturation flag in the ``clk_core``
+parts.
 
-Chain 4 holds 456 flops and every other chain 455, from the ECO's netlist
-report of run R25, the build of release 1.1. The views in ``handoff/clips``
-are R25's and keep the abstract and port constraints of release 1.0, and
-only the timing models differ.
-
-The new flops hang on leaves of the existing trees, so the clock trees are
-those of release 1.0 with a few more loads. The insertion delay below is
-measured as in section Clocks, by the project's clock-tree check (``make
-clips_checks``) on R25's ECO database.
+The added flops hung on leaves of release 1.0's trees, so the clock trees of
+release 1.1 were those of release 1.0 with a few more loads. The insertion
+delay below was measured as in section Clocks, by the project's clock-tree
+check on R25's final database of release 1.1.
 
 ============  ================  ==============  ==============  ==============
 Clock         Sinks             SS (ps)         TT (ps)         FF (ps)
@@ -536,17 +574,17 @@ Clock         Sinks             SS (ps)         TT (ps)         FF (ps)
 ``scan_clk``  macro clock pins  up to 346.3     up to 276.2     up to 239.2
 ============  ================  ==============  ==============  ==============
 
-The ``clk_core`` registers are clocked about 3 ps later than in release 1.0
-at every corner, and ``clk_core`` now has 5,051 registers against 5,034.
+The ``clk_core`` registers of release 1.1 were clocked about 3 ps later than
+those of release 1.0 at every corner, and ``clk_core`` had 5,051 registers
+against 5,034.
 
-The block's margins for flat timing change as follows, all from R25's
-sign-off of the ECO. Note that the hold margin at FF is 4 to 5 ps smaller
-than release 1.0's, on the path from ``align.align_delay[6]`` to
-``align.delay[6]`` in both modes, so the hold uncertainty that the block
-can take in your flat timing is smaller by as much.
+The margins for flat timing of the two releases, from the sign-off of R21
+and R25 at 1.0 GHz, are compared below. Note that the hold margin at FF of
+release 1.1 was 4 to 5 ps smaller than that of release 1.0, on the path from
+``align.align_delay[6]`` to ``align.delay[6]`` in both modes.
 
 ================================  ===================  ==================
-Item                              Release 1.0          Release 1.1
+Item                              Release 1.0 (R21)    Release 1.1 (R25)
 ================================  ===================  ==================
 Worst hold slack, FF, func        +6.0 ps              +1.9 ps
 Worst hold slack, FF, shift       +7.9 ps              +2.8 ps

@@ -7,13 +7,20 @@ The behaviour behind the registers is described in the specification.
 Ports
 -----
 
+The block is signed off in a 1.0 GHz grade and a 1.1 GHz grade, which differ
+at the ports only in the clock frequencies (specification, section
+Clocking). Where the table gives two frequencies, the first is that of the
+1.0 GHz grade. The input samples arrive at one per ``clk_core`` cycle, which
+is 1.0 GSa/s or 1.1 GSa/s.
+
 =====================  =====  ====  ==========  ======  ============================================
 Port                   Dir    Bits  Clock       Edge    Description
 =====================  =====  ====  ==========  ======  ============================================
-``clk_core``           in     1                 west    core clock, 1.0 GHz
-``clk_cfg``            in     1                 west    register clock, 500 MHz, edge-aligned 2:1
-                                                        with ``clk_core``
-``clk_obs``            in     1                 west    observation clock, 500 MHz, asynchronous
+``clk_core``           in     1                 west    core clock, 1.0 GHz or 1.1 GHz
+``clk_cfg``            in     1                 west    register clock, 500 MHz or 550 MHz,
+                                                        edge-aligned 2:1 with ``clk_core``
+``clk_obs``            in     1                 west    observation clock, 500 MHz or 550 MHz,
+                                                        asynchronous
 ``scan_clk``           in     1                 west    scan shift clock, 100 MHz
 ``rst_core_n``         in     1     async       west    core reset, active low
 ``rst_cfg_n``          in     1     async       west    register reset, active low
@@ -96,8 +103,8 @@ Address     Name              Access  Reset        Description
 0x00C       ``MU``            RW      0            bits 2:0, step size of the LMS
 0x010       ``NCO3_WORD``     RW      0            third-harmonic NCO word
 0x014       ``NCO5_WORD``     RW      0            fifth-harmonic NCO word
-0x018       ``ALIGN_DELAY``   RW      16           bits 9:0; the value written there is clamped
-                                                   to 16 through 1,000
+0x018       ``ALIGN_DELAY``   RW      16           bits 9:0, in samples; the value written there
+                                                   is clamped to 16 through 1,000
 0x01C       ``BAND``          RW      0            bits 5:0, selected tap set; a new value
                                                    saves the old set and restores the new one;
                                                    held in the core domain, reset by the core
@@ -117,8 +124,7 @@ Address     Name              Access  Reset        Description
 0x03C       ``STORE_SET``     RW      0            bits 5:0, set shown in the stored window
 0x040       ``CLIPS``         RO      0            bits 15:0, saturated valid outputs since the
                                                    core reset or the last read, stopping at
-                                                   65,535; a read clears it; release 1.1 only,
-                                                   ``SLVERR`` in release 1.0
+                                                   65,535; a read clears it
 0x100 +     ``LIVE[c]``       RW      0            accumulator of component c (c < NC),
 4c                                                 bits 23:0, read sign-extended
 0x200 +     ``STORED[w]``     RW                   bits 32w + 31 to 32w of set ``STORE_SET``,

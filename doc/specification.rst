@@ -10,8 +10,10 @@ input rotated by programmable NCOs. A sign-data LMS trains every tap from the
 loopback observation minus the time-aligned input, and trained tap sets for
 64 band and LO settings are kept in on-chip memory.
 
-The block runs at one complex sample per ``clk_core`` cycle (1.0 GSa/s) and
-accepts one observation word per ``clk_obs`` cycle. It is one flat level,
+The block takes one complex sample per ``clk_core`` cycle and accepts one
+observation word per ``clk_obs`` cycle. It is signed off in two clock grades
+(section Clocking), and it carries 1.0 GSa/s in the 1.0 GHz grade and
+1.1 GSa/s in the 1.1 GHz grade. It is one flat level,
 ``ilvaite_hrc``, in ASAP7. The ports and registers are listed in the
 interface description.
 
@@ -154,10 +156,8 @@ They are not specified.
 Saturation count
 ~~~~~~~~~~~~~~~~
 
-Release 1.1 adds this count as an ECO on the routed database of release 1.0,
-in which the register does not exist and its address answers ``SLVERR``.
-
-An output sample is counted when ``dac_valid`` is high and correction
+The ``CLIPS`` register counts the valid output samples that the output stage
+saturated. A sample is counted when ``dac_valid`` is high and correction
 clamped its I or Q value, that is, when x12 - r12 of either component lies
 outside -2048 to 2047. An output with correction disabled is never clamped,
 so it is never counted. ``CLIPS`` holds a 16-bit count of such samples in
@@ -293,6 +293,23 @@ set. ``ORIGIN_STEPS`` returns to zero whenever the origin is set.
 The cycle at which a word leaves the FIFO is known only to within one core
 cycle, because the pointers cross through synchronizers. A host finds D by
 reading ``ORIGIN`` once, and moves it by the difference.
+
+D is counted in samples, so the loop delay that it covers depends on the
+grade. That delay runs from the edge at which the input register captures a
+sample to the edge at which the aligner registers the observation word of
+that sample, and it must lie within the following range:
+
+==========  ==============================
+Grade       Loop delay
+==========  ==============================
+1.0 GHz     16 to 1,000 ns
+1.1 GHz     about 14.5 to 909 ns
+==========  ==============================
+
+A loop outside this range cannot be aligned. A loop of 950 ns, for example,
+aligns in the 1.0 GHz grade, but in the 1.1 GHz grade it needs a delay of
+1,045 samples. D stops at 1,000, and every word is then paired with a sample
+about 45 samples later than the one that it observed.
 
 LMS update
 ~~~~~~~~~~
@@ -504,25 +521,48 @@ M7 straps. The macros' own M4 supply pins are joined from M5.
 Clocking
 --------
 
-===============  =======  ===============================================================
-Clock            Period   Source and loads
-===============  =======  ===============================================================
-``clk_core``     1.0 ns   transmit clock generator, west pin. Sample path, reference line,
-                          aligner, LMS, tap store, the FIFO's read side and the core side
-                          of the register file
-``clk_cfg``      2.0 ns   same source, 2:1 and edge-aligned at the ports, west pin. Register
-                          file
-``clk_obs``      2.0 ns   observation receiver, asynchronous, west pin. Observation input
-                          registers and the FIFO's write side
-``scan_clk``     10 ns    tester, west pin. Every register in shift mode
-===============  =======  ===============================================================
+===============  ======================================================================
+Clock            Source and loads
+===============  ======================================================================
+``clk_core``     transmit clock generator, west pin. Sample path, reference line,
+                 aligner, LMS, tap store, the FIFO's read side and the core side of the
+                 register file
+``clk_cfg``      same source, 2:1 and edge-aligned at the ports, west pin. Register file
+``clk_obs``      observation receiver, asynchronous, west pin. Observation input
+                 registers and the FIFO's write side
+``scan_clk``     tester, west pin. Every register in shift mode
+===============  ======================================================================
+
+The block is one layout, signed off in two grades, the 1.0 GHz grade of this
+specification and a 1.1 GHz grade. The layout is closed against the 1.1 GHz
+constraints. ``clk_cfg`` and ``clk_obs`` run at half the core rate in both
+grades, because the register clock is divided from the core clock and the
+observation receiver runs at half the sample rate. The clocks of the two
+grades are:
+
+===============  ===============  ===============  ===========  ===========
+Clock            Period,          Period,          Setup        Hold
+                 1.0 GHz grade    1.1 GHz grade    uncertainty  uncertainty
+===============  ===============  ===============  ===========  ===========
+``clk_core``     1.0 ns           0.909 ns         30 ps        8 ps
+``clk_cfg``      2.0 ns           1.818 ns         60 ps        8 ps
+``clk_obs``      2.0 ns           1.818 ns         60 ps        8 ps
+``scan_clk``     10 ns            10 ns            60 ps        8 ps
+===============  ===============  ===============  ===========  ===========
+
+The bounds set to one core period and the macro powers assumed for the
+static IR drop (Ilvaite-HRC integration, section Power) follow the grade as
+well. The port budgets are the delays of the neighbouring blocks, so they
+keep their values in ps in both grades. Every other limit is the same in
+both. The figures of both grades are kept in
+``constraints/ilvaite_hrc_grades.tcl``, which every SDC of the block sources.
 
 Each domain root is a clock mux (``hrc_clock_mux``) that selects ``scan_clk``
 in scan mode. ``clk_core`` and ``clk_cfg`` are timed together as synchronous
 clocks, so every path between them is a real path of one core period. The only
 crossings from ``clk_obs`` are the FIFO's Gray pointers, its drop counter and
 the resets carried between the FIFO's sides, each into a two-stage
-synchronizer and bounded at 1.0 ns.
+synchronizer and bounded at one core period.
 
 Every domain is held to 80 ps of skew and 350 ps of insertion delay at SS. A
 buffered spine from the west pin would reach the east end of the strip about
@@ -558,14 +598,16 @@ domain still met the skew and insertion limits, macro clock pins included.
 Budgets
 -------
 
+Every limit below applies in both grades.
+
 =====================================  ==========  ==========================================
 Item                                   Limit       Plan and margin
 =====================================  ==========  ==========================================
-Setup at SS, 0.63 V, 100 C             0 ps        30 ps uncertainty on ``clk_core``, 60 ps on
-                                                   ``clk_cfg`` and ``clk_obs``, 5% OCV, 10% on
-                                                   the macros, whose Liberty is typical only
-Hold at SS, TT and FF, both modes      0 ps        8 ps uncertainty; hold buffers under 6% of
-                                                   standard-cell area (limit 8%)
+Setup at SS, 0.63 V, 100 C             0 ps        uncertainty as in section Clocking, 5% OCV,
+                                                   10% on the macros, whose Liberty is typical
+                                                   only
+Hold at SS, TT and FF, both modes      0 ps        hold buffers under 6% of standard-cell area
+                                                   (limit 8%)
 SLVT share of cells                    32%         LVT and RVT first, SLVT only in setup repair
 Chain latency                          12 cycles   10, fixed
 Adaptation latency                     7 cycles    5

@@ -80,37 +80,25 @@ proc unroute_changed {before} {
   return [dict size $changed]
 }
 
-# Repair setup, and keep what the repair changed if it stops with RSZ-0074 on a routed net whose
-# global route, taken from its detailed wires, reaches one of its pins. In runs R5 and R7 the second
-# repair stopped so. On R7's database a fresh global route, a repair without rebuffering and marking
-# the net dont_touch all stopped on the same net, and routing the net again let the repair go on
-# only to crash (signal 11), so the step takes the partial repair, which had brought setup at SS
-# from -10.8 to +10.4 ps, and skips its hold repair.
-proc repair_setup {margin} {
-  utl::teeStringBegin
-  set failed [catch {repair_timing -setup -setup_margin $margin} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    return 1
-  }
-  if {![regexp {RSZ-0074\] .* net '([^']+)'} $log -> name]} {
-    error $message
-  }
-  puts "eco: WARNING setup repair stopped on $name (RSZ-0074), so its changes so far are kept and hold is not repaired"
-  return 0
+# Open the routes for incremental repair
+set before [snapshot]
+global_route -start_incremental
+
+# Load every net's guides into the router. After -start_incremental on a routed database the router
+# holds no route for an old net until asked, so a repair that rebuffered one stopped with RSZ-0074
+# where a load shared the driver's gcell, as the second repair did in every build of release 1.0.
+if {[grt::have_routes] != 1} {
+  error "the database holds no guides to load into the global router"
 }
 
 # Balance the local trees on the extracted routes, or repair setup at SS and hold at both corners
-set before [snapshot]
-global_route -start_incremental
 if {$step eq "balance"} {
   puts [format "eco: clk_core skew %.1f ps before balancing" [core_skew]]
   balance_trees 1 {} 1
 } else {
   repair_design -slew_margin $eco_slew_margin
-  if {[repair_setup $eco_setup_margin]} {
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-  }
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 }
 
 # Legalize the new and resized cells alone

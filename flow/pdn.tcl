@@ -25,8 +25,19 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Space the M6 to M7 cuts apart, because the default via arrays break the cut spacing rule
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $via_cut_pitch_m6_m7
 
-# Macro grid, joining the M4 supply pins of the macros to the M5 straps above them
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macros \
+# FIFO macro grid. One M5 strap of each net crossed the FIFO's M4 supply pins, and at 1.1 GHz its
+# drop reached 3.1%, five times the others' per milliwatt, so denser M5 straps of its own join every
+# M4 pin at several points and carry the current up to the core's M6 straps.
+define_pdn_grid -name fifo_macro -voltage_domains CORE -macro -cells $fifo_macro \
+  -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid fifo_macro -layer M5 -width [dict get $fifo_strap_m5 width] \
+  -spacing [dict get $fifo_strap_m5 spacing] -pitch [dict get $fifo_strap_m5 pitch] \
+  -offset [dict get $fifo_strap_m5 offset]
+add_pdn_connect -grid fifo_macro -layers {M4 M5}
+add_pdn_connect -grid fifo_macro -layers {M5 M6}
+
+# Macro grid, joining the M4 supply pins of the other macros to the M5 straps above them
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells [lsearch -all -inline -not $macros $fifo_macro] \
   -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
 

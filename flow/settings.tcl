@@ -34,10 +34,11 @@ proc cell_libs {corner flavours} {
 # clock gates enter only through the scan swap and the RTL.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
 
-# Synthesis
+# Synthesis, at the grade's core period
+source constraints/ilvaite_hrc_grades.tcl
 set synth_corner SS
 set synth_flavours {LVT RVT}
-set synth_period 1000
+set synth_period $core_period
 set abc_driver BUFx2_ASAP7_75t_L
 set abc_load 3.898
 set tie_high {TIEHIx1_ASAP7_75t_L H}
@@ -98,6 +99,8 @@ set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_m7 {width 0.544 spacing 0.096 pitch 10.8 offset 1.0}
 set via_cut_pitch_m6_m7 {0.08 0.08}
+set fifo_macro fakeregfile_32x46
+set fifo_strap_m5 {width 0.12 spacing 0.42 pitch 1.08 offset 0.3}
 
 # Scan
 set scan_flop_family SDFH

@@ -62,7 +62,8 @@ module hrc_regs #(
   input  logic [9:0]  origin,
   input  logic [15:0] origin_steps,
   input  logic [31:0] obs_words,
-  input  logic [15:0] drop_count
+  input  logic [15:0] drop_count,
+  input  logic        clip
 );
 
   localparam int COMPONENTS = 12 * TAPS;
@@ -87,6 +88,7 @@ module hrc_regs #(
   localparam logic [9:0] ADDRESS_VALID_LO     = 10'h00D;
   localparam logic [9:0] ADDRESS_VALID_HI     = 10'h00E;
   localparam logic [9:0] ADDRESS_STORE_SET    = 10'h00F;
+  localparam logic [9:0] ADDRESS_CLIPS        = 10'h010;
   localparam logic [9:0] ADDRESS_LIVE         = 10'h040;
   localparam logic [9:0] ADDRESS_STORED       = 10'h080;
 
@@ -96,6 +98,7 @@ module hrc_regs #(
   localparam logic [1:0] KIND_LIVE    = 2'd0;
   localparam logic [1:0] KIND_STORE   = 2'd1;
   localparam logic [1:0] KIND_COMMAND = 2'd2;
+  localparam logic [1:0] KIND_CLIPS   = 2'd3;
 
   // Registers
   logic [5:0] band;
@@ -111,7 +114,7 @@ module hrc_regs #(
   endfunction
 
   function automatic logic is_listed(input logic [9:0] address);
-    return address[9:4] == 6'd0 || is_live(address) || is_stored(address);
+    return address[9:4] == 6'd0 || address == ADDRESS_CLIPS || is_live(address) || is_stored(address);
   endfunction
 
   function automatic logic [9:0] clamp_delay(input logic [9:0] value);
@@ -189,6 +192,7 @@ module hrc_regs #(
     .origin_steps        (origin_steps),
     .obs_words           (obs_words),
     .drop_count          (drop_count),
+    .clip                (clip),
     .status_busy         (status_busy),
     .status_origin_set   (status_origin_set),
     .status_origin       (status_origin),
@@ -496,6 +500,9 @@ module hrc_regs #(
           read_kind    <= KIND_STORE;
           read_index   <= store_set_register;
           read_word    <= read_address[3:0];
+          read_waiting <= 1'b1;
+        end else if (read_address == ADDRESS_CLIPS) begin
+          read_kind    <= KIND_CLIPS;
           read_waiting <= 1'b1;
         end else begin
           rvalid <= 1'b1;

@@ -47,6 +47,7 @@ module hrc_regs_core (
   input  logic [15:0] origin_steps,
   input  logic [31:0] obs_words,
   input  logic [15:0] drop_count,
+  input  logic        clip,
 
   output logic        status_busy,
   output logic        status_origin_set,
@@ -60,6 +61,7 @@ module hrc_regs_core (
   localparam logic [1:0] KIND_LIVE    = 2'd0;
   localparam logic [1:0] KIND_STORE   = 2'd1;
   localparam logic [1:0] KIND_COMMAND = 2'd2;
+  localparam logic [1:0] KIND_CLIPS   = 2'd3;
 
   // A configuration reset clears the handshake but leaves a running
   // operation to finish, because the tap store cannot be stopped midway.
@@ -72,15 +74,19 @@ module hrc_regs_core (
   logic       start;
   logic       unit_done;
 
+  logic        clips_take;
+  logic [15:0] clip_count;
+
   assign handshake_reset = reset | cfg_reset;
   assign start           = (request_toggle != request_seen) & ~active & ~handshake_reset;
+  assign clips_take      = start & (request_kind == KIND_CLIPS);
 
   always_comb begin
     case (kind)
       KIND_LIVE:    unit_done = live_done;
       KIND_STORE:   unit_done = store_done;
       KIND_COMMAND: unit_done = command_done;
-      default:      unit_done = 1'b0;
+      KIND_CLIPS:   unit_done = 1'b1;
     endcase
   end
 
@@ -94,12 +100,16 @@ module hrc_regs_core (
       if (start) begin
         request_seen <= request_toggle;
       end
+      if (clips_take) begin
+        response_data <= {16'd0, clip_count};
+      end
       if (active && unit_done && reply) begin
         done_toggle <= ~done_toggle;
         case (kind)
-          KIND_LIVE:  response_data <= {{8{live_read_data[23]}}, live_read_data};
-          KIND_STORE: response_data <= store_read_data;
-          default:    response_data <= '0;
+          KIND_LIVE:    response_data <= {{8{live_read_data[23]}}, live_read_data};
+          KIND_STORE:   response_data <= store_read_data;
+          KIND_COMMAND: response_data <= '0;
+          KIND_CLIPS:   ;
         endcase
       end
     end
@@ -164,6 +174,18 @@ module hrc_regs_core (
       command_save_set    <= request_save_set;
       command_restore     <= request_restore;
       command_restore_set <= request_restore_set;
+    end
+  end
+
+  // Count saturated outputs for CLIPS. A read takes the count and clears it
+  // at one edge, and a flag raised in that cycle starts the next count.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clip_count <= '0;
+    end else if (clips_take) begin
+      clip_count <= {15'd0, clip};
+    end else if (clip && clip_count != 16'hffff) begin
+      clip_count <= clip_count + 16'd1;
     end
   end
 

@@ -15,7 +15,8 @@ module hrc_residue (
   input  logic [11:0] input_q,
   output logic        dac_valid,
   output logic [11:0] dac_i,
-  output logic [11:0] dac_q
+  output logic [11:0] dac_q,
+  output logic        clip
 );
 
   localparam int DELAY = 8;
@@ -38,6 +39,12 @@ module hrc_residue (
       return 12'h800;
     end
     return difference[11:0];
+  endfunction
+
+  function automatic logic saturates(logic [11:0] sample, logic signed [15:0] residue);
+    logic signed [16:0] difference;
+    difference = 17'($signed(sample)) - 17'(residue);
+    return difference > 17'sd2047 || difference < -17'sd2048;
   endfunction
 
   // Delay the input to edge 9
@@ -77,6 +84,15 @@ module hrc_residue (
       dac_valid <= delayed_valid[DELAY-1];
       dac_i <= corr_en ? corrected(delayed_i[DELAY-1], residue_i) : delayed_i[DELAY-1];
       dac_q <= corr_en ? corrected(delayed_q[DELAY-1], residue_q) : delayed_q[DELAY-1];
+    end
+  end
+
+  // Flag a valid output that was saturated
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clip <= 1'b0;
+    end else begin
+      clip <= corr_en & delayed_valid[DELAY-1] & (saturates(delayed_i[DELAY-1], residue_i) | saturates(delayed_q[DELAY-1], residue_q));
     end
   end
 

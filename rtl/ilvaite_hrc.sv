@@ -139,6 +139,7 @@ module ilvaite_hrc #(
   logic [15:0] origin_steps;
   logic [31:0] obs_words;
   logic [15:0] drop_count;
+  logic        clip;
 
   assign nco_enable = corr_en | adapt_en;
 
@@ -196,7 +197,8 @@ module ilvaite_hrc #(
     .origin              (origin),
     .origin_steps        (origin_steps),
     .obs_words           (obs_words),
-    .drop_count          (drop_count)
+    .drop_count          (drop_count),
+    .clip                (clip)
   );
 
   // Basis generator
@@ -300,7 +302,8 @@ module ilvaite_hrc #(
     .input_q     (input_q),
     .dac_valid   (dac_valid),
     .dac_i       (dac_i),
-    .dac_q       (dac_q)
+    .dac_q       (dac_q),
+    .clip        (clip)
   );
 
   // Observation FIFO

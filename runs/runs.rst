@@ -353,6 +353,16 @@ clocks before the clock tree. Cells exclude taps, fill and decap.
      - 0
      - 49,498 / 49,981
      - 6,921 / 6,970.7
+   * - T1
+     - the head with ``CLIPS`` folded in, before the FIFO macro grid (uncommitted), ``GRADE`` 1100
+     - clock tree, 1.1 GHz trial; estimated parasitics
+     - -0.1
+     - -0.1
+     - +6.5 (FF)
+     - 
+     - 
+     - 50,534
+     - 7,029.9
 
 Figures of R2 to R8 are on extracted routes unless marked. R3 reused R2's
 stages through scan stitching, R4 reused R3's through the balancing step, and
@@ -387,3 +397,6 @@ The records:
   database, the cause of RSZ-0074, the ECO's own route step, E1's sign-off,
   the fixes of E2 and E3, two trials that held the base's wires, where the
   untouched paths lose, and E4 with the setup recovery by threshold swaps.
+* ``grade_1100.rst``: the 1.1 GHz grade: release 1.0's placement read at
+  1.1 GHz, T1, the function at 1.1 GHz to the clock tree, and the static IR
+  drop at 1.1 GHz with the FIFO macro's grid.

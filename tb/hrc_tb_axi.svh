@@ -20,6 +20,7 @@ localparam int ADDR_OBS_DROPS = 'h030;
 localparam int ADDR_VALID_LO = 'h034;
 localparam int ADDR_VALID_HI = 'h038;
 localparam int ADDR_STORE_SET = 'h03C;
+localparam int ADDR_CLIPS = 'h040;
 localparam int ADDR_LIVE = 'h100;
 localparam int ADDR_STORED = 'h200;
 
@@ -35,6 +36,8 @@ int aw_present_edge = 0;
 int aw_accept_edge = 0;
 int ar_present_edge = 0;
 int ar_accept_edge = 0;
+int ar_present_core_edge = 0;
+int ar_accept_core_edge = 0;
 int b_edge = 0;
 int b_core_edge = 0;
 int aw_accept_core_edge = 0;
@@ -130,6 +133,7 @@ task automatic ar_present(input int address);
   axi_araddr = address[11:0];
   axi_arvalid = 1;
   ar_present_edge = cfg_edge + 1;
+  ar_present_core_edge = cfg_core_edge + 2;
 endtask
 
 task automatic ar_accept(output bit accepted);
@@ -144,6 +148,7 @@ task automatic ar_accept(output bit accepted);
     waited++;
   end
   ar_accept_edge = cfg_edge + 1;
+  ar_accept_core_edge = core_edge + 1;
   cfg_drive_point();
   axi_arvalid = 0;
   if (!accepted) error($sformatf("read of 0x%03h not accepted", axi_araddr));

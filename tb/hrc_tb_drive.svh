@@ -51,6 +51,7 @@ localparam int TX_IDLE = 0;
 localparam int TX_RANDOM = 1;
 localparam int TX_SILENT = 2;
 localparam int TX_EXTREME = 3;
+localparam int TX_PLAN = 4;
 int tx_mode = TX_IDLE;
 int tx_gap_percent = 0;
 int tx_amplitude = 2047;
@@ -59,6 +60,11 @@ bit tx_was_valid = 0;
 int tx_rise_edge = -1;
 int tx_fall_edge = -1;
 int unsigned tx_seed = 32'h1f2e3d4c;
+
+// Planned input, by sample slot
+bit plan_valid [HISTORY];
+int plan_i [HISTORY];
+int plan_q [HISTORY];
 
 // Observation stimulus
 localparam int OBS_IDLE = 0;
@@ -74,6 +80,7 @@ int marker_every = 0;
 bit markers_enabled = 1;
 bit marker_request = 0;
 int loop_delay = 2;
+bit loop_skip_rails = 0;
 int obs_amplitude = 8191;
 int obs_dc_i = 0;
 int obs_dc_q = 0;
@@ -222,6 +229,7 @@ task automatic core_reset_pin(input bit level);
     rst_core_n = 1;
     core_rise = core_edge;
     sample_zero_edge = core_edge + 5;
+    clips_from_edge = core_edge + 5;
     clear_history();
   end
 endtask
@@ -306,6 +314,11 @@ task automatic drive_sample(input int clock_edge);
         value_q = random_range(tx_seed, -2, 1);
       end
     end
+    TX_PLAN: begin
+      valid = plan_valid[slot_of(clock_edge - sample_zero_edge)];
+      value_i = plan_i[slot_of(clock_edge - sample_zero_edge)];
+      value_q = plan_q[slot_of(clock_edge - sample_zero_edge)];
+    end
     default: ;
   endcase
 
@@ -342,7 +355,10 @@ task automatic check_output(input int dac_edge);
   int slot;
   int seen_i;
   int seen_q;
+  bit settled;
 
+  clip_before[dac_edge & (CLIP_EDGES - 1)] = clip_total;
+  unsure_before[dac_edge & (CLIP_EDGES - 1)] = unsure_total;
   if (!bench_started) return;
   if (core_in_reset(last)) begin
     if (dac_valid !== 1'b0) error($sformatf("dac_valid is %b while the core domain is in reset", dac_valid));
@@ -376,7 +392,27 @@ task automatic check_output(input int dac_edge);
   if (dac_valid === 1'b0 && dac_was_valid) dac_fall_edge = dac_edge;
   dac_was_valid = (dac_valid === 1'b1);
 
-  if (settle_hold == 0 && dac_edge > settle_until && history_expect_known[slot]) begin
+  // Count saturated valid samples. A sample is unsure while the taps are unknown, and in a settling window
+  // when the model's taps clamp it.
+  settled = settle_hold == 0 && dac_edge > settle_until;
+  if (history_valid[slot]) begin
+    if (!history_expect_known[slot] || (!settled && history_clamped[slot] != 0)) unsure_total++;
+    if (history_corr[slot]) begin
+      case (history_clamped[slot])
+        2'b01: clip_i_only++;
+        2'b10: clip_q_only++;
+        2'b11: clip_both++;
+        default: ;
+      endcase
+      if (history_clamped[slot] != 0) clip_total++;
+    end else if (history_clamped[slot] != 0) begin
+      clamped_uncorrected++;
+    end
+  end else if (history_corr[slot] && history_clamped[slot] != 0) begin
+    clamped_invalid++;
+  end
+
+  if (settled && history_expect_known[slot]) begin
     output_checks++;
     if (seen_i !== history_expect_i[slot] || seen_q !== history_expect_q[slot] || $isunknown({dac_i, dac_q})) begin
       error($sformatf("sample %0d: dac (%0d, %0d), expected (%0d, %0d), input (%0d, %0d) valid %0b", sample,
@@ -441,6 +477,13 @@ task automatic drive_observation(input int clock_edge);
     OBS_LOOP: begin
       valid = random_range(obs_seed, 0, 99) >= obs_gap_percent;
       loop_value(sample, value_i, value_q);
+
+      // Send no word for an output at a rail, so that a saturated sample never moves a tap
+      if (loop_skip_rails && sample >= 0 && history_dac_seen[slot_of(sample)] &&
+          (history_dac_i[slot_of(sample)] == 2047 || history_dac_i[slot_of(sample)] == -2048 ||
+           history_dac_q[slot_of(sample)] == 2047 || history_dac_q[slot_of(sample)] == -2048)) begin
+        valid = 0;
+      end
     end
     OBS_RANDOM: begin
       valid = random_range(obs_seed, 0, 99) >= obs_gap_percent;

@@ -57,6 +57,25 @@ int history_residue_q [HISTORY];
 int history_dac_i [HISTORY];
 int history_dac_q [HISTORY];
 bit history_dac_seen [HISTORY];
+bit history_corr [HISTORY];
+bit [1:0] history_clamped [HISTORY];
+
+// Saturation count, by the edge at which the DAC interface takes a sample
+localparam int CLIP_EDGES = 1 << 17;
+localparam int CLIPS_TAKE = 7;
+localparam int CLIPS_MAX = 65535;
+int clip_total = 0;
+int unsure_total = 0;
+int clip_before [CLIP_EDGES];
+int unsure_before [CLIP_EDGES];
+int clips_from_edge = 0;
+
+// Saturation cases seen at the DAC interface: I alone, Q alone, both, dac_valid low, correction off
+int clip_i_only = 0;
+int clip_q_only = 0;
+int clip_both = 0;
+int clamped_invalid = 0;
+int clamped_uncorrected = 0;
 
 function automatic int round_half_away(real value);
   if (value >= 0.0) return int'($floor(value + 0.5));
@@ -164,6 +183,8 @@ task automatic model_sample(input int sample, input bit valid, input int in_i, i
   int sum_q = 0;
   int residue_i = 0;
   int residue_q = 0;
+  int difference_i;
+  int difference_q;
   int b_i, b_q;
 
   history_valid[slot] = valid;
@@ -196,9 +217,15 @@ task automatic model_sample(input int sample, input bit valid, input int in_i, i
       sum_q += h_i * b_q + h_q * b_i + g_q * b_i - g_i * b_q;
     end
   end
+
+  // Note which parts correction clamps, whether or not it is enabled
+  difference_i = x12_i - ((sum_i + 256) >>> 9);
+  difference_q = x12_q - ((sum_q + 256) >>> 9);
+  history_corr[slot] = model_corr_en;
+  history_clamped[slot] = {clamp12(difference_q) != difference_q, clamp12(difference_i) != difference_i};
   if (model_corr_en) begin
-    history_expect_i[slot] = clamp12(x12_i - ((sum_i + 256) >>> 9));
-    history_expect_q[slot] = clamp12(x12_q - ((sum_q + 256) >>> 9));
+    history_expect_i[slot] = clamp12(difference_i);
+    history_expect_q[slot] = clamp12(difference_q);
   end else begin
     history_expect_i[slot] = x12_i;
     history_expect_q[slot] = x12_q;
@@ -400,6 +427,8 @@ task automatic clear_history();
     history_dac_i[s] = 0;
     history_dac_q[s] = 0;
     history_dac_seen[s] = 0;
+    history_corr[s] = 0;
+    history_clamped[s] = 0;
     for (int k = 0; k < 3; k++) begin
       history_basis_i[k][s] = 0;
       history_basis_q[k][s] = 0;

@@ -44,7 +44,10 @@ task automatic test_workload();
 
   phase("sustained workload with correction and adaptation");
   measure_residue(512, power_start);
-  core_cycles(2400);
+  fork
+    core_cycles(2400);
+    workload_clips();
+  join
   measure_residue(512, power_end);
   phase($sformatf("residue power %0.1f over the first 512 samples, %0.2f over the last 512", power_start,
                   power_end));
@@ -52,7 +55,14 @@ task automatic test_workload();
   // Drop tx_valid to see the latency at the end as well
   tx_mode = TX_IDLE;
   obs_mode = OBS_IDLE;
-  core_cycles(60);
+  fork
+    core_cycles(60);
+    begin
+      core_cycles(20);
+      clips_read(-1, 1, "CLIPS at the end");
+      if (clips_expected == 0) error("bench: no saturation since the middle read");
+    end
+  join
   tolerance_check = 0;
   reg_read(ADDR_OBS_WORDS, words);
 
@@ -68,6 +78,34 @@ task automatic test_workload();
   $display("FIGURE samples_per_cycle %0.4f", real'(valid_outputs) / real'(last_valid_edge - first_valid_edge + 1));
   $display("FIGURE obs_samples_per_cycle %0.4f", real'(words) / real'(obs_valid_cycles));
   $display("FIGURE latency_cycles %0d", latency_start);
+endtask
+
+// Saturations in the middle of the workload, once the taps have settled
+task automatic workload_clips();
+  int unsigned data;
+  int start = core_edge;
+
+  core_cycles(1000);
+
+  // Stop saturated outputs from moving a tap, then take the trained taps into the model
+  phase("loading the trained taps into the model");
+  loop_skip_rails = 1;
+  for (int c = 0; c < components; c++) begin
+    reg_read(ADDR_LIVE + 4 * c, data);
+    model_live[c] = sign_extend24(int'(data));
+  end
+  model_taps_known = 1;
+  core_cycles(20);
+  clips_read(-1, 0, "CLIPS over the adaptation");
+
+  phase("full-scale inputs on one sample in ten");
+  tx_extreme_percent = 10;
+  core_cycles(400);
+  clips_read(-1, 1, "CLIPS with full-scale inputs");
+  if (clips_expected == 0) error("bench: no saturation in the workload");
+  core_cycles(300);
+  tx_extreme_percent = 0;
+  phase($sformatf("saturation phase done after %0d of 2400 cycles", core_edge - start));
 endtask
 
 // Bit-exact sample path against the model
@@ -518,6 +556,7 @@ task automatic test_axi();
   reg_expect(ADDR_VALID_LO, 0, 32'hffffffff, "VALID_LO");
   reg_expect(ADDR_VALID_HI, 0, 32'hffffffff, "VALID_HI");
   reg_expect(ADDR_STORE_SET, 0, 63, "STORE_SET");
+  reg_expect(ADDR_CLIPS, 0, 32'hffff, "CLIPS");
   check_all_live("reset");
   check_stored_set(0, "reset");
 
@@ -569,6 +608,8 @@ task automatic test_axi();
   check_valid_flags("after writes to the valid flags");
   reg_write(ADDR_TAP_CMD, 0);
   reg_expect(ADDR_TAP_CMD, 0, 32'hffffffff, "TAP_CMD");
+  reg_write(ADDR_CLIPS, 32'hffffffff);
+  reg_expect(ADDR_CLIPS, 0, 32'hffff, "CLIPS after a write");
 
   phase("low address bits");
   reg_write(ADDR_NCO5 + 3, 32'h2468ace0);
@@ -583,7 +624,7 @@ task automatic test_axi();
   end
 
   phase("SLVERR on unmapped addresses");
-  unmapped = '{'h040, 'h044, 'h0fc, 'h100 + 4 * components, 'h1fc, 'h230, 'h2fc, 'h300, 'h400, 'h800, 'hffc, 'h0c0};
+  unmapped = '{'h048, 'h044, 'h0fc, 'h100 + 4 * components, 'h1fc, 'h230, 'h2fc, 'h300, 'h400, 'h800, 'hffc, 'h0c0};
   for (int u = 0; u < 12; u++) begin
     raw_read(unmapped[u], data, response);
     if (response != RESP_SLVERR || data != 0) begin
@@ -1548,7 +1589,303 @@ task automatic check_scan_mode();
   if (words_after - words_before != words_driven) error("observation words lost in scan mode");
 endtask
 
-// Each run is its own process, so that the compiler sees eleven moderate functions
+// Saturation count (CLIPS)
+task automatic test_clips();
+  int response;
+  int first;
+  int present;
+  int take;
+  int normal_delay;
+  int before_first;
+  int counted_i;
+  int counted_q;
+  int counted_both;
+  int invalid_before;
+  int uncorrected_before;
+  int pattern_i [4];
+  int pattern_q [4];
+  int pattern_count [4];
+  int offsets [3];
+  int split [4][2];
+  string placement [4];
+
+  bring_up();
+  tx_mode = TX_PLAN;
+  plan_window(0, 0, PLAN_IDLE, PLAN_IDLE);
+
+  phase("count after the resets");
+  clips_read(-1, 1, "after the resets");
+  normal_delay = clips_accept_delay;
+  phase($sformatf("CLIPS read accepted %0d core cycles after it was presented", normal_delay));
+
+  // One conjugate tap of -512 on basis 0 makes each output x12 + x10, which saturates beyond 1,637 or -1,638
+  phase("conjugate tap of -512 on basis 0, correction on");
+  reg_write(ADDR_LIVE + 4 * component_index(0, 1, 0, 0), -512 << 14);
+  reg_write(ADDR_CTRL, CTRL_CORR);
+  core_cycles(NCO_WINDOW + 20);
+  clips_read(-1, 1, "idle input");
+
+  phase("one saturated sample at a time");
+  pattern_i = '{2000, -300, 1900, 1637};
+  pattern_q = '{300, -2000, -1900, -1638};
+  pattern_count = '{1, 1, 1, 0};
+  for (int p = 0; p < 4; p++) begin
+    first = current_sample() + 20;
+    plan_window(first, 16, PLAN_QUIET, PLAN_IDLE);
+    plan_set(first + 8, 1, pattern_i[p], pattern_q[p]);
+    core_cycles(50);
+    clips_read(-1, 1, $sformatf("one sample (%0d, %0d)", pattern_i[p], pattern_q[p]));
+    if (clips_expected != pattern_count[p]) begin
+      error($sformatf("bench: the model counts %0d for sample (%0d, %0d)", clips_expected, pattern_i[p],
+                      pattern_q[p]));
+    end
+  end
+
+  phase("mixed traffic with gaps in tx_valid");
+  counted_i = clip_i_only;
+  counted_q = clip_q_only;
+  counted_both = clip_both;
+  plan_window(current_sample() + 10, 600, PLAN_MIXED, PLAN_IDLE);
+  core_cycles(640);
+  clips_read(-1, 1, "mixed traffic");
+  counted_i = clip_i_only - counted_i;
+  counted_q = clip_q_only - counted_q;
+  counted_both = clip_both - counted_both;
+  phase($sformatf("%0d samples saturated in I alone, %0d in Q alone, %0d in both", counted_i, counted_q,
+                  counted_both));
+  if (counted_i == 0 || counted_q == 0 || counted_both == 0 ||
+      clips_expected != counted_i + counted_q + counted_both) begin
+    error("bench: mixed traffic does not cover the three kinds of saturation");
+  end
+
+  // Taps at t = 1 clamp the output of an invalid sample that follows a large one
+  if (taps > 1) begin
+    phase("clamped outputs with tx_valid low");
+    for (int k = 0; k < 3; k++) begin
+      reg_write(ADDR_LIVE + 4 * component_index(k, 0, 1, 0), -512 << 14);
+      reg_write(ADDR_LIVE + 4 * component_index(k, 1, 1, 0), -512 << 14);
+    end
+    core_cycles(40);
+    clips_read(-1, 1, "after the tap writes");
+    invalid_before = clamped_invalid;
+    first = current_sample() + 20;
+    plan_window(first, 0, PLAN_IDLE, PLAN_IDLE);
+    plan_set(first, 1, 1500, 0);
+    plan_set(first + 1, 0, 2047, -2048);
+    plan_set(first + 8, 1, 1500, 0);
+    plan_set(first + 9, 1, 0, 0);
+    core_cycles(50);
+    clips_read(-1, 1, "clamped outputs with tx_valid low and high");
+    if (clamped_invalid - invalid_before != 1 || clips_expected != 1) begin
+      error($sformatf("bench: %0d clamped outputs with tx_valid low, %0d counted", clamped_invalid - invalid_before,
+                      clips_expected));
+    end
+    for (int k = 0; k < 3; k++) begin
+      reg_write(ADDR_LIVE + 4 * component_index(k, 0, 1, 0), 0);
+      reg_write(ADDR_LIVE + 4 * component_index(k, 1, 1, 0), 0);
+    end
+  end else begin
+    phase("TAPS 1 has no earlier tap, so an output with tx_valid low cannot be clamped");
+  end
+
+  phase("correction disabled");
+  reg_write(ADDR_CTRL, 0);
+  core_cycles(NCO_WINDOW + 20);
+  clips_read(-1, 1, "after CORR_EN fell");
+  uncorrected_before = clamped_uncorrected;
+  plan_window(current_sample() + 10, 400, PLAN_MIXED, PLAN_IDLE);
+  core_cycles(440);
+  clips_read(-1, 1, "correction disabled");
+  phase($sformatf("%0d valid samples would have saturated with correction on",
+                  clamped_uncorrected - uncorrected_before));
+  if (clamped_uncorrected - uncorrected_before < 50 || clips_expected != 0) begin
+    error("bench: correction-off traffic does not test the count");
+  end
+  reg_write(ADDR_CTRL, CTRL_CORR);
+  core_cycles(NCO_WINDOW + 20);
+  clips_read(-1, 1, "after CORR_EN rose again");
+
+  phase("read and clear");
+  plan_window(current_sample() + 10, 400, PLAN_MIXED, PLAN_IDLE);
+  core_cycles(300);
+  clips_read(-1, 1, "read during traffic");
+  before_first = clips_expected;
+  clips_read(-1, 1, "read right after it");
+  if (before_first == 0 || clips_expected >= before_first) error("bench: read and clear case is too weak");
+  core_cycles(150);
+  clips_read(-1, 1, "read after the traffic");
+  clips_read(-1, 1, "read right after it, no traffic");
+  if (clips_expected != 0) error("bench: traffic still running");
+
+  // Place saturated samples against a planned take edge. The dense case saturates every sample from 12 before
+  // the take edge to 11 after it.
+  phase("saturations at, before and after the take edge");
+  offsets = '{-1, 0, 1};
+  placement = '{"saturation one edge before the take edge", "saturation at the take edge",
+                "saturation one edge after the take edge", "saturations on every edge around the take edge"};
+  split = '{'{1, 0}, '{0, 1}, '{0, 1}, '{12, 12}};
+  for (int k = 0; k < 4; k++) begin
+    present = next_cfg_core_edge(core_edge + 40);
+    take = present + normal_delay + CLIPS_TAKE;
+    first = take - 10 - sample_zero_edge;
+    if (k < 3) begin
+      plan_window(first - 12, 24, PLAN_QUIET, PLAN_IDLE);
+      plan_set(first + offsets[k], 1, 1900, 1900);
+    end else begin
+      plan_window(first - 12, 24, PLAN_LOUD, PLAN_IDLE);
+    end
+    clips_read(present, 1, placement[k]);
+    if (clips_take_edge != take) error($sformatf("bench: take edge %0d, planned %0d", clips_take_edge, take));
+    if (clips_expected != split[k][0]) error($sformatf("bench: the model gives %0d to the read", clips_expected));
+    core_cycles(30);
+    clips_read(-1, 1, "next read");
+    if (clips_expected != split[k][1]) error($sformatf("bench: the model gives %0d to the next read", clips_expected));
+  end
+
+  phase("every sample saturated for 66,000 cycles");
+  plan_window(current_sample() + 10, HISTORY, PLAN_LOUD, PLAN_LOUD);
+  for (int k = 1; k <= 4; k++) begin
+    core_cycles(16500);
+    phase($sformatf("%0d saturated samples since the last read", clips_pending()));
+  end
+  clips_read(-1, 1, "count standing at 65,535");
+  if (clips_expected != CLIPS_MAX) error("bench: the count did not reach 65,535");
+  clips_read(-1, 1, "read right after it");
+  plan_window(current_sample() + 2, 0, PLAN_IDLE, PLAN_IDLE);
+  core_cycles(30);
+  clips_read(-1, 1, "after the saturations stopped");
+
+  phase("writes to CLIPS");
+  plan_window(current_sample() + 10, 300, PLAN_MIXED, PLAN_IDLE);
+  core_cycles(330);
+  raw_write(ADDR_CLIPS, 0, 15, response);
+  if (response != RESP_OKAY) error($sformatf("write of 0 to CLIPS: response %0d", response));
+  raw_write(ADDR_CLIPS, 32'hffffffff, 15, response);
+  if (response != RESP_OKAY) error($sformatf("write of 0xffffffff to CLIPS: response %0d", response));
+  raw_write(ADDR_CLIPS, 32'h0000ffff, 3, response);
+  if (response != RESP_SLVERR) error($sformatf("write to CLIPS with strobe 0x3: response %0d", response));
+  clips_read(-1, 1, "count after the writes");
+  if (clips_expected == 0) error("bench: no count for the writes to change");
+
+  phase("core reset in mid-traffic");
+  plan_window(current_sample() + 10, HISTORY, PLAN_MIXED, PLAN_MIXED);
+  core_cycles(200);
+  if (clips_pending() == 0) error("bench: no count before the core reset");
+  core_reset_pin(0);
+  core_cycles(20);
+  core_reset_pin(1);
+  clips_read(next_cfg_core_edge(core_rise + 5), 1, "first clk_cfg cycle after the core reset");
+  if (clips_accept_delay != normal_delay) begin
+    error($sformatf("read after the core reset accepted after %0d cycles, normally %0d", clips_accept_delay,
+                    normal_delay));
+  end
+  plan_window(current_sample() + 2, 0, PLAN_QUIET, PLAN_QUIET);
+  reg_write(ADDR_LIVE + 4 * component_index(0, 1, 0, 0), -512 << 14);
+  core_cycles(40);
+  plan_window(current_sample() + 2, 300, PLAN_MIXED, PLAN_QUIET);
+  core_cycles(330);
+  clips_read(-1, 1, "count after the core reset");
+  if (clips_expected == 0) error("bench: no saturation after the core reset");
+
+  phase("configuration reset in mid-traffic, read later");
+  plan_window(current_sample() + 2, 300, PLAN_MIXED, PLAN_QUIET);
+  core_cycles(330);
+  before_first = clips_pending();
+  cfg_drive_point();
+  cfg_reset_pin(0);
+  repeat (8) cfg_drive_point();
+  cfg_reset_pin(1);
+  core_cycles(20);
+  reg_write(ADDR_CTRL, CTRL_CORR);
+  core_cycles(NCO_WINDOW + 20);
+  plan_window(current_sample() + 2, 300, PLAN_MIXED, PLAN_QUIET);
+  core_cycles(330);
+  clips_read(-1, 1, "count kept through the configuration reset");
+  if (before_first == 0 || clips_expected <= before_first) error("bench: weak configuration reset case");
+
+  phase("configuration reset in mid-traffic, read at once");
+  plan_window(current_sample() + 2, 300, PLAN_MIXED, PLAN_QUIET);
+  core_cycles(330);
+  cfg_drive_point();
+  cfg_reset_pin(0);
+  repeat (8) cfg_drive_point();
+  cfg_reset_pin(1);
+  clips_read(cfg_core_edge + 2 * (cfg_rise + 5 - cfg_edge), 1, "first clk_cfg cycle after the configuration reset");
+  if (clips_expected == 0) error("bench: no count before the configuration reset");
+  if (clips_accept_delay != normal_delay) begin
+    error($sformatf("read after the configuration reset accepted after %0d cycles, normally %0d",
+                    clips_accept_delay, normal_delay));
+  end
+  reg_write(ADDR_CTRL, CTRL_CORR);
+  core_cycles(NCO_WINDOW + 20);
+
+  // Saturate the 24 samples before the take edge, which the cut-off read takes and loses, and none after it
+  phase("CLIPS read cut off by a configuration reset just after its take edge");
+  present = next_cfg_core_edge(core_edge + 40);
+  take = present + normal_delay + CLIPS_TAKE;
+  first = take - 10 - sample_zero_edge;
+  plan_window(first - 24, 24, PLAN_LOUD, PLAN_QUIET);
+  clips_cut(present, 2, "read cut off at once");
+  clips_read(-1, 1, "first read after the cut-off read");
+  if (clips_expected != 0) error($sformatf("bench: the model counts %0d after the take edge", clips_expected));
+  reg_write(ADDR_CTRL, CTRL_CORR);
+  core_cycles(NCO_WINDOW + 20);
+
+  // Saturate the 30 samples from the take edge on as well. They must survive the reset, and the pin falls
+  // only once they have left the DAC interface, because the bench does not know when correction stops.
+  phase("CLIPS read cut off by a configuration reset while its response waits");
+  present = next_cfg_core_edge(core_edge + 40);
+  take = present + normal_delay + CLIPS_TAKE;
+  first = take - 10 - sample_zero_edge;
+  plan_window(first - 24, 24, PLAN_LOUD, PLAN_QUIET);
+  for (int n = first; n < first + 30; n++) plan_set(n, 1, loud_value(test_seed), loud_value(test_seed));
+  clips_cut(present, 22, "read cut off later");
+  clips_read(-1, 1, "first read after the cut-off read");
+  if (clips_expected != 30) begin
+    error($sformatf("bench: the model counts %0d after the take edge, planned 30", clips_expected));
+  end
+  reg_write(ADDR_CTRL, CTRL_CORR);
+  core_cycles(NCO_WINDOW + 20);
+
+  // Every sample saturates, so the value of a queued read gives its take edge
+  phase("CLIPS read queued behind a write to another register");
+  plan_window(current_sample() + 2, HISTORY, PLAN_LOUD, PLAN_LOUD);
+  core_cycles(30);
+  clips_read(-1, 1, "read before the queued reads");
+  clips_queued(ADDR_TAP_CMD, 1, "read behind a tap store save");
+  clips_read(-1, 1, "read after it");
+  reg_write(ADDR_STORE_SET, 5);
+  clips_queued(ADDR_STORED + 4, 32'h13579bdf, "read behind a write of the stored window");
+  clips_read(-1, 1, "read after it");
+  plan_window(current_sample() + 2, 0, PLAN_QUIET, PLAN_QUIET);
+  core_cycles(30);
+  clips_read(-1, 1, "read after the saturations stopped");
+
+  phase("observation reset in mid-traffic");
+  obs_mode = OBS_RANDOM;
+  obs_amplitude = 6000;
+  plan_window(current_sample() + 2, HISTORY, PLAN_MIXED, PLAN_MIXED);
+  core_cycles(200);
+  obs_reset_pin(0);
+  obs_cycles(8);
+  obs_reset_pin(1);
+
+  // Present the read for the first clk_cfg edge after the reset falls, just after the fourth clk_obs edge
+  while (obs_edge < obs_rise + 4) @(posedge clk_obs);
+  #(core_period * 0.05);
+  clips_read(-2, 1, "first clk_cfg cycle after the observation reset");
+  if (clips_expected == 0) error("bench: no count through the observation reset");
+  core_cycles(100);
+  clips_read(-1, 1, "count after the observation reset");
+  obs_mode = OBS_IDLE;
+  plan_window(current_sample() + 2, 0, PLAN_IDLE, PLAN_IDLE);
+  core_cycles(30);
+  clips_read(-1, 1, "idle input at the end");
+  phase($sformatf("%0d saturated samples in I alone, %0d in Q alone, %0d in both, %0d clamped with tx_valid low",
+                  clip_i_only, clip_q_only, clip_both, clamped_invalid));
+endtask
+
+// Each run is its own process, so that the compiler sees twelve moderate functions
 bit test_started = 0;
 bit test_finished = 0;
 
@@ -1636,6 +1973,14 @@ initial begin : directed_run
   wait (test_started);
   if (test_name == "directed") begin
     test_directed();
+    test_finished = 1;
+  end
+end
+
+initial begin : clips_run
+  wait (test_started);
+  if (test_name == "clips") begin
+    test_clips();
     test_finished = 1;
   end
 end

@@ -144,7 +144,7 @@ module ilvaite_hrc_tb;
 
     case (test_name)
       "workload", "sample_path", "lms", "tapstore", "axi", "reset_core", "reset_cfg", "reset_obs", "align",
-      "overflow", "directed": begin
+      "overflow", "directed", "clips": begin
         test_started = 1;
         wait (test_finished);
       end

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 out=build/bench
 taps=""
-tests=(workload sample_path lms tapstore axi reset_core reset_cfg reset_obs align overflow directed)
+tests=(workload sample_path lms tapstore axi reset_core reset_cfg reset_obs align overflow directed clips)
 
 usage() {
   echo "usage: tb/run_bench.sh [-t TAPS] [test ...]"

@@ -7,6 +7,9 @@ from .refline import ReferenceLine
 from .samplepath import SamplePath
 from .tapstore import TapStore
 
+# CLIPS saturation count
+CLIPS_LIMIT = 0xFFFF
+
 
 class Core:
     """The core domain with its register values, one call per sample or word.
@@ -28,7 +31,8 @@ class Core:
         """Return the configuration registers to their defaults.
 
         BAND is core-domain state and keeps its value, so the live taps still
-        belong to the set that it names.
+        belong to the set that it names. The CLIPS count is
+        core-domain state too and is kept.
         """
         self.corr_en = 0
         self.adapt_en = 0
@@ -49,6 +53,9 @@ class Core:
         self.written = 0
         self.restore_index = None
         self.obs_words = 0
+
+        # CLIPS saturation count
+        self.clips = 0
 
     def obs_reset(self):
         self.aligner.clear()
@@ -94,12 +101,32 @@ class Core:
     def read_stored(self, w):
         return self.store.read_stored(self.store_set, w)
 
+    # CLIPS saturation count
+    def read_clips(self):
+        """Return the saturation count and clear it.
+
+        The read acts between two calls of sample(). The sample of the next
+        call is the one that the DAC interface takes at the take edge, so it
+        is the first of the next count.
+        """
+        count = self.clips
+        self.clips = 0
+        return count
+
+    # CLIPS saturation count
+    def write_clips(self, value):
+        """Ignore a write of the read-only CLIPS register."""
+
     # sample and word
     def sample(self, tx_valid, tx_i, tx_q):
         step = self.path.step(tx_valid, tx_i, tx_q, self.accumulators, self.nco3_word, self.nco5_word, self.corr_en)
         if self.adapt_en:
             self.line.write(step.index, step.reference)
             self.written += 1
+
+        # count a saturated valid output for CLIPS
+        if step.dac_valid and step.clipped:
+            self.clips = min(self.clips + 1, CLIPS_LIMIT)
         return step
 
     def word(self, count, frame, obs_i, obs_q, index=None):

@@ -92,6 +92,8 @@ class Step:
     dac_q: int
     reference: int
     residue: tuple
+    # CLIPS saturation count
+    clipped: int = 0
 
 
 class SamplePath:
@@ -133,8 +135,13 @@ class SamplePath:
         r12 = (residue(total_i), residue(total_q))
 
         # subtract when correction is on
+        clipped = 0
         if corr_en:
-            dac = (clamp12(x12[0] - r12[0]), clamp12(x12[1] - r12[1]))
+            wide = (x12[0] - r12[0], x12[1] - r12[1])
+            dac = (clamp12(wide[0]), clamp12(wide[1]))
+
+            # flag a clamp on I or Q for CLIPS
+            clipped = int(dac != wide)
         else:
             dac = x12
-        return Step(n, int(bool(tx_valid)), dac[0], dac[1], reference_word(tx_valid, x12, x10, basis), r12)
+        return Step(n, int(bool(tx_valid)), dac[0], dac[1], reference_word(tx_valid, x12, x10, basis), r12, clipped)

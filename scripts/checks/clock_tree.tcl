@@ -61,8 +61,14 @@ if {[info exists ::env(TREE_CORNER)]} {
   }
   read_db $database
 
-  # Read the parasitics, then the constraints with every clock propagated
-  if {[file readable $spef]} {
+  # Read the parasitics, or estimate them from placement for a trial's tree, then the constraints with
+  # every clock propagated
+  if {$spef eq "placement"} {
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    puts "$check: $corner $mode parasitics estimated from placement"
+  } elseif {[file readable $spef]} {
     read_spef $spef
     puts "$check: $corner $mode parasitics from $spef"
   } else {
@@ -136,8 +142,10 @@ if {$widest > 64} {
 # Measure every corner and mode
 set ::env(DATABASE) $database
 
-# Judge only extracted parasitics, since an estimate from placement reads hold and latency differently
-if {![file readable $spef]} {
+# Judge only extracted parasitics, since an estimate from placement reads hold and latency differently.
+# SPEF=placement measures a trial's tree on that estimate and never passes.
+set estimate [expr {$spef eq "placement"}]
+if {!$estimate && ![file readable $spef]} {
   finish 0 none "$spef is missing, so the routed database has no extracted parasitics"
 }
 set ::env(SPEF) $spef
@@ -222,6 +230,9 @@ dict for {mode clocks} $domains {
 
 # Judge the slow corner
 set figure [format "skew:%.1fps,insertion:%.1fps" $worst_skew $worst_insertion]
+if {$estimate} {
+  finish 0 $figure "parasitics estimated from placement, which this check does not judge"
+}
 if {[llength $failures]} {
   finish 0 $figure [join $failures ", "]
 }

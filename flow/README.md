@@ -6,12 +6,20 @@ four clocks. Every stage is a make target that writes one database into `build/f
 `flow/settings.tcl` holds the settings of every stage. You run the whole flow with `make`. It takes
 about two hours on 8 threads, and half of that is detailed routing.
 
+The block is signed off in two grades, 1.0 GHz and 1.1 GHz, on one final database. The flow takes
+the grade from the environment variable `GRADE`, which make sets to 1100 by default, so the layout
+is closed against the 1.1 GHz constraints. Every SDC sources the clock periods, uncertainties, port
+budgets and crossing bounds of the grade from `constraints/ilvaite_hrc_grades.tcl`, and synthesis
+takes its ABC target from the grade's core period (`synth_period` in `flow/settings.tcl`). A script
+that you run outside make needs `GRADE` in its environment, because the grade file stops with an
+error without it.
+
 ## Stages
 
 | Target | Database | Script | Work |
 |---|---|---|---|
 | `synth` | `1_synth.v` | `synth.tcl` | Yosys at SS, LVT and RVT |
-| `floorplan`, `pdn` | `2_4_tapcell.odb`, `2_5_pdn.odb` | `floorplan.tcl`, `macros.py`, `pins.py`, `tapcell.tcl`, `pdn.tcl` | outline, macro rows, pins, taps, grid |
+| `floorplan`, `pdn` | `2_4_tapcell.odb`, `2_5_pdn.odb` | `floorplan.tcl`, `macros.py`, `pins.py`, `tapcell.tcl`, `pdn.tcl` | outline, macro rows, pins, taps, grid, with denser M5 straps over the FIFO macro |
 | `scan` | `2_6_scan.odb` | `scan_swap.py` | every functional flop becomes an `SDFHx*` |
 | `place` | `3_place.odb` | `global_place.tcl`, `place.tcl` | placement, port buffers, repair with ideal clocks |
 | `stitch` | `3_3_scan.odb` | `scan_stitch.py` | twelve chains, lockup latches, mode checks |
@@ -32,8 +40,8 @@ The committed hand-off views are compared with those of a fresh build, so the fl
 same databases from the same inputs at a fixed thread count. When `optimize_mirroring` ran in the
 same process as the tree repair, it mirrored one flop more or less from run to run, and the routes,
 the timing and the views then differed. It now runs on the saved database in a process of its own,
-where it gave the same result every time. Run R21, the release build from an empty folder, then
-gave every database of R18 byte for byte and the same hand-off views (`runs/release_runs.rst`).
+where it gave the same result every time. Run R21, the build of release 1.0 from an empty folder,
+then gave every database of R18 byte for byte and the same hand-off views (`runs/release_runs.rst`).
 
 Make remakes every later stage when `settings.tcl` or an RTL file changes. To rerun one stage on an
 existing netlist, you can name the netlist as old, for example `make -o build/flow/1_synth.v cts`.
@@ -48,9 +56,10 @@ clocked by the flop ahead of it, is placed at each change of domain. A group nev
 stage of a synchronizer, because that flop would then feed a latch or `scan_out`.
 
 `SDFHx1` stores the inverse of SI and shows it on QN, so each flop inverts the shifted data and the
-latch does not. The chain report (`reports/scan_chains.txt`) gives the parity of each chain: chains of
-454 flops pass the data unchanged and chains of 453 invert it. The `scan_in` ports get a buffer at the
-pin, and the port buffers of `scan_out` are freed from their tie cells and driven by the chain ends.
+latch does not. The chain report (`reports/scan_chains.txt`) gives the parity of each chain. A chain
+with an even number of flops passes the data unchanged and one with an odd number inverts it. The
+`scan_in` ports get a buffer at the pin, and the port buffers of `scan_out` are freed from their tie
+cells and driven by the chain ends.
 
 In functional mode `scan_in` and `scan_out` are timed against clk_core with the DFE and DAC budgets,
 because OpenSTA times SI whatever SE holds. `make sdc_func sdc_shift` checks both modes on the swapped
@@ -110,8 +119,12 @@ detailed route, each on parasitics extracted from the routes in a session of its
 2. `5_4_repair` and `5_5_repair`: setup is repaired at SS with a margin of 30 ps, which covers what a
    repair lost once its changes were routed and extracted (up to 26 ps), and hold at SS and FF as
    after the tree. The electrical repair keeps a slew margin of 15%. The second repair runs only
-   where the first left a setup, hold, slew or capacitance miss. If its setup repair stops with
-   RSZ-0074, the changes it made so far are kept and its hold repair is skipped, with a warning.
+   where the first left a setup, hold, slew or capacitance miss. After `global_route
+   -start_incremental` on a routed database, the router holds no route for an old net until it is
+   asked for one, and a repair that rebuffered such a net stopped with RSZ-0074 in the second repair
+   of every build of release 1.0. Each step therefore loads the guides into the router
+   (`grt::have_routes`) before it repairs, and stops if there are none, so both repairs run to their
+   end.
 
 Each step legalizes only the new and resized cells, unroutes every net whose pins changed or moved,
 routes those nets globally (`*_grt.odb`) and then in detail in a session of its own. Routed in the
@@ -120,63 +133,15 @@ session that repaired it, the router stopped on a pin with no access point (DRT-
 The final stage places `FILLER` cells only, since decap added after routing can break spacing to the
 wires. The fakeram and fakeregfile macros ship no layout and stay empty in the GDS.
 
-## CLIPS ECO (release 1.1)
+## Failing endpoints by class
 
-Release 1.1 adds the `CLIPS` register as a functional ECO on the routed database of release 1.0.
-The base flow above is not changed by it, so `make` still writes the databases of release 1.0. The
-RTL, testbench and model changes are patches in `eco/`, which `make clips_src` applies to a copy of
-the sources in `build/clips/src/`, and every ECO stage writes into `build/clips/`.
+`make timing_classes STAGE=4_cts` reads one stage's database at SS with the functional constraints of
+the grade, propagated clocks once the tree is built and the flow's wire estimates, and writes
+`reports/timing_classes_STAGE.txt`: the failing setup endpoints of each domain, every domain's worst
+slack, a histogram in steps of 10 ps, and classes named by the start and end register groups. Each
+domain is judged against its own period, so a half-rate domain is not screened at the core's loss.
 
-| Target | Output | Script | Work |
-|---|---|---|---|
-| `clips_src` | `src/`, `design.json` | `eco/design.py` | patched copy of the RTL, bench and model |
-| `clips_synth` | `1_synth.v` | `flow/synth.tcl` | the patched RTL through the base synthesis script and settings |
-| | `cones.json`, `reports/compare.txt` | `eco/compare.py` | registers whose inputs changed, and their fan-in cones |
-| | `clips_1_netlist.odb`, `clips_2_place.odb`, `clips_3_grt.odb` | `eco/netlist.py` | new cones and scan flops on `6_final.odb`, old cones removed, scan and clock, placement of the new cells, global route of the changed nets |
-| | `clips_4_route.odb` | `eco/route.tcl` | detailed route of the nets without wires, again in a fresh session after DRT-1231 |
-| `clips_route` | `clips_5_repair_grt.odb`, `clips_5_repair.odb` | `eco/repair.py`, `eco/route.tcl` | setup and hold repair of the ECO's own cells and nets on the extracted routes |
-| | `clips_5_recover.odb` | `eco/recover.tcl` | threshold swaps that give base endpoints their setup slack back where the ECO took it without a net of its own on the path |
-| `clips` | `clips_6_final.odb`, `final/6_final.gds` | `eco/final.tcl` | fill, extraction, GDS and picture |
-| `clips_views`, `clips_handoff` | `final/views/` | `flow/views.tcl` | hand-off views, committed in `handoff/clips/` |
-| `clips_paths` | `reports/paths.txt` | `eco/paths.tcl`, `eco/paths_compare.py` | worst paths before and after, and the loss on paths without an ECO net |
-| `clips_checks` | `checks/` | `scripts/checks/` | the project's own checks on the ECO's database |
+## Earlier releases
 
-`eco/compare.py` reads both synthesized netlists with the cell functions from Liberty. Every register,
-macro and clock gate input is evaluated under 16,384 random patterns on the same leaf values, and
-inputs inside the modules that the RTL patch changes are then proved equal or different with a SAT
-solver (z3) on the miter of their two cones, because a condition such as one address out of 1,024
-can hide from random patterns. Registers keep their names through synthesis, so the changed inputs
-are found in the routed database by register name. `eco/netlist.py` builds each changed cone anew
-from the patched netlist, with names that start with `clips_`, joins its leaves to the base's nets
-(a port through its input buffers), and removes every gate of the old cones that then drives
-nothing.
-
-Each new flop belongs to the clock domain of the base registers that share its clock net in the
-patched synthesis, and takes its clock from the nearest ungated leaf net of that domain, with at most
-two new flops on a leaf. The new flops are scan flops. The new flops of one chain are stitched in one
-run, ahead of the nearest flop of their domain in that chain, and the chains are chosen so that their
-lengths stay within one flop. A run more than 20 um from its insertion point is reached through
-`BUFx4` scan buffers at most 60 um apart, so that the long wire loads no functional net. The fill is
-taken out, the new cells are legalized with every other cell locked, and the fill is put back by the
-final stage, which names fill cells by row and site.
-
-`eco/repair.py` marks every cell of the base and every net whose pins the ECO left alone as
-`dont_touch`, so the repair can size only the ECO's cells and buffer only its nets. The one exception
-is a base endpoint with less than 4 ps of hold slack at FF, which the base never had, so the ECO's
-routes took that margin. Its net is freed for hold repair and listed in
-`reports/clips_5_repair_grt_hold_released.txt`. After
-`global_route -start_incremental` on a routed database, the router holds no route for an old net
-until it is asked for one, and a repair that rebuffers such a net stops with RSZ-0074 or skips it
-with RSZ-0075. The ECO's repair and netlist stages load the guides into the router first
-(`grt::have_routes`), so the ECO's repairs run to their end. The base flow keeps its recorded
-fallback.
-
-New wires of the ECO run beside unchanged ones, and the coupling slows nets that the ECO did not
-touch. `eco/recover.tcl` therefore compares every endpoint's setup slack at SS on the extracted routes
-with the base's, and where an endpoint lost more than 0.4 ps without a net of the ECO on its path, it
-swaps combinational cells of the base on that path to their faster threshold twin (RVT to LVT, LVT to
-SLVT), which keeps footprint, pins and routes. A swap is kept only if no hold endpoint behind the
-cell falls below its base slack at FF by more than the same 0.4 ps. The swapped cells are listed in
-`reports/clips_5_recover_swapped.txt`. A twin keeps place, size and pins, so sign-off's frozen check
-counts no change there and they are not listed under `[frozen] except`. The endpoints that stay short
-are listed in `reports/clips_5_recover_left.txt`.
+Release 1.0 and release 1.1 are rebuilt from their own commits, tag v1.0 (7677232) and tag v1.1
+(c249ba4). Their sign-off records are runs R21 and R25 in `runs/release_runs.rst`.

@@ -2,18 +2,28 @@
 
 `ilvaite_hrc` is handed to chip integration as a hard block of 263.52 x 69.12 um in ASAP7, with two
 modes (`func` and `shift`) and four clock ports. This folder holds the views that you place and time
-it with. `make views` wrote them from the routed database of run R18 (commit d733531), and they were
-copied here as `make handoff` does. Run R21, the build of release 1.0 (commit 7677232) from an
-empty folder, wrote the same bytes. `make views` writes them again into `build/flow/views/`. Sign-off's
-rebuilt check compares the two, so a file here that no longer matches its build fails sign-off.
-Nothing in them holds a date, and a rebuild of the same database gives the same bytes.
+it with. The files here are those of release 1.1 (tag v1.1, commit c249ba4), which the
+release's ECO stage wrote from its routed database in run E4 and run R25 wrote again byte for byte. Release
+1.1 is signed off in the 1.0 GHz grade only, so only that grade's port constraints are here. Release
+2.0 will replace every file with the views of its own layout, together with the port constraints of
+the 1.1 GHz grade. Until then sign-off's rebuilt check, which compares these files with those that
+`make views` writes into `build/flow/views/`, fails on the head.
+
+| Mode and corner | Clock insertion at the registers in release 1.1 (ps) |
+|---|---|
+| func SS | clk_core 267.9 to 321.5, clk_cfg 274.9 to 292.4, clk_obs 265.7 to 290.5 |
+| func TT | clk_core 213.8 to 258.1, clk_cfg 206.8 to 219.2, clk_obs 199.2 to 219.5 |
+| func FF | clk_core 185.4 to 224.8, clk_cfg 168.9 to 178.6, clk_obs 164.0 to 182.5 |
+| shift SS | scan_clk 285.9 to 341.3 |
+| shift TT | scan_clk 214.5 to 273.0 |
+| shift FF | scan_clk 176.5 to 236.9 |
 
 | File | Contents |
 |---|---|
 | `ilvaite_hrc.lef` | abstract: 219 signal pins, VDD and VSS on the M7 straps, obstruction over the whole block |
 | `ilvaite_hrc_func_SS.lib`, `_TT`, `_FF` | timing model in functional mode at each corner |
 | `ilvaite_hrc_shift_SS.lib`, `_TT`, `_FF` | timing model in scan shift mode at each corner |
-| `ilvaite_hrc_func.sdc`, `ilvaite_hrc_shift.sdc` | each mode's constraints on the block's ports |
+| `ilvaite_hrc_1000_func.sdc`, `ilvaite_hrc_1000_shift.sdc` | each mode's constraints on the block's ports in the 1.0 GHz grade |
 
 ## Abstract
 
@@ -38,7 +48,7 @@ Each model was written with only its own corner loaded, from the routed netlist 
 parasitics. The kit has one set of extraction rules, so the same SPEF serves SS, TT and FF. The
 macros have a typical Liberty only, which every corner uses. The clock ports carry their insertion
 delay as `min_clock_tree_path` and `max_clock_tree_path`, for example 265.4 to 318.3 ps on
-`clk_core` at SS in R18. VDD and VSS are `pg_pin` groups at the corner's voltage.
+`clk_core` at SS in release 1.0 (R18). VDD and VSS are `pg_pin` groups at the corner's voltage.
 
 The models hold the block's nominal delays. Note that they leave out three things, which you must
 allow for at the top:
