@@ -189,24 +189,38 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/klayout.lyt
 	  -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/6_gds.log
 
-# Hand-off views: abstract, timing models by mode and corner, constraints, netlist, parasitics, GDS
+# Hand-off views: abstract, early and late timing models by mode and corner, port constraints of each
+# grade, netlist, parasitics, GDS
 VIEW_DIR = $(FLOW_DIR)/views
 VIEW_MODES = func shift
 VIEW_CORNERS = SS TT FF
-VIEW_LIBS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/ilvaite_hrc_$(mode)_$(corner).lib))
-VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/ilvaite_hrc_$(mode).sdc $(VIEW_DIR)/ilvaite_hrc_$(mode)_flat.sdc)
+VIEW_GRADES = 1000 1100
+VIEW_LIBS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach timing,early late,$(VIEW_DIR)/ilvaite_hrc_$(mode)_$(corner)_$(timing).lib)))
+VIEW_SDCS = $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/ilvaite_hrc_$(grade)_$(mode).sdc $(VIEW_DIR)/ilvaite_hrc_$(grade)_$(mode)_flat.sdc))
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/ilvaite_hrc_$(corner).spef)
-VIEWS = $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_SPEFS) $(addprefix $(VIEW_DIR)/ilvaite_hrc.,lef v gds)
+VIEWS = $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_SPEFS) $(addprefix $(VIEW_DIR)/,ilvaite_hrc.lef ilvaite_hrc.v ilvaite_hrc.gds)
 
 # Typical cell libraries, which only the views read
 VIEW_TT_LIBS = $(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(FLOW_DIR)/lib/asap7sc7p5t_$(group)_$(flavour)_TT.lib))
+VIEW_INPUTS = flow/views.tcl flow/views_derate.py flow/common.tcl $(SETTINGS) constraints/ilvaite_hrc_grades.tcl \
+  constraints/ilvaite_hrc_func.sdc constraints/ilvaite_hrc_shift.sdc $(FLOW_DIR)/6_final.odb
 
-$(VIEW_DIR)/ilvaite_hrc_%.lib: flow/views.tcl flow/common.tcl $(SETTINGS) constraints/ilvaite_hrc_func.sdc constraints/ilvaite_hrc_shift.sdc $(FLOW_DIR)/6_final.odb | $(LIBS) $(VIEW_TT_LIBS) $(LOG_DIR)
+# Timing models, one mode and corner a session, since with several corners loaded the fast model
+# takes the slow clock-to-output
+$(VIEW_DIR)/ilvaite_hrc_%_early.lib: $(VIEW_INPUTS) | $(LIBS) $(VIEW_TT_LIBS) $(LOG_DIR)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) -log $(LOG_DIR)/views_$*.log flow/views.tcl
 
-# Constraints and abstract, written by the slow sessions
-$(VIEW_DIR)/ilvaite_hrc_func.sdc $(VIEW_DIR)/ilvaite_hrc_func_flat.sdc $(VIEW_DIR)/ilvaite_hrc.lef: $(VIEW_DIR)/ilvaite_hrc_func_SS.lib ;
-$(VIEW_DIR)/ilvaite_hrc_shift.sdc $(VIEW_DIR)/ilvaite_hrc_shift_flat.sdc: $(VIEW_DIR)/ilvaite_hrc_shift_SS.lib ;
+$(VIEW_DIR)/ilvaite_hrc_%_late.lib: $(VIEW_DIR)/ilvaite_hrc_%_early.lib ;
+
+# Abstract, written by the slow functional session
+$(VIEW_DIR)/ilvaite_hrc.lef: $(VIEW_DIR)/ilvaite_hrc_func_SS_early.lib ;
+
+# Port constraints of each grade and mode, in a slow session of their own
+$(VIEW_DIR)/ilvaite_hrc_1000_%.sdc $(VIEW_DIR)/ilvaite_hrc_1000_%_flat.sdc: $(VIEW_INPUTS) | $(LIBS) $(LOG_DIR)
+	PORT_SDC=1 GRADE=1000 MODE=$* CORNER=SS $(OPENROAD) -log $(LOG_DIR)/views_1000_$*.log flow/views.tcl
+
+$(VIEW_DIR)/ilvaite_hrc_1100_%.sdc $(VIEW_DIR)/ilvaite_hrc_1100_%_flat.sdc: $(VIEW_INPUTS) | $(LIBS) $(LOG_DIR)
+	PORT_SDC=1 GRADE=1100 MODE=$* CORNER=SS $(OPENROAD) -log $(LOG_DIR)/views_1100_$*.log flow/views.tcl
 
 # Netlist and parasitics, which the final stage writes beside its database. The kit has one set of
 # extraction rules, so every corner gets the same SPEF.
@@ -234,16 +248,17 @@ views: $(VIEWS) $(REPORT_DIR)/views_check.txt
 # Model arcs of each port group against the routed block, at the slow and the fast corner
 VIEW_ARCS = $(foreach mode,$(VIEW_MODES),$(foreach corner,SS FF,$(REPORT_DIR)/views_arcs_$(mode)_$(corner).txt))
 
-$(REPORT_DIR)/views_arcs_%.txt: flow/views_arcs.tcl $(VIEW_DIR)/ilvaite_hrc_%.lib | $(REPORT_DIR)
+$(REPORT_DIR)/views_arcs_%.txt: flow/views_arcs.tcl $(VIEW_DIR)/ilvaite_hrc_%_early.lib | $(REPORT_DIR)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) -log $(LOG_DIR)/views_arcs_$*.log flow/views_arcs.tcl
 
 views_arcs: $(VIEW_ARCS)
 
 # Committed copies of the abstract, the timing models and the port constraints
-HANDOFF_FILES = ilvaite_hrc.lef $(notdir $(VIEW_LIBS)) $(foreach mode,$(VIEW_MODES),ilvaite_hrc_$(mode).sdc)
+HANDOFF_FILES = ilvaite_hrc.lef $(notdir $(VIEW_LIBS)) $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),ilvaite_hrc_$(grade)_$(mode).sdc))
 
 handoff: views
 	mkdir -p handoff
+	rm -f handoff/*.lib handoff/*.sdc
 	cp $(addprefix $(VIEW_DIR)/,$(HANDOFF_FILES)) handoff/
 
 # Failing setup endpoints of one stage's database, by domain and class
@@ -252,14 +267,17 @@ STAGE ?= 3_place
 timing_classes: $(FLOW_DIR)/$(STAGE).odb | $(LIBS) $(LOG_DIR)
 	STAGE=$(STAGE) $(OPENROAD) -log $(LOG_DIR)/timing_classes_$(STAGE).log flow/timing_classes.tcl
 
-# Sign-off: the flow to GDS and its views, both grades' sign-off runs on the one final database, and
-# the project's own checks. Every verdict is kept, and any failing fails the target.
+# Sign-off: the flow to GDS and its views, then both grades' sign-off runs on the one final database
+# side by side with the project's own checks. Every verdict is kept, and any failing fails the target.
 .PHONY: signoff
 signoff: flow views
 	@status=0; \
-	signoff run signoff/ilvaite_hrc.toml || status=1; \
-	signoff run signoff/ilvaite_hrc_1100.toml || status=1; \
+	signoff run signoff/ilvaite_hrc.toml -j 4 > $(LOG_DIR)/signoff_1000.log 2>&1 & grade_1000=$$!; \
+	signoff run signoff/ilvaite_hrc_1100.toml -j 4 > $(LOG_DIR)/signoff_1100.log 2>&1 & grade_1100=$$!; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	wait $$grade_1000 || status=1; \
+	wait $$grade_1100 || status=1; \
+	cat $(LOG_DIR)/signoff_1000.log $(LOG_DIR)/signoff_1100.log; \
 	exit $$status
 
 clean_flow:

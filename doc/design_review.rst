@@ -255,17 +255,17 @@ a finding whose run has not been made is marked open.
      - serious
      - The outline is fixed and the utilization check allows 54 plus or minus 2 points. The function placed at about 53.5%, and duplicating the four update terms at each of the six tap groups would cost about 175 um2 (1.0 point).
      - About 410 um2 of placed cell area is the budget for every speed fix, the repair at 0.909 ns and the hold buffers. Fixes are ranked by picoseconds gained per um2, threshold swaps first.
-     - Trial T1 (``runs/grade_1100.rst``): placed at 53.56% with 140 um2 more than release 1.0's placement, and no RTL change was needed to reach placement. ``make check_utilization`` on every placement. Open until the routed layout is measured.
+     - Trials T1 and T2 (``runs/grade_1100.rst``): no RTL change was needed. T2 placed at 53.59% and routed at 55.84%, with 98.9 um2 more routed cell area than release 1.1 (7,069.6 against 6,970.7 um2). ``make check_utilization`` on every placement.
    * - 2.2
      - serious
      - Insertion reached 343.1 ps (release 1.0) and 346.3 ps (release 1.1) at the macro clock pins in shift, against 350 ps. One more buffer level of about 15 ps fails both grades.
      - Plan 330 ps at SS with the macro clock pins counted. New registers hang on existing leaf buffers, and insertion is measured at tree synthesis of the trial before an RTL fix lands.
-     - Trial T1's tree (``runs/grade_1100.rst``). Open until ``make checks`` (``clock_tree``) runs on the routed layout.
+     - ``make checks`` (``clock_tree``) on T2's routed layout failed at 366.2 ps (``scan_clk`` at a reference bank's clock pin), and T1's estimate at the tree (333.8 ps) did not foresee it. Open, in ``signoff/pending`` with its cause (``runs/grade_1100.rst``).
    * - 2.3
      - minor
      - Late derate on launch and early derate on capture together cost about 10% of the clock path that the two do not share, about 29 ps on release 1.0's worst accumulate path, not 5%.
      - Clock tree changes are ranked with 10% of the unshared path.
-     - Open. Ranked in ``runs/grade_1100.rst`` when the tree is changed.
+     - T2's worst path on the extracted route, the aligner's ``lag`` update, had launch and capture on different trunk taps and lost 41.7 ps to the clocks before 17.3 ps of reconvergence credit (``runs/grade_1100.rst``). The repairs closed it without a tree change, so no tree change has been ranked yet.
    * - 2.4
      - minor
      - ``clk_cfg`` and ``clk_obs`` lose 182 ps at 1.1 GHz while their port budgets stay in ps, so a ``clk_cfg`` path at +150 ps passes a +91 ps screen and fails by 32 ps.

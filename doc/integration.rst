@@ -499,36 +499,58 @@ Hand-off views
 folder of the build folder, and ``make handoff`` copies the abstract, the
 timing models and the port SDCs into the ``handoff`` folder of the
 repository, where they are committed. The views committed at present are
-release 1.0's, written from R18's final database and its extraction, and R21
-wrote the same bytes. They are replaced when the current layout is built.
+release 1.1's, which have one timing model for each mode and corner and the
+port SDCs of the 1.0 GHz grade. They are replaced by the views below when
+the current layout is built.
 
-=================  =====================================  ===========================================  =========
-View               File                                   Covers                                       Committed
-=================  =====================================  ===========================================  =========
-Abstract           ``ilvaite_hrc.lef``                    outline, pins, M1 to M7 obstruction          yes
-Timing models      ``ilvaite_hrc_<mode>_<corner>.lib``    func and shift, each at SS, TT and FF        yes
-Port constraints   ``ilvaite_hrc_<mode>.sdc``             clocks, mode and reset-pin exception, for    yes
-                                                          timing on the models
-Flat constraints   ``ilvaite_hrc_<mode>_flat.sdc``        the block's constraints as read, for flat    no
-                                                          timing
-Netlist            ``ilvaite_hrc.v``                      every cell except fill and tap cells         no
-Parasitics         ``ilvaite_hrc_<corner>.spef``          one extraction, the same for every corner    no
-Layout             ``ilvaite_hrc.gds``                    every cell, macros empty                     no
-=================  =====================================  ===========================================  =========
+=================  ================================================  ===========================================  =========
+View               File                                              Covers                                       Committed
+=================  ================================================  ===========================================  =========
+Abstract           ``ilvaite_hrc.lef``                               outline, pins, M1 to M7 obstruction          yes
+Timing models      ``ilvaite_hrc_<mode>_<corner>_<early|late>.lib``  func and shift, each at SS, TT and FF,        yes
+                                                                     early and late arcs
+Port constraints   ``ilvaite_hrc_<grade>_<mode>.sdc``                clocks, mode and reset-pin exception of      yes
+                                                                     each grade (1000, 1100), for timing on the
+                                                                     models
+Flat constraints   ``ilvaite_hrc_<grade>_<mode>_flat.sdc``           the block's constraints as read, for flat    no
+                                                                     timing
+Netlist            ``ilvaite_hrc.v``                                 every cell except fill and tap cells         no
+Parasitics         ``ilvaite_hrc_<corner>.spef``                     one extraction, the same for every corner    no
+Layout             ``ilvaite_hrc.gds``                               every cell, macros empty                     no
+=================  ================================================  ===========================================  =========
 
-The timing models were written one mode and corner in each session, with the
-port driving cell and the output load taken out of the constraints. They
-carry no OCV derate and no clock uncertainty, so the block's internal 5%
-derate (18 to 21 ps at SS, 10.5 to 13 ps at FF on R18's port paths) is not in
-their setup and hold values. Each output has one clock-to-output arc, taken
-from the late path, so hold at the top on an output read 8.5 to 21.4 ps
-better on R18's models than in flat timing. Input setup and hold are given for
-an ideal edge at the pin and do not change with the driving slew. Time the
-top flat (netlist, SPEF and flat SDC) before you rely on the models' hold.
-``VDD`` and ``VSS`` are power and ground pins in the models. The kit has one set of extraction rules, so the three parasitics
-files are one extraction. The fakeram and fakeregfile macros ship no layout
-in the kit, so their cells in the GDS are empty, and you merge the memory
-layouts at the top.
+You read the late model of a corner for setup and the early one for hold,
+for example ``read_liberty -max ilvaite_hrc_func_SS_late.lib`` and
+``read_liberty -min ilvaite_hrc_func_SS_early.lib`` in OpenSTA. Both carry
+the block's own 5% OCV derates and no clock uncertainty, which you add at
+the block's clock pins as at any register. Each model was written in a
+session with only its corner loaded, with the port driving cell and the
+output load taken out of the constraints. Its arcs are measured on the
+routed block from an ideal edge at each port, with the derates in:
+
+* The late model gives each output the arrival of its latest path and each
+  input its setup constraint. The early model gives each output the arrival
+  of its earliest path. Both give each input its hold constraint.
+* An output's table holds the measured arrival at its first load, and the
+  part that grows with the load is derated like the output stage (5% more
+  in the late model, 5% less in the early one).
+* The clock ports' tree paths are derated, the minimum by 5% less and the
+  maximum by 5% more.
+
+So neither model is optimistic against flat timing of the block with the
+sign-off derates. ``make views_arcs`` compares one port of each group at
+10 fF, in every mode at SS and FF, and fails on any arc that is more than
+0.5 ps optimistic. Input setup and hold are given for an ideal edge at the
+pin and do not change with the driving slew. ``VDD`` and ``VSS`` are power
+and ground pins in the models. The kit has one set of extraction rules, so
+the three parasitics files are one extraction. The fakeram and fakeregfile
+macros ship no layout in the kit, so their cells in the GDS are empty, and
+you merge the memory layouts at the top.
+
+Release 1.x's models carried no OCV derate and gave each output only its
+latest path, so hold at the top on an output read 8.5 to 21.4 ps better on
+R18's models than in flat timing. Time a top flat before you rely on those
+models' hold.
 
 Releases 1.0 and 1.1
 --------------------

@@ -15,11 +15,14 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $bottom_routing_layer-$top_routing_layer
 
 # Propagate the clocks once a tree is built, so that port budgets count from the registers' mean
-# arrival, and estimate the wires from placement or global route
+# arrival, and read the stage's extracted parasitics or estimate the wires from placement or global
+# route
 if {[string index $stage 0] >= 4} {
   set_propagated_clock [all_clocks]
 }
-if {[string index $stage 0] >= 5} {
+if {[file exists $flow_dir/$stage.spef]} {
+  read_spef $flow_dir/$stage.spef
+} elseif {[string index $stage 0] >= 5} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

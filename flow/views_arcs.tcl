@@ -84,17 +84,11 @@ read_libraries $corner $repair_flavours
 read_db $flow_dir/6_final.odb
 set ::clock_tree_built 1
 read_spef $flow_dir/6_final.spef
-set source [open $flow_dir/logs/views_${mode}_$corner.sdc]
-set constraints [read $source]
-close $source
-regsub -all -line {^set_(input|output)_delay .*$} $constraints "" constraints
-set session_sdc $flow_dir/logs/views_arcs_${mode}_$corner.sdc
-set output [open $session_sdc w]
-puts $output $constraints
-close $output
-read_sdc $session_sdc
+read_sdc $flow_dir/logs/views_${mode}_${corner}_${grade}.sdc
 
-# Time each port from an edge at its clock pin, with the model's load on outputs
+# Time each port from an ideal edge at its clock pin, with the model's load on outputs, the sign-off
+# derates and no uncertainty, which the top adds at the model's clock pins
+set_clock_uncertainty 0 [all_clocks]
 foreach arc $arcs {
   lassign $arc port clock direction
   if {$direction eq "input"} {
@@ -104,41 +98,46 @@ foreach arc $arcs {
     set_load $load [get_ports $port]
   }
 }
-
-# Measure with the sign-off derates and uncertainty, then without, as the model is written
 set figures {}
 foreach arc $arcs {
   lassign $arc port clock direction
-  dict set figures $port signoff [block_arcs $port $clock $direction]
-}
-unset_timing_derate
-set_clock_uncertainty 0 [all_clocks]
-foreach arc $arcs {
-  lassign $arc port clock direction
-  dict set figures $port nominal [block_arcs $port $clock $direction]
+  dict set figures $port [block_arcs $port $clock $direction]
 }
 
-# Compare with the model
-set source [open $flow_dir/views/ilvaite_hrc_${mode}_$corner.lib]
-set model [read $source]
-close $source
+# Compare with the models: the late one for setup and the latest output, the early one for hold and
+# the earliest output. A model arc on the wrong side of the block's by more than 0.5 ps is optimistic.
+set models {}
+foreach timing {early late} {
+  set source [open $flow_dir/views/ilvaite_hrc_${mode}_${corner}_$timing.lib]
+  dict set models $timing [read $source]
+  close $source
+}
 set report $flow_dir/reports/views_arcs_${mode}_$corner.txt
 set output [open $report w]
-set header [format "%-14s %-9s %-17s %9s %9s %9s %9s" port clock arc model block difference signoff]
-puts $output "Timing model ilvaite_hrc_${mode}_$corner against the routed block, ps, $load fF on outputs"
-puts $output "block: the same path without derates or uncertainty, as the model is written"
-puts $output "signoff: the same path with the sign-off derates and uncertainty\n"
+set header [format "%-14s %-9s %-17s %-6s %9s %9s %9s  %s" port clock arc model model block difference verdict]
+puts $output "Timing models ilvaite_hrc_${mode}_${corner}_early and _late against the routed block, ps, $load fF on outputs"
+puts $output "block: the same arc with the sign-off derates and no uncertainty\n"
 puts $output $header
 puts "views_arcs: $header"
+set optimistic 0
 foreach arc $arcs {
   lassign $arc port clock direction
-  foreach {label nominal} [dict get $figures $port nominal] {
+  foreach {label block} [dict get $figures $port] {
     lassign $label type side
-    set value [tcl::mathfunc::$side {*}[model_arc $model $port $clock $type]]
-    set signoff [dict get $figures $port signoff $label]
-    set line [format "%-14s %-9s %-17s %9.1f %9.1f %9.1f %9.1f" $port $clock $label $value $nominal [expr {$value - $nominal}] $signoff]
+    set timing [expr {$side eq "max" && $type ne "hold_rising" ? "late" : "early"}]
+    set value [tcl::mathfunc::$side {*}[model_arc [dict get $models $timing] $port $clock $type]]
+    set difference [expr {$value - $block}]
+    set pessimistic [expr {$type eq "rising_edge" && $side eq "min" ? $difference <= 0.5 : $difference >= -0.5}]
+    if {!$pessimistic} {
+      incr optimistic
+    }
+    set line [format "%-14s %-9s %-17s %-6s %9.1f %9.1f %9.1f  %s" $port $clock $label $timing $value $block $difference \
+      [expr {$pessimistic ? "ok" : "optimistic"}]]
     puts $output $line
     puts "views_arcs: $line"
   }
 }
 close $output
+if {$optimistic} {
+  error "views_arcs: $optimistic model arcs are optimistic against the block, see $report"
+}

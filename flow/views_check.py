@@ -121,23 +121,28 @@ uncovered = [layer for layer in routing if whole not in obstructions.get(layer, 
 check(not uncovered, f"obstruction over the whole block on {routing[0]} to {routing[-1]}" + (f" (missing on {' '.join(uncovered)})" if uncovered else ""))
 note(f"obstructed layers: {' '.join(sorted(obstructions, key=natural_key))}")
 
-# Port constraints and their clocks
+# Port constraints of each grade and their clocks
 mode_clocks = {}
-for path in sorted(glob.glob(os.path.join(view_dir, "ilvaite_hrc_*.sdc"))):
-    mode = re.fullmatch(r"ilvaite_hrc_(\w+?)(_flat)?\.sdc", os.path.basename(path))
-    if mode.group(2):
-        continue
+port_sdcs = [path for path in sorted(glob.glob(os.path.join(view_dir, "ilvaite_hrc_*.sdc"))) if not path.endswith("_flat.sdc")]
+check(len(port_sdcs) == 2 * 2, f"{len(port_sdcs)} port constraint files (func and shift in the 1000 and 1100 grades)")
+for path in port_sdcs:
+    grade, mode = re.fullmatch(r"ilvaite_hrc_(\d+)_(\w+)\.sdc", os.path.basename(path)).groups()
     text = open(path).read()
-    mode_clocks[mode.group(1)] = re.findall(r"^create_clock .*\[get_ports \{?([^\]\}]+)\}?\]", text, re.M)
+    clocks = re.findall(r"^create_clock .*\[get_ports \{?([^\]\}]+)\}?\]", text, re.M)
+    mode_clocks.setdefault(mode, clocks)
+    check(clocks == mode_clocks[mode], f"{os.path.basename(path)}: the clocks of {mode} in every grade")
+    core_period = re.search(r"^create_clock -name clk_core -period ([0-9.]+)", text, re.M)
+    if core_period:
+        check(abs(float(core_period.group(1)) - 1e6 / float(grade)) < 1.0, f"{os.path.basename(path)}: clk_core period {core_period.group(1)} ps")
     internal = re.findall(r"get_pins|get_cells|get_nets", text)
-    check(not internal, f"{os.path.basename(path)} names ports and clocks alone, clocks {' '.join(mode_clocks[mode.group(1)])}")
+    check(not internal, f"{os.path.basename(path)} names ports and clocks alone, clocks {' '.join(clocks)}")
 
 # Timing models
 libraries = sorted(glob.glob(os.path.join(view_dir, "ilvaite_hrc_*_*.lib")))
-check(len(libraries) == 2 * 3, f"{len(libraries)} timing models (func and shift at SS, TT and FF)")
+check(len(libraries) == 2 * 3 * 2, f"{len(libraries)} timing models (func and shift at SS, TT and FF, early and late)")
 for path in libraries:
     stem = os.path.basename(path)[:-4]
-    mode, corner = stem.split("_")[-2:]
+    mode, corner, timing = stem.split("_")[-3:]
     print(f"views_check: reading {path}", flush=True)
     library, model_pins, supplies, dated = read_liberty(path)
     check(library == stem and not dated, f"{stem}: library {library}, {'a date' if dated else 'no date'}")

@@ -1,4 +1,4 @@
-# Ilvaite-HRC func mode at the block's ports
+# Ilvaite-HRC func mode at the block's ports, 1000 MHz grade
 # Written by make views (flow/views.tcl) from constraints/ilvaite_hrc_func.sdc, times in ps
 
 current_design ilvaite_hrc

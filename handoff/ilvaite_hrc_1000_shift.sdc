@@ -1,4 +1,4 @@
-# Ilvaite-HRC shift mode at the block's ports
+# Ilvaite-HRC shift mode at the block's ports, 1000 MHz grade
 # Written by make views (flow/views.tcl) from constraints/ilvaite_hrc_shift.sdc, times in ps
 
 current_design ilvaite_hrc

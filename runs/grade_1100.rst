@@ -163,3 +163,182 @@ Worst node, macros alone, VSS  Old grid    New grid
 Added to the cells' own drop near each macro on E4, that puts the FIFO at
 about 11 mV and reference bank 0 at about 14 mV (2.0%) on a layout like
 release 1.1's. Sign-off's ``ir`` check on the routed layout decides it.
+
+Trial T2: the routed layout at 1.1 GHz
+--------------------------------------
+
+T2 is ``make flow`` with ``GRADE`` 1100 and ``NUM_CORES=8`` in the build
+folder, from the sources of commit 477f6ac (the FIFO macro grid and the
+repairs that load the router's guides included), started at 09:43. It
+reached placement after 21 minutes, the tree after 46, global route after
+65 and the extracted detailed route after 128.
+
+=======================================  ===========  ===========  ===========
+Figure at SS                             Placed       Tree         Global route
+=======================================  ===========  ===========  ===========
+Cells                                    47,886       50,558       50,826
+Cell area (um2)                          6,691.9      7,032.4      7,054.1
+Utilization (cells, macros)              53.59%       55.62%       55.75%
+SLVT share                               2.09%        5.06%        5.62%
+Setup WNS, flow constraints (ps)         -1.6         -0.4         -58.3
+Setup TNS (ps)                           -5.2         -0.4         -2,096.8
+Hold WNS at FF (ps)                                   +5.2         -14.0
+clk_core insertion, registers (ps)                    268.0-293.2  292.7-319.6
+=======================================  ===========  ===========  ===========
+
+At global route the setup repair met its own estimate (+0.04 ps), and the
+hold repair, the legalization and the incremental route that follow it took
+setup back to -58.3 ps. Release 1.0 ended its global route at -14.3 ps. On
+the extracted detailed route the miss was -38.0 ps with a TNS of only
+-209.5 ps, and ``make timing_classes STAGE=5_2_route`` (which reads the
+stage's SPEF) sorted it::
+
+    clk_core   33 endpoints   WNS -38.0   TNS -209.5
+    clk_cfg  +151.5   clk_obs  +230.5
+    -38.0   5  align.delta2 -> align.lag
+    -11.1   3  lms.live_stage_index -> live_read_data
+     -7.0   9  lms_tap.minus_b -> lms.accumulator
+     -4.7  10  lms_tap.plus_a -> lms.accumulator
+
+So one class is left, the aligner's lag update. Its path from
+``align.delta2[5]`` to ``align.lag[29]`` has 20 levels and 873 ps of data,
+with two 17 fF wires, and its launch and capture registers hang on
+different taps of the clk_core trunk (taps 1 and 2), which share the trunk
+only down to its first buffer. The launch edge arrives at 334.3 ps, through
+a 19.8 ps delay buffer that the balancing put under tap 1, and the capture
+edge at 292.6 ps, so the clocks cost 41.7 ps before the 17.3 ps of
+reconvergence credit. With both registers on one tap the path would still
+miss by about 14 ps on its data alone. This is the case of the review's
+finding 2.3, and the fix belongs to the clock plan (the aligner's registers
+on one tap) and then to the compare-and-select logic of the lag update.
+
+The repairs on the extracted routes closed it. The first repair met its
+own estimate at +30.1 ps with 261 cells resized (216 of them to a faster
+threshold), 3 cloned and 85 hold buffers, and its routed, extracted result
+was -12.0 ps (TNS -79.8 ps). The second repair then ran, because of that
+miss and three slew misses, and went to its end for the first time in any
+build: setup +30.05 ps on its estimate, 130 cells resized, 21 buffers and 2
+hold buffers, and no RSZ-0074. Loading the router's guides did not remove
+every RSZ-0075 warning (a rebuffering that the repair skips): the first
+repair printed it for 62 drivers (release 1.0's for 26), the second for
+none. The final database met both grades.
+
+=======================================  ===========  ===========  ===========
+Figure at SS                             Route        Repair 1     Final
+=======================================  ===========  ===========  ===========
+Setup WNS, flow constraints (ps)         -38.0        -12.0        +15.3
+Setup TNS (ps)                           -209.5       -79.8        0
+Hold WNS at FF (ps)                      -27.9        +6.8         +7.5
+Cell area (um2)                          7,054.1      7,066.6      7,069.6
+Utilization (cells, macros)              55.75%       55.82%       55.84%
+SLVT share                               5.62%        6.04%        6.24%
+Hold buffers, share of cell area         1.46%        1.54%        1.55%
+clk_core insertion, registers (ps)       296.1-322.1  294.2-319.6  294.2-319.7
+=======================================  ===========  ===========  ===========
+
+The final stage counted 50,970 cells, 0 detailed route DRC markers and 0
+antenna violations. ``make flow`` took 219 minutes to the GDS (09:43 to
+13:22), the same as release 1.0's base in R25. The stage times were 21
+minutes to placement, 25 for the tree, 19 for global route, 62 for the
+detailed route, 18 for the balancing step, 37 and 31 for the two repairs
+with their routes, and 5 for the final stage and the GDS.
+
+Sign-off's own timing (``signoff run --only slack,clocks``, with its own
+extraction) on the final database gave both grades::
+
+    ilvaite_hrc_1100  PASS  slack   45 of 45 items   PASS  clocks  16 of 16 items
+                      period_ns=0.909 setup_slack_ns=0.015305 hold_slack_ns=0.007474
+    ilvaite_hrc       PASS  slack   45 of 45 items   PASS  clocks  16 of 16 items
+                      period_ns=1 setup_slack_ns=0.1063 hold_slack_ns=0.007474
+
+T2 against sign-off and the project's checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` then wrote T2's views (``views_check.py`` passed, and
+``make views_arcs`` found no optimistic arc in either mode at SS or FF),
+``make handoff`` copied them into ``handoff/``, and ``signoff run --record``
+of both configurations wrote the figures of both grades into
+``runs/signoff.csv``. Both runs began before the copy and before
+``signoff/pending`` was brought up to date, so their ``rebuilt`` and
+``record`` items failed on the old files; ``signoff run --only rebuilt``
+then passed 15 of 15 items in each grade. The verdicts::
+
+    SIGNOFF FAIL ilvaite_hrc_1100: 27 passed; failed: ir, electrical, record; open: rebuilt
+      ir: drop/VSS 1.9743 % (at most 3), 13.8 mV at refline.banks[0].memory.macro; the
+          failure is the pending row that nothing failed under
+    SIGNOFF FAIL ilvaite_hrc: 28 passed; failed: electrical, record; open: rebuilt
+      ir: drop/VSS 1.7971 % (at most 3), 12.6 mV at refline.banks[0].memory.macro
+    electrical, both: slew 3 pins over; worst load_slew496/A 0.3302 ns at SS, 0.3441 ns at FF
+                      (at most 0.32), lms.accumulator[504]$_SDFF_PP0_/SE 0.3296 ns at SS
+
+The FIFO macro's grid held: the worst node moved to reference bank 0 at
+1.97%, as the estimate gave. ``make checks`` passed six of seven::
+
+    PASS slvt_share 6.24%
+    PASS hold_buffers 1.55%,func:12.5ps,shift:12.5ps
+    PASS utilization 54.11%
+    FAIL clock_tree skew:50.1ps,insertion:366.2ps scan_clk insertion 366.2 ps in shift at SS
+         (refline.banks[0].memory.macro/wclk)
+    PASS scan_shift 12/12
+    PASS x_after_reset 0/54
+    PASS adaptation_latency 5
+
+Two items stay open. The slew misses sit on the scan enable tree, which
+the second repair found three slew misses on and repaired with its 15%
+margin on the estimate; the routes took them back over. The insertion miss
+is in the tree itself. ``clk_core`` reaches 326.3 ps at its registers and
+344.7 ps at the reference banks' clock pins, against 313.2 and 321.3 ps in
+release 1.0, and ``scan_clk`` reaches 347.8 and 366.2 ps. The flow's own
+report shows the cause: the balancing step took the ``clk_core`` skew from
+37.5 ps (release 1.0) to 25.5 ps by clocking the earliest groups 17 ps
+later, the bank's clock pin hangs 18.4 ps after the latest register behind
+its own ``BUFx16f`` on 25 fF of wire, and ``scan_clk`` enters through its
+port buffer about 20 ps after ``clk_core``. T1's estimate at the tree
+(333.8 ps) did not show this, because the balancing and the repairs come
+after it. The fixes go into the clock plan: the macro clock buffers nearer
+their pins, the balancing held to the insertion limit, and a stronger
+``scan_clk`` port buffer.
+
+Timing models with the derates
+------------------------------
+
+Release 1.x's models came from ``write_timing_model`` alone, which leaves
+the derates out and gives each output one arc, from its latest path. The
+views now start from that nominal model and time every one of its arcs on
+the routed block, with the sign-off derates and no uncertainty, from an
+ideal edge at each port (``flow/views.tcl``). ``flow/views_derate.py``
+writes a late model (latest output arrival, setup) and an early model
+(earliest output arrival, hold) from those figures, and each grade gets its
+own port SDCs.
+
+The views of release 1.1's routed layout (E4) were written this way as a
+test, with ``make views views_arcs`` on a folder that links E4's database,
+netlist, SPEF and GDS. Every view check passed, the nominal model equalled
+the committed release 1.1 model within 0.001 ps, and the comparison at
+10 fF gave no arc on the optimistic side (all within 0.05 ps of the
+block). The nominal model against the new ones, in functional mode:
+
+=================  ======  =====================  =======  ======  ======
+Port               Corner  Arc (ps)               Nominal  Late    Early
+=================  ======  =====================  =======  ======  ======
+``dac_valid``      SS      clock to output        517.1    543.0   461.0
+``dac_valid``      FF      clock to output        312.8    328.4   285.2
+``axi_rdata[0]``   SS      clock to output        477.7    501.5   433.0
+``axi_rdata[0]``   FF      clock to output        266.2    279.5   244.5
+``tx_i[0]``        SS      setup                  -130.0   -109.7
+``tx_i[0]``        SS      hold                   178.0            198.8
+``axi_wdata[0]``   FF      setup                  -109.1   -98.0
+``axi_wdata[0]``   FF      hold                   131.3            142.7
+=================  ======  =====================  =======  ======  ======
+
+So the nominal model read an output's earliest arrival 21 to 46 ps late, and
+the setup and hold of an input 11 to 21 ps small, against the block with
+its derates. A top that read hold from release 1.1's models was that much
+optimistic; the early model is not.
+
+Both checks were seen to fail on bad input. ``views_arcs.tcl`` stopped on a
+copy whose early FF model was the nominal one, with five arcs optimistic
+(input hold 10.9 to 13.1 ps small, earliest outputs 21.2 to 26.6 ps late).
+``views_check.py`` failed a copy of the views with one late model removed
+and the 1.1 GHz functional SDC given a 1,000 ps clk_core period, on exactly
+those two items.

@@ -364,6 +364,17 @@ clocks before the clock tree. Cells exclude taps, fill and decap.
      - 50,534
      - 7,029.9
 
+   * - T2
+     - sources of 477f6ac, ``GRADE`` 1100, ``make flow`` in a working folder
+     - GDS, views, sign-off of both grades with ``--record``
+     - +15.3 (1.1 GHz) / +106.3 (1.0 GHz)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 50,970
+     - 7,069.6
+
 Figures of R2 to R8 are on extracted routes unless marked. R3 reused R2's
 stages through scan stitching, R4 reused R3's through the balancing step, and
 R8 to R10 reused R7's through scan stitching, in each case from scripts and
@@ -398,5 +409,6 @@ The records:
   the fixes of E2 and E3, two trials that held the base's wires, where the
   untouched paths lose, and E4 with the setup recovery by threshold swaps.
 * ``grade_1100.rst``: the 1.1 GHz grade: release 1.0's placement read at
-  1.1 GHz, T1, the function at 1.1 GHz to the clock tree, and the static IR
-  drop at 1.1 GHz with the FIFO macro's grid.
+  1.1 GHz, T1, the function at 1.1 GHz to the clock tree, T2, the routed
+  layout at 1.1 GHz with its sign-off in both grades, the static IR drop
+  with the FIFO macro's grid, and the timing models with the derates.

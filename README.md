@@ -20,8 +20,9 @@ check open (below). The head is on its way to release 2.0, one new layout
 of release 1.1's function that is closed against 1.1 GHz constraints and
 signed off on one final database in two grades: the specification's 1.0
 GHz grade (`signoff/ilvaite_hrc.toml`) and a 1.1 GHz grade
-(`signoff/ilvaite_hrc_1100.toml`). The head's layout has not been built to
-the end, so no sign-off figure below belongs to it.
+(`signoff/ilvaite_hrc_1100.toml`). The head's layout is trial T2, built
+once by `make flow` in a working build folder, not yet by a release build
+from an empty folder, so it is not signed off.
 
 What the head holds:
 
@@ -32,14 +33,24 @@ What the head holds:
 * The constraints of both grades come from one file,
   `constraints/ilvaite_hrc_grades.tcl`, selected by `GRADE` (1000 or 1100).
   The flow closes against 1100 unless told otherwise.
-* The second repair on the routes no longer stops with RSZ-0074. It loads
-  the router's guides first, the cause that the release 1.1 ECO found, so
-  both repairs run to their end. This has not been run through a routed
-  layout yet.
-* Trial T1, the folded RTL at 1.1 GHz to placement and the clock tree
-  (`runs/grade_1100.rst`). It met 0.909 ns within 2.3 ps at placement and
-  within 0.1 ps after the tree, at 53.56% placed utilization, with no RTL
-  change. No class of path needed an RTL fix before routing.
+* Trial T2, the layout at 1.1 GHz (`runs/grade_1100.rst`). It meets setup
+  at SS by +15.3 ps at 0.909 ns and +106.3 ps at 1.0 ns, and hold by
+  +7.5 ps, in sign-off's own timing, with no RTL change. Three scan enable
+  pins reach 330 ps of slew against 320 ps, which fails sign-off's
+  electrical check in both grades, and `scan_clk` reaches a reference
+  bank's clock pin 366.2 ps after its port against 350 ps, which fails
+  `make checks` (Open, below). In full sign-off runs of both grades on T2,
+  which wrote the record of both (`runs/signoff.csv`), no other design
+  check failed.
+* The second repair on the routes runs to its end. It loads the router's
+  guides first, the cause of its RSZ-0074 stop that the release 1.1 ECO
+  found, and in T2 it repaired setup and hold with no stop.
+* The FIFO macro has a macro grid of its own, with M5 straps at 1.08 um,
+  since release 1.1's layout read 3.11% of IR drop at that macro at 1.1 GHz.
+* The timing models are written as a late and an early model of each mode
+  and corner, with the block's OCV derates in their arcs, so hold at the top
+  is not optimistic against flat timing. The port SDCs are written for each
+  grade. `handoff/` holds T2's views.
 
 You rebuild release 1.0 and release 1.1 from their commits (7677232 and
 c249ba4) with `make signoff NUM_CORES=8`. Their sign-off records are R21
@@ -49,36 +60,43 @@ and R25 in `runs/release_runs.rst`.
 
 The release 1.1 column is run R25 at commit 42f0534, from
 `signoff/ilvaite_hrc_clips.toml` and `make clips_checks` on the ECO's
-database, as that commit named them. The head's column comes from
-sign-off's bench and the project's RTL checks on the head's RTL, from
-trial T1 (ideal clocks at placement, propagated clocks and estimated wires
-after the tree), and from sign-off's power and IR checks of the 1.1 GHz
-grade on release 1.1's routed layout. All are at SS (0.63 V, 100 C) with
-5% OCV and the specification's uncertainty unless marked. A blank cell was
-not measured.
+database, as that commit named them. The head's column is trial T2 at the
+sources of commit 477f6ac, from `signoff run --record` of both
+configurations and `make checks` on its final database. Where one figure
+serves both grades it is given once. SS is 0.63 V, 100 C.
 
-| Target | Specification | Release 1.1, 1.0 GHz | Head, 1.1 GHz | Check |
+| Target | Specification | Release 1.1, 1.0 GHz | Head (T2), 1.0 and 1.1 GHz | Check |
 |---|---|---|---|---|
 | Throughput, samples per core cycle | 1 | 1.0 | 1.0 | sign-off `bench`, run `workload` |
 | Observation words per observation cycle | 1 | 1.0 | 1.0 | sign-off `bench`, run `workload` |
 | Chain latency | fixed, at most 12 cycles | 10, fixed | 10, fixed | sign-off `bench` |
 | Adaptation latency | at most 7 core cycles | 5 | 5 | `make checks` |
-| No unknown control output after reset | 0 | 0 of 54 | 0 of 54 | `make checks` |
-| Placed standard cells | about 50,000 | 49,981 routed, 45,665 synthesized | 47,826 placed, 50,534 after the tree, 45,673 synthesized | sign-off `size` |
-| Utilization | 54% | 55.8% with the ECO's cells placed | 53.56% placed, 55.60% after the tree | `make checks`, sign-off |
+| Placed standard cells | about 50,000 | 49,981 routed, 45,665 synthesized | 50,970 routed, 47,886 placed | sign-off `size` |
+| Utilization | 54% | 55.8% with the ECO's cells placed | 53.59% placed (own check 54.11% with taps), 55.84% routed | `make checks`, sign-off |
 | Die area (outline goal) | at most 18,215 um2 | 18,214.5 um2 (263.52 x 69.12 um) | same outline | sign-off `goals` |
-| Setup at SS, func | met | +20.8 ps | -2.3 ps placed, -0.1 ps after the tree | sign-off `slack` |
-| Hold at SS, TT and FF, both modes | met | +1.9 ps worst (FF, func), +2.8 ps (FF, shift) | +6.5 ps at FF after the tree, flow constraints | sign-off `slack` |
-| TT hold on the final database | met | +12.4 ps func, +12.4 ps shift | | sign-off `slack`, `make checks` |
-| SLVT share of cells | at most 32% | 4.55% | 4.80% after the tree | `make checks` |
-| Hold buffers on the final database | under 8% of cell area | 1.70% | 1.24% after the tree | `make checks` |
-| Skew within each domain at SS, macro clock pins counted | 80 ps | clk_core 37.2, clk_cfg 5.3, clk_obs 14.8, scan_clk 45.6 | clk_core 36.1, clk_cfg 5.3, clk_obs 13.2, scan_clk 47.7 after the tree, estimated wires | `make checks` |
-| Insertion delay at SS, macro clock pins counted | 350 ps | clk_core 324.5, clk_cfg 295.4, clk_obs 293.5, scan_clk 346.3 | clk_core 312.0, clk_cfg 279.1, clk_obs 277.2, scan_clk 333.8 after the tree, estimated wires | `make checks` |
-| Static IR drop | 3% per rail | 2.83% (19.8 mV) | 3.11% (21.7 mV) on release 1.1's layout at 1.1 GHz, about 2.0% estimated with the FIFO macro grid | sign-off `ir` |
-| Power, workload at TT | reported | 68.9 mW | 75.7 mW on release 1.1's layout, workload at 0.909 ns | sign-off `power` |
-| Slew, capacitance | within limits | worst slew 304.9 ps (320), worst load 8.6 fF (23.0) | | sign-off `electrical` |
-| Scan shift through every chain | 12 chains | 12 of 12 | | `make checks` |
-| DRC, LVS, routing | clean | 0 DRC markers, LVS clean, no overflow | | sign-off |
+| Setup at SS, func | met | +20.8 ps | +106.3 ps at 1.0 GHz, +15.3 ps at 1.1 GHz | sign-off `slack` |
+| Hold at SS, TT and FF, both modes | met | +1.9 ps worst (FF, func), +2.8 ps (FF, shift) | +7.5 ps worst | sign-off `slack` |
+| TT hold on the final database | met | +12.4 ps func, +12.4 ps shift | +12.5 ps func, +12.5 ps shift | `make checks` |
+| SLVT share of cells | at most 32% | 4.55% | 6.24% | `make checks` |
+| Hold buffers on the final database | under 8% of cell area | 1.70% | 1.55% | `make checks` |
+| Skew within each domain at SS, macro clock pins counted | 80 ps | clk_core 37.2, clk_cfg 5.3, clk_obs 14.8, scan_clk 45.6 | clk_core 42.6, clk_cfg 3.3, clk_obs 11.9, scan_clk 50.1 | `make checks` |
+| Insertion delay at SS, macro clock pins counted | 350 ps | clk_core 324.5, clk_cfg 295.4, clk_obs 293.5, scan_clk 346.3 | clk_core 344.7, clk_cfg 313.3, clk_obs 306.3, **scan_clk 366.2, open** | `make checks` |
+| Static IR drop | 3% per rail | 2.83% (19.8 mV) | 1.80% at 1.0 GHz, 1.97% (13.8 mV) at 1.1 GHz | sign-off `ir` |
+| Power, workload at TT | reported | 68.9 mW | 69.3 mW at 1.0 GHz, 76.1 mW at 1.1 GHz | sign-off `power` |
+| Slew, capacitance | within limits | worst slew 304.9 ps (320), worst load 8.6 fF (23.0) | **worst slew 330.2 ps at SS, 344.1 ps at FF (320), open**; worst load 11.3 fF (23.0) | sign-off `electrical` |
+| Scan shift through every chain | 12 chains | 12 of 12 | 12 of 12 | `make checks` |
+| No unknown control output after reset | 0 | 0 of 54 | 0 of 54 | `make checks` |
+| DRC, LVS, routing | clean | 0 DRC markers, LVS clean, no overflow | 0 router violations, DRC and LVS passed, no overflow | sign-off |
+
+## RTL freeze and die outline
+
+The RTL was frozen at commit c676a62 and changed since only by the `CLIPS`
+fold at commit 477f6ac, the last commit that changed `rtl/`. An RTL change
+needs a reason from a report, a review or a failing test, and the 1.1 GHz
+grade has needed none so far. The die that 54% utilization gives is
+263.52 x 69.12 um (18,214.5 um2), around a core of 259.2 x 64.8 um
+(16,796.2 um2) with a 2.16 um margin on every side. Sign-off holds it to the
+outline goal of at most 18,215 um2 in both grades.
 
 ## Status
 
@@ -108,6 +126,12 @@ Closed:
   latches, the clk_core trunk with local trees and SLVT clock gates and
   muxes, repair at both corners, routing on M2 to M7, repair on the
   extracted routes, fill and GDS.
+* Hand-off views (`make views`, committed by `make handoff` in
+  `handoff/`): the abstract, a late and an early Liberty model for `func`
+  and `shift` at SS, TT and FF with the block's OCV derates in their arcs,
+  the port SDCs of both grades, and in the build folder the netlist, SPEF
+  and GDS. `make views_arcs` found no arc of T2's models on the optimistic
+  side of the block's flat timing (`runs/grade_1100.rst`).
 * The project's own checks (`make checks`): scan shift, unknown outputs
   after reset, clock skew and insertion with the macro clock pins counted,
   SLVT share, hold buffers with TT hold, utilization and adaptation latency.
@@ -118,20 +142,24 @@ Closed:
 
 Open:
 
-* Release 2.0's layout: routing, the repairs on the routes, sign-off of
-  both grades, `make checks`, and the static IR drop at 1.1 GHz with the
-  scaled macro powers. Release 1.1's layout reads 3.11% at 1.1 GHz, at the
-  FIFO macro, so the FIFO now has a macro grid of its own. By estimate that
-  brings the worst node to about 2.0%, which only the routed layout can
-  show (`runs/grade_1100.rst`).
-* Hand-off views of the new layout. `handoff/` holds release 1.1's views
-  and its 1.0 GHz port constraints, so sign-off's rebuilt check fails on the
-  head. The timing models of release 1.x carry no OCV derate and one
-  clock-to-output arc from the late path, so hold at the top on an output
-  reads 8.5 to 21.4 ps better on them than in flat timing
-  (`runs/handoff_views.rst`). Release 2.0's models must carry the derates.
-* `runs/signoff.csv` holds the figures of release 1.0 and 1.1, so the
-  record check fails on the head until release 2.0 records its own.
+* Clock insertion at SS on T2, macro clock pins counted: `scan_clk` reaches
+  reference bank 0's write clock at 366.2 ps against the specification's
+  350 ps, and `clk_core` 344.7 ps, so `make checks` fails `clock_tree`
+  (`signoff/pending`). Release 1.0 reached 343.1 ps. T2's local trees were
+  balanced later than release 1.0's (skew 25.5 against 37.5 ps in the
+  flow's report, with the earliest registers 17 ps later), and the bank's
+  clock pin is 18.4 ps after the latest register, through its own
+  `BUFx16f` macro buffer on 25 fF of wire. The plan's 330 ps (design
+  review, finding 2.2) is missed by 36 ps.
+* Slew on T2: three pins of the scan enable tree reach 330.2 ps at SS and
+  344.1 ps at FF against 320 ps (`load_slew496/A`,
+  `lms.accumulator[504]/SE`), which fails sign-off's electrical check in
+  both grades (`signoff/pending`). The second repair saw three slew misses
+  and repaired them on its estimate, and the routes took them back over.
+* Release 2.0 itself: `make signoff` from an empty folder at one commit,
+  both grades with `--release`, and its record. `make flow` took 219
+  minutes for T2, so the release build is near the four hours that it
+  should take with the views, both sign-off runs and the checks.
 * Release 1.1's path comparison: its ECO took up to 10.8 ps of setup slack
   from paths that it did not touch, against a tolerance of 0.5 ps
   (`runs/clips_eco.rst`). The head has no ECO, so the check is retired with
@@ -182,7 +210,9 @@ checks on the RTL, the flow through placement (`make place`, at `GRADE`
 1100) with its floorplan check, sign-off's early run of both grades on the
 placed database, the project's own checks that need only the RTL or the
 placed design (no unknown control output after reset, adaptation latency,
-utilization) and the tap store proof. `.ci/run` runs it with an empty `HOME`.
+utilization) and the tap store proof. `.ci/run` runs it with an empty
+`HOME`. At commit 477f6ac it passed in 29 minutes on 4 threads, beside trial
+T2.
 
 Other targets:
 

@@ -30,6 +30,7 @@ error without it.
 | `eco` | `5_3_balance.odb`, `5_4_repair.odb`, `5_5_repair.odb` | `extract.tcl`, `eco_repair.tcl`, `detail_route.tcl` | clock balancing, then setup and hold repair twice, on the extracted routes |
 | `final` | `6_final.odb`, `.def`, `.v`, `.spef` | `final.tcl` | fill, extraction, final report |
 | `gds` | `6_final.gds` | KLayout `def2stream.py` | stream-out with the kit's cell layouts |
+| `views` | `views/` | `views.tcl`, `views_derate.py`, `views_check.py` | abstract, early and late timing models of each mode and corner, port SDCs of each grade, netlist, SPEF, GDS |
 
 Each stage writes its figures to `build/flow/reports/STAGE.txt`: cell count and area, utilization,
 SLVT share, hold buffers, setup WNS and TNS at SS, hold WNS at FF and SS, and the insertion delay and
@@ -132,6 +133,18 @@ session that repaired it, the router stopped on a pin with no access point (DRT-
 
 The final stage places `FILLER` cells only, since decap added after routing can break spacing to the
 wires. The fakeram and fakeregfile macros ship no layout and stay empty in the GDS.
+
+## Timing models
+
+Each mode and corner has a session of its own. `write_timing_model` writes a nominal model, which
+leaves the derates out and gives each output only its latest path. The session then times every arc
+of that model on the routed block from an ideal edge at the port, with the sign-off derates and no
+uncertainty: the latest and earliest arrival at each output at the first load of its tables, and the
+setup and hold that each input's paths put on the port. `views_derate.py` writes the late model
+(latest outputs) and the early model (earliest outputs) from the nominal one, with those figures, the
+load-dependent part of each output table derated by 5% and the clock tree paths derated. The port
+SDCs of both grades are written in slow sessions of their own. `make views_arcs` compares one port of
+each group with the block at 10 fF and fails on an arc that is more than 0.5 ps optimistic.
 
 ## Failing endpoints by class
 

@@ -2,28 +2,20 @@
 
 `ilvaite_hrc` is handed to chip integration as a hard block of 263.52 x 69.12 um in ASAP7, with two
 modes (`func` and `shift`) and four clock ports. This folder holds the views that you place and time
-it with. The files here are those of release 1.1 (tag v1.1, commit c249ba4), which the
-release's ECO stage wrote from its routed database in run E4 and run R25 wrote again byte for byte. Release
-1.1 is signed off in the 1.0 GHz grade only, so only that grade's port constraints are here. Release
-2.0 will replace every file with the views of its own layout, together with the port constraints of
-the 1.1 GHz grade. Until then sign-off's rebuilt check, which compares these files with those that
-`make views` writes into `build/flow/views/`, fails on the head.
-
-| Mode and corner | Clock insertion at the registers in release 1.1 (ps) |
-|---|---|
-| func SS | clk_core 267.9 to 321.5, clk_cfg 274.9 to 292.4, clk_obs 265.7 to 290.5 |
-| func TT | clk_core 213.8 to 258.1, clk_cfg 206.8 to 219.2, clk_obs 199.2 to 219.5 |
-| func FF | clk_core 185.4 to 224.8, clk_cfg 168.9 to 178.6, clk_obs 164.0 to 182.5 |
-| shift SS | scan_clk 285.9 to 341.3 |
-| shift TT | scan_clk 214.5 to 273.0 |
-| shift FF | scan_clk 176.5 to 236.9 |
+it with. `make views` wrote them from the head's routed database, trial T2 (`runs/grade_1100.rst`),
+which is closed against the 1.1 GHz constraints and met both grades in sign-off's timing, and `make
+handoff` copied them here. They are not release 2.0's views until a release build writes them again
+from an empty folder. Sign-off's rebuilt check compares them with the views that `make views` writes
+into `build/flow/views/`. The views of release 1.0 and 1.1 are in those releases' commits.
 
 | File | Contents |
 |---|---|
 | `ilvaite_hrc.lef` | abstract: 219 signal pins, VDD and VSS on the M7 straps, obstruction over the whole block |
-| `ilvaite_hrc_func_SS.lib`, `_TT`, `_FF` | timing model in functional mode at each corner |
-| `ilvaite_hrc_shift_SS.lib`, `_TT`, `_FF` | timing model in scan shift mode at each corner |
+| `ilvaite_hrc_func_SS_late.lib`, `_TT_`, `_FF_` | timing model in functional mode at each corner, late arcs, for setup |
+| `ilvaite_hrc_func_SS_early.lib`, `_TT_`, `_FF_` | timing model in functional mode at each corner, early arcs, for hold |
+| `ilvaite_hrc_shift_<corner>_late.lib`, `_early.lib` | the same in scan shift mode |
 | `ilvaite_hrc_1000_func.sdc`, `ilvaite_hrc_1000_shift.sdc` | each mode's constraints on the block's ports in the 1.0 GHz grade |
+| `ilvaite_hrc_1100_func.sdc`, `ilvaite_hrc_1100_shift.sdc` | the same in the 1.1 GHz grade |
 
 ## Abstract
 
@@ -44,29 +36,29 @@ implant layers of the cells.
 
 ## Timing models
 
-Each model was written with only its own corner loaded, from the routed netlist and its extracted
-parasitics. The kit has one set of extraction rules, so the same SPEF serves SS, TT and FF. The
-macros have a typical Liberty only, which every corner uses. The clock ports carry their insertion
-delay as `min_clock_tree_path` and `max_clock_tree_path`, for example 265.4 to 318.3 ps on
-`clk_core` at SS in release 1.0 (R18). VDD and VSS are `pg_pin` groups at the corner's voltage.
+Read the late model of a corner for setup and the early one for hold, for example
+`read_liberty -max ilvaite_hrc_func_SS_late.lib` and `read_liberty -min ilvaite_hrc_func_SS_early.lib`
+in OpenSTA. Each was written with only its own corner loaded, from the routed netlist and its
+extracted parasitics, and its arcs were timed on the routed block with the block's own 5% OCV
+derates (10% on the macros) from an ideal edge at each port. The late model gives each output its
+latest arrival and each input its setup, the early model each output its earliest arrival, and both
+give each input its hold. The clock ports carry their insertion delay as `min_clock_tree_path` and
+`max_clock_tree_path`, derated 5% early and late, for example 268.3 to 339.8 ps on `clk_core` at SS.
+The kit has one set of extraction rules, so the same SPEF serves SS, TT and FF, and the macros have
+a typical Liberty only, which every corner uses. VDD and VSS are `pg_pin` groups at the corner's
+voltage.
 
-The models hold the block's nominal delays. Note that they leave out three things, which you must
-allow for at the top:
+Note that the models leave two things to you:
 
-* The sign-off derates (5% on cells and nets, 10% on the macros) and the clock uncertainty are not
-  in the arcs. Your own uncertainty applies at the model's clock pins as at any register. The derate
-  inside the block added 10.5 to 13 ps to each setup and hold constraint at FF and 18 to 21 ps at SS.
-* Each output has one clock-to-output arc, from the block's latest path. On the outputs measured in
-  the hand-off views run record (`runs/handoff_views.rst`), the earliest path was 8.5 to 11.6 ps
-  earlier at FF and 15.9 to 21.4 ps earlier at SS without derates, so hold at the top on an output
-  reads that much better than flat timing does.
+* The clock uncertainty is not in the arcs. Your own applies at the model's clock pins as at any
+  register.
 * No driving cell and no load were set on the ports when the models were written. The input
   constraints are for an ideal edge at the pin, and the output tables are for the load that you
   connect alone.
 
 ## Constraints
 
-The two SDC files name only ports and clocks, so that you can read them against the abstract and the
+The SDC files of each grade name only ports and clocks, so that you can read them against the abstract and the
 models. Each gives the mode's clocks with their period and uncertainty, the case analysis on
 `scan_mode` (and on `scan_en` in functional mode), and the asynchronous bound on the reset ports.
 At the top these become the pins of your instance of the block. The block's internal exceptions are
@@ -78,6 +70,6 @@ where they count from the mean clock arrival at the block's registers.
 
 For flat timing, LVS and the chip's GDS, `make views` also writes into `build/flow/views/` the
 netlist (`ilvaite_hrc.v`), the parasitics at each corner (`ilvaite_hrc_SS.spef` and so on, one
-extraction), the constraints as the block reads them on its netlist (`ilvaite_hrc_func_flat.sdc`,
-`ilvaite_hrc_shift_flat.sdc`) and the layout (`ilvaite_hrc.gds`). These follow the netlist and are
+extraction), the constraints as the block reads them on its netlist of each grade
+(`ilvaite_hrc_1100_func_flat.sdc` and so on) and the layout (`ilvaite_hrc.gds`). These follow the netlist and are
 not committed. The fakeram and fakeregfile macros have no layout in the GDS.
