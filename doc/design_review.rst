@@ -79,8 +79,8 @@ First review
    * - 12
      - moderate
      - With a delay of 300, about 150 words after a restore pair with samples sent under the old taps and NCO words.
-     - Words paired with samples that entered before the restore finished, or within 16 samples after, make no update.
-     - ench run ``tapstore`` (band change during adaptation).
+     - Words paired with samples near a restore make no update (specification, section LMS update).
+     - Bench run ``tapstore`` (band change during adaptation).
    * - 13
      - minor
      - 1,000 outputs on cycles 200 to 1,199 divided by the 999 cycles between them give 1.001.

@@ -210,8 +210,8 @@ Grade       Loop delay
 ==========  ==============================
 
 Check a long loop against the 1.1 GHz figure in particular. A loop of 950 ns
-aligns in the 1.0 GHz grade, but in the 1.1 GHz grade it is beyond the
-clamp, and every word is paired with a sample about 45 samples later than
+aligns in the 1.0 GHz grade, but in the 1.1 GHz grade it needs 1,045
+samples. 1,000 is the largest D, so every word is paired with a sample about 45 samples later than
 the one that it observed.
 
 You must guarantee the following at the pins:
@@ -226,7 +226,10 @@ You must guarantee the following at the pins:
   each into a synchronizer. If ``clk_core`` stops or runs slower than
   ``clk_obs`` while the observation side runs, the FIFO fills, and samples
   are dropped and counted in ``OBS_DROPS`` (specification, section
-  Observation FIFO).
+  Observation FIFO). A stop or slowdown of ``clk_core`` while the
+  observation side runs moves the pairing. Write ``ALIGN_DELAY`` again once
+  ``clk_core`` runs at its rate, so that the origin is set again at the next
+  marker.
 * ``scan_clk`` is used only while ``scan_mode`` is 1.
 
 The insertion delay below is the latency of the rising edge from the pin to
@@ -284,6 +287,9 @@ Reset           Effect
                 taps, the stored sets, ``BAND`` and the valid flags are kept.
 ``rst_obs_n``   Restarts the observation count, empties the FIFO and clears
                 the origin. Words are discarded until the first frame marker.
+                ``clk_core`` must run at the grade's frequency from the fall
+                of ``rst_obs_n`` until the observation domain runs again,
+                because the FIFO's read side is emptied on ``clk_core``.
 ==============  ==============================================================
 
 The specification sets no order between the three. At power-up you hold
@@ -313,7 +319,7 @@ Core reset              during the reset and for the 10 cycles after     specifi
                         it, with ``dac_valid`` low
 ``CTRL.CORR_EN`` rises  the first 16 outputs after the rise, from stale  specification, Output
                         FIR history
-NCO word written        the rotated bases of the samples that enter      specification, NCOs
+NCO word changed        the rotated bases of the samples that enter      specification, NCOs
                         until the new word takes effect, at most 64
                         core cycles after the write, and every output
                         built from them

@@ -75,7 +75,8 @@ ignored. The responses are:
   ``axi_wstrb`` is not 0xF. Such a write changes nothing, and such a read
   returns zero.
 
-Bit 0 of ``axi_bresp`` and ``axi_rresp`` is always low, also while
+Bit 0 of ``axi_bresp`` and ``axi_rresp`` is low from the first
+configuration reset on, also while
 ``axi_bvalid`` or ``axi_rvalid`` is low, because the slave gives neither
 EXOKAY nor DECERR.
 
@@ -83,7 +84,9 @@ The ready outputs are low while the configuration domain or the core domain
 is in reset. ``axi_bvalid`` and ``axi_rvalid`` are low while the
 configuration domain is in reset. The ready outputs are registered, so a
 transfer can still be accepted in the ``clk_cfg`` cycle in which a core
-reset begins. Such a transfer, and any that was waiting for the core domain
+reset begins, that is, by the handshake at the ``clk_cfg`` edge that falls on
+the third or fourth rising edge of ``clk_core`` after ``rst_core_n`` falls.
+Such a transfer, and any that was waiting for the core domain
 when the reset began, is not carried out. It completes with ``SLVERR``, and a
 read returns zero.
 
@@ -91,7 +94,8 @@ Registers
 ---------
 
 ``TAPS`` below is the parameter of the top, and ``NC`` is 12 * ``TAPS``, the
-number of live tap components.
+number of live tap components. Bits that a register does not list read as
+zero, and writing them has no effect.
 
 ==========  ================  ======  ===========  =============================================
 Address     Name              Access  Reset        Description
@@ -104,7 +108,8 @@ Address     Name              Access  Reset        Description
 0x010       ``NCO3_WORD``     RW      0            third-harmonic NCO word
 0x014       ``NCO5_WORD``     RW      0            fifth-harmonic NCO word
 0x018       ``ALIGN_DELAY``   RW      16           bits 9:0, in samples; the value written there
-                                                   is clamped to 16 through 1,000
+                                                   is clamped to 16 through 1,000, and bits
+                                                   31:10 are ignored
 0x01C       ``BAND``          RW      0            bits 5:0, selected tap set; a new value
                                                    saves the old set and restores the new one;
                                                    held in the core domain, reset by the core
@@ -115,10 +120,11 @@ Address     Name              Access  Reset        Description
                                                    is set), bit 31 origin set
 0x028       ``ORIGIN_STEPS``  RO                   bits 15:0, tracking steps since the origin
                                                    was last set, modulo 2\ :sup:`16`
-0x02C       ``OBS_WORDS``     RO                   observation words read from the FIFO since
-                                                   the core reset
+0x02C       ``OBS_WORDS``     RO                   bits 31:0, observation words read from the
+                                                   FIFO since the core reset, modulo
+                                                   2\ :sup:`32`
 0x030       ``OBS_DROPS``     RO                   bits 15:0, samples lost to a full FIFO since
-                                                   the observation reset
+                                                   the observation reset, modulo 2\ :sup:`16`
 0x034       ``VALID_LO``      RO                   valid flags of sets 31 to 0
 0x038       ``VALID_HI``      RO                   valid flags of sets 63 to 32
 0x03C       ``STORE_SET``     RW      0            bits 5:0, set shown in the stored window
@@ -131,10 +137,16 @@ Address     Name              Access  Reset        Description
 4w                                                 w = 0 to 11
 ==========  ================  ======  ===========  =============================================
 
-The core-domain values (``STATUS``, ``ORIGIN``, ``ORIGIN_STEPS``,
-``OBS_WORDS``, ``OBS_DROPS``, the valid flags, ``CLIPS`` and the two windows)
-are sampled when the read reaches the core domain, a few core cycles after
-``axi_arready``. A read of ``CLIPS`` takes and clears the count at one core
+Reads of ``STATUS``, ``ORIGIN``, ``ORIGIN_STEPS``, ``OBS_WORDS``,
+``OBS_DROPS``, ``VALID_LO`` and ``VALID_HI`` never wait. Each returns the
+value at one core edge a few cycles after ``axi_arready``, so it can miss a
+write accepted in the same cycle or one not yet answered. Reads of ``CLIPS``
+and of the two windows reach the core domain in arrival order. An
+observation reset shows in ``ORIGIN``, ``STATUS`` and ``OBS_DROPS`` at most 3
+core cycles after the observation domain is first held, and
+``ORIGIN_STEPS`` keeps its value until the origin is set again.
+
+A read of ``CLIPS`` takes and clears the count at one core
 edge. With no other access waiting or running, that is the seventh rising
 edge of ``clk_core`` after the ``clk_cfg`` edge at which ``axi_arvalid`` and
 ``axi_arready`` are both high. The specification defines which read each
@@ -155,16 +167,18 @@ Read of ``LIVE[c]`` during updates     The read returns the accumulator as it st
 AXI access to either tap window, or    The access waits until the save or restore has finished, and
 a write of ``BAND`` or ``TAP_CMD``,    its response waits with it. Requests are served in order of
 while a save or restore is running     arrival, a write before a read in the same cycle.
-``BAND`` written during adaptation     Updates stop while the tap store is busy. Words paired with
-                                       samples that entered before the restore finished, or within 16
-                                       samples after, make no update.
+``BAND`` written during adaptation     Updates stop while the tap store is busy, and words paired with
+                                       samples near the restore make none (specification, section LMS
+                                       update).
 ``BAND`` written with its own value    Nothing is saved or restored. The write completes at once.
 Restore of a set never saved           Every accumulator is loaded with zero.
 Write of one word of a set never       The rest of the set is written as zero first, and the valid
 saved                                  flag is then set.
 ``ALIGN_DELAY`` written                The origin is cleared and set again at the next marker.
-FIFO full                              The sample is dropped and ``OBS_DROPS`` counts it. Later words
-                                       keep their pairing, because the count runs freely.
+FIFO full                              The sample is dropped and ``OBS_DROPS`` counts it. A stop or
+                                       slowdown of ``clk_core`` while the observation side runs moves
+                                       the pairing. Write ``ALIGN_DELAY`` again once ``clk_core`` runs
+                                       at its rate, so that the origin is set again at the next marker.
 Observation gap before a marker        No effect on pairing, because the count runs freely.
 Access in the first cycle after the    Accepted as in any other cycle. A read returns the register's
 configuration reset ends               reset value.

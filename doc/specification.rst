@@ -146,8 +146,10 @@ correction is disabled, ``dac`` equals x12. ``dac_valid`` is ``tx_valid``
 delayed by the chain latency, and ``dac_i`` and ``dac_q`` are driven with the
 value above in every cycle, valid or not.
 
-During a core reset and for the 10 cycles after it, ``dac_valid`` is low
-and the values on ``dac_i`` and ``dac_q`` are not specified.
+``dac_valid`` is low from just after the third rising edge of ``clk_core``
+after ``rst_core_n`` falls until 10 cycles after the reset. The values on
+``dac_i`` and ``dac_q`` are not specified during the reset and for the 10
+cycles after it.
 
 When ``CORR_EN`` goes from 0 to 1, the first 16 outputs that follow may be
 computed from stale basis history, because the FIR clock gates were closed.
@@ -170,7 +172,8 @@ the take edge. When the register file has no other access waiting or
 running, the take edge is the seventh rising edge of ``clk_core`` after the
 ``clk_cfg`` edge at which ``axi_arvalid`` and ``axi_arready`` are both high.
 Otherwise the read waits in arrival order behind the access that is ahead
-of it, as any access to the core domain does, and its take edge comes later.
+of it, as a read of either window does, and its take edge comes later.
+A write response that waits for ``axi_bready`` does not delay it.
 A read returns every counted sample that the DAC interface
 took at an edge before its take edge. A sample that the DAC interface takes
 at the take edge, or later, belongs to the next read, so no sample is lost
@@ -278,17 +281,24 @@ sample index, and the count C of the last marker it accepted.
 * Pairing. A word with count c is paired with sample
   m = O + 2*((c - C) mod 2**17), after any update of O and C by that word.
 
-The count runs freely, so neither a gap in ``obs_valid`` nor a word lost to a
-full FIFO moves the pairing of later words. Frame markers must come less than
+The count runs freely, so a gap in ``obs_valid`` does not move the pairing
+of later words. A stop or slowdown of ``clk_core`` while the observation side
+runs moves the pairing. Write ``ALIGN_DELAY`` again once ``clk_core`` runs at
+its rate, so that the origin is set again at the next marker. Frame markers must come less than
 2\ :sup:`17` observation cycles apart, because the difference of counts is
 taken modulo 2\ :sup:`17`. Words further from the last marker are paired
 with the wrong samples. The origin is cleared, and set
 again at the next marker, when adaptation is enabled, when ``ALIGN_DELAY`` is
-written, and after a core or an observation reset. Setting is allowed only
-once at least D + ``TAPS`` + 15 samples have been written since the later of
-the core reset and the rise of ``CTRL.ADAPT_EN``, so that no word is paired
-with a sample from before either. While ``CTRL.ADAPT_EN`` is low no origin is
-set. ``ORIGIN_STEPS`` returns to zero whenever the origin is set.
+written, and after a core or an observation reset. While ``CTRL.ADAPT_EN`` is low the origin is held
+clear.
+
+A marker word sets the origin only when its W is large enough that no word
+is paired with a sample from before the core reset or the rise of
+``CTRL.ADAPT_EN``. Let T be D + ``TAPS`` + 15, rounded up to an even number.
+After a core reset, with W counted from sample 0, W must be at least T + 5.
+After ``CTRL.ADAPT_EN`` rises, with W counted from the first sample that
+enters after the rise, W must be at least T + 2 when that sample's index n
+is odd and T + 3 when it is even. Where both apply, both bounds hold. ``ORIGIN_STEPS`` returns to zero whenever the origin is set.
 
 The cycle at which a word leaves the FIFO is known only to within one core
 cycle, because the pointers cross through synchronizers. A host finds D by
@@ -308,7 +318,7 @@ Grade       Loop delay
 
 A loop outside this range cannot be aligned. A loop of 950 ns, for example,
 aligns in the 1.0 GHz grade, but in the 1.1 GHz grade it needs a delay of
-1,045 samples. D stops at 1,000, and every word is then paired with a sample
+1,045 samples. 1,000 is the largest D, so every word is then paired with a sample
 about 45 samples later than the one that it observed.
 
 LMS update
@@ -343,8 +353,8 @@ sample m - t carries the zero mark, so that silent or invalid input never
 moves a tap. A word makes no update at all when:
 
 * ``CTRL.ADAPT_EN`` is low, or no origin is set;
-* its paired sample m entered the block before the sixteenth sample after
-  the end of the last restore;
+* m is below L + 16, where L is the index of the sample that the input
+  register captures at the edge at which the taps of the last restore load;
 * a save or a restore is in progress (an access to the stored window does
   not stop updates, because it never touches the live taps).
 
@@ -429,14 +439,18 @@ Reset alone     Effect
                 ``BAND`` returns to 0. The ``CLIPS`` count returns to 0.
 ``rst_cfg_n``   Returns every register of the configuration domain to its
                 default, which turns correction and adaptation off.
-                Outstanding AXI transfers are dropped, and ``axi_bvalid`` and
+                Outstanding AXI transfers are dropped. A dropped transfer
+                takes its whole effect or none. ``axi_bvalid`` and
                 ``axi_rvalid`` are low. The taps, the tap store, ``BAND``,
                 the valid flags and the ``CLIPS`` count are kept. A ``CLIPS``
                 read that the reset cuts off after its take edge loses the
                 count that it took.
 ``rst_obs_n``   Restarts the observation count. The FIFO is emptied on both
                 sides, the origin is cleared, and words are discarded until
-                the first marker after the reset.
+                the first marker after the reset. ``clk_core`` must run at
+                the grade's frequency from the fall of ``rst_obs_n`` until
+                the observation domain runs again, because the FIFO's read
+                side is emptied on ``clk_core``.
 ==============  ============================================================
 
 A port accepts no transfer while the logic behind it is in reset: the
