@@ -90,7 +90,9 @@
       "+test=align",
       "+test=overflow",
       "+test=directed",
-      "+test=clips"
+      "+test=clips",
+      "+test=reset_core_transfer",
+      "+test=reset_cfg_band"
     ]
   },
   "spec": "doc/specification.rst",

@@ -14,9 +14,14 @@ foreach net [[ord::get_db_block] getNets] {
     incr unrouted
   }
 }
+set record $flow_dir/reports/${output}_route.txt
+file delete -force $record $flow_dir/reports/${output}_drc.rpt $flow_dir/${output}_violations.odb
 if {!$unrouted} {
   puts "detail_route: every net is routed, nothing to do"
   write_db $flow_dir/$output.odb
+  set channel [open $record w]
+  puts $channel "skipped $input"
+  close $channel
   exit
 }
 
@@ -54,6 +59,23 @@ while 1 {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+}
+
+# Take the count of the last iteration from the router's own lines, and
+# stop the flow on violations left at the end. The database is kept under
+# another name, so that make does not take it for a finished stage.
+set counts [regexp -all -inline {DRT-0199\]\s+Number of violations = (\d+)} $log]
+if {![llength $counts]} {
+  error "detail_route: the router reported no violation count"
+}
+set violations [lindex $counts end]
+puts "detail_route: $violations violations after the last iteration"
+set channel [open $record w]
+puts $channel "routed $violations"
+close $channel
+if {$violations > 0} {
+  write_db $flow_dir/${output}_violations.odb
+  error "detail_route: $violations violations remain (reports/${output}_drc.rpt)"
 }
 
 # The kit has no antenna rules, so this check stands in for a repair

@@ -36,10 +36,22 @@ foreach corner [list $slow_corner $fast_corner] {
   read_spef -corner $corner $flow_dir/6_final.spef
 }
 
-# Count the router's markers and the antenna violations
-set markers 0
-if {[file exists $flow_dir/reports/5_2_route_drc.rpt]} {
-  set markers [regexp -all {violation type} [read [open $flow_dir/reports/5_2_route_drc.rpt]]]
+# Count the markers of the last detailed route that ran
+set markers ""
+foreach stage {5_5_repair 5_4_repair 5_3_balance 5_2_route} {
+  set channel [open $flow_dir/reports/${stage}_route.txt]
+  set record [string trim [read $channel]]
+  close $channel
+  if {[regexp {^routed (\d+)$} $record -> markers]} {
+    puts "final: last detailed route in $stage, $markers violations"
+    break
+  }
+  if {![string match "skipped *" $record]} {
+    error "final: unreadable route record of $stage: $record"
+  }
+}
+if {$markers eq ""} {
+  error "final: no detailed route record"
 }
 set antennas [check_antennas -report_file $flow_dir/reports/6_antennas.txt]
 stage_report 6_final [list "detailed route DRC markers" $markers %d "antenna violations" $antennas %s]

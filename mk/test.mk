@@ -19,9 +19,11 @@ test_early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb --out $(SIGNOFF_OUT)/early_1000
 	signoff run $(SIGNOFF_CONFIG_1100) --early $(FLOW_DIR)/3_place.odb --out $(SIGNOFF_OUT)/early_1100
 
-# Every run of the bench, for a quick look
+# Every run of the bench, for a quick look, with the runs that the design description lists
+BENCH_TESTS = $(shell python3 -c "import json; print(' '.join(arg.split('=', 1)[1] for arg in json.load(open('design.json'))['bench']['plusargs'] if arg.startswith('+test=')))")
+
 bench:
-	bash tb/run_bench.sh
+	bash tb/run_bench.sh $(BENCH_TESTS)
 
 # Own checks that need only the RTL or the placed design
 test_checks: $(FLOW_DIR)/3_place.odb

@@ -209,6 +209,8 @@ module hrc_regs #(
   logic        write_act;
   logic        write_waiting;
   logic        write_in_core;
+  logic        write_handed;
+  logic        write_core_reset;
   logic [9:0]  write_address;
   logic [31:0] write_data;
   logic        write_strobe_full;
@@ -236,6 +238,8 @@ module hrc_regs #(
   logic        read_act;
   logic        read_waiting;
   logic        read_in_core;
+  logic        read_core_reset_accepted;
+  logic        read_core_reset;
   logic [9:0]  read_address;
   logic [1:0]  read_kind;
   logic [5:0]  read_index;
@@ -259,8 +263,8 @@ module hrc_regs #(
   logic core_done;
 
   assign core_busy      = request_toggle != done_seen;
-  assign dispatch_write = ~core_busy & write_waiting & (write_first | ~read_waiting) & ~core_reset;
-  assign dispatch_read  = ~core_busy & read_waiting & ~dispatch_write & ~core_reset;
+  assign dispatch_write = ~core_busy & write_waiting & (write_first | ~read_waiting) & ~core_reset & ~write_core_reset;
+  assign dispatch_read  = ~core_busy & read_waiting & ~dispatch_write & ~core_reset & ~read_core_reset;
   assign core_done      = core_busy & (done_toggle != done_seen) & ~core_reset;
 
   // Ready and acceptance
@@ -296,6 +300,29 @@ module hrc_regs #(
     end
   end
 
+  // Record a core reset from the handshake to the hand-over. A transfer
+  // accepted in the cycle in which a core reset begins, or still on its way
+  // to the core domain during one, is then answered SLVERR and has no effect.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_core_reset         <= 1'b0;
+      read_core_reset          <= 1'b0;
+      read_core_reset_accepted <= 1'b0;
+    end else begin
+      if (write_accept) begin
+        write_core_reset <= core_reset;
+      end else if (core_reset) begin
+        write_core_reset <= 1'b1;
+      end
+      if (read_accept) begin
+        read_core_reset          <= core_reset;
+        read_core_reset_accepted <= core_reset;
+      end else if (core_reset) begin
+        read_core_reset <= 1'b1;
+      end
+    end
+  end
+
   // Configuration registers and write execution
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -311,6 +338,7 @@ module hrc_regs #(
       write_act          <= 1'b0;
       write_waiting      <= 1'b0;
       write_in_core      <= 1'b0;
+      write_handed       <= 1'b0;
       write_kind         <= KIND_LIVE;
       write_index        <= '0;
       write_word         <= '0;
@@ -321,14 +349,15 @@ module hrc_regs #(
       bvalid             <= 1'b0;
       bresp              <= RESPONSE_OKAY;
     end else begin
-      write_act <= write_accept;
+      write_act    <= write_accept;
+      write_handed <= dispatch_write;
       if (write_accept) begin
         write_busy <= 1'b1;
       end
 
       // Take effect one cycle after acceptance
       if (write_act) begin
-        if (!write_strobe_full || !is_listed(write_address)) begin
+        if (write_core_reset || !write_strobe_full || !is_listed(write_address)) begin
           bvalid <= 1'b1;
           bresp  <= RESPONSE_SLVERR;
         end else begin
@@ -405,7 +434,7 @@ module hrc_regs #(
         bvalid        <= 1'b1;
         bresp         <= RESPONSE_OKAY;
       end
-      if (core_reset && (write_waiting || write_in_core)) begin
+      if (((core_reset || write_core_reset) && write_waiting) || (core_reset && write_in_core)) begin
         write_waiting <= 1'b0;
         write_in_core <= 1'b0;
         bvalid        <= 1'b1;
@@ -423,12 +452,21 @@ module hrc_regs #(
   // Band of the live taps. It belongs to the core domain, so only the core
   // reset clears it and a configuration reset leaves it with the taps.
   logic band_load;
+  logic band_command_lost;
 
-  assign band_load = write_act & write_strobe_full & (write_address == ADDRESS_BAND) & (write_data[5:0] != band);
+  assign band_load = write_act & ~write_core_reset & write_strobe_full & (write_address == ADDRESS_BAND) & (write_data[5:0] != band);
+
+  // Return to the old band when a configuration reset drops the command
+  // before the agent has started it. That is the case while it waits here,
+  // and in the cycle after its hand-over, since the agent takes no request
+  // while the configuration domain is in reset.
+  assign band_command_lost = reset & (write_kind == KIND_COMMAND) & (write_waiting | (write_in_core & write_handed));
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       band <= '0;
+    end else if (band_command_lost) begin
+      band <= write_save_set;
     end else if (band_load && !reset) begin
       band <= write_data[5:0];
     end
@@ -488,7 +526,7 @@ module hrc_regs #(
       end
 
       if (read_act) begin
-        if (!is_listed(read_address)) begin
+        if (read_core_reset_accepted || !is_listed(read_address)) begin
           rvalid <= 1'b1;
           rresp  <= RESPONSE_SLVERR;
           rdata  <= '0;
@@ -521,7 +559,7 @@ module hrc_regs #(
         rresp        <= RESPONSE_OKAY;
         rdata        <= response_data;
       end
-      if (core_reset && (read_waiting || read_in_core)) begin
+      if (((core_reset || read_core_reset) && read_waiting) || (core_reset && read_in_core)) begin
         read_waiting <= 1'b0;
         read_in_core <= 1'b0;
         rvalid       <= 1'b1;

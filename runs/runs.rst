@@ -374,6 +374,16 @@ clocks before the clock tree. Cells exclude taps, fill and decap.
      - 0
      - 50,970
      - 7,069.6
+   * - T3
+     - sources of the register file's reset mends, ``GRADE`` 1100, ``make flow NUM_CORES=12`` from an empty folder
+     - GDS, views, sign-off of both grades with ``--record``
+     - -2.9 (1.1 GHz) / +88.1 (1.0 GHz)
+     - -12.7 (1.1 GHz)
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 50,814
+     - 7,052.7
 
 Figures of R2 to R8 are on extracted routes unless marked. R3 reused R2's
 stages through scan stitching, R4 reused R3's through the balancing step, and
@@ -412,3 +422,7 @@ The records:
   1.1 GHz, T1, the function at 1.1 GHz to the clock tree, T2, the routed
   layout at 1.1 GHz with its sign-off in both grades, the static IR drop
   with the FIFO macro's grid, and the timing models with the derates.
+* ``reset_faults.rst``: the register file's two faults at resets and their
+  bench runs before and after the mends, the route count that now stops
+  the flow, and T3, the layout at 1.1 GHz with the mends, and the second
+  repair's setup loss on nets that it timed with no wire.

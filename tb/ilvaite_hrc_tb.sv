@@ -90,6 +90,9 @@ module ilvaite_hrc_tb;
   `include "hrc_tb_flow.svh"
   `include "hrc_tb_tests.svh"
 
+  // Tests added after release 1.1, in a file of their own that names them in added_test
+  `include "hrc_tb_added.svh"
+
   // Functional mode and idle AXI
   initial begin
     scan_mode = 0;
@@ -148,7 +151,14 @@ module ilvaite_hrc_tb;
         test_started = 1;
         wait (test_finished);
       end
-      default: error($sformatf("unknown test %s", test_name));
+      default: begin
+        if (added_test(test_name)) begin
+          test_started = 1;
+          wait (test_finished);
+        end else begin
+          error($sformatf("unknown test %s", test_name));
+        end
+      end
     endcase
 
     core_cycles(20);

@@ -17,83 +17,84 @@ eight SRAM macros, four clocks, two modes and full scan.
 **Release 1.1 (tag v1.1, commit c249ba4) is the signed-off release.** It
 was signed off in the specification's 1.0 GHz grade, with one project
 check open (below). The head is on its way to release 2.0, one new layout
-of release 1.1's function that is closed against 1.1 GHz constraints and
-signed off on one final database in two grades: the specification's 1.0
-GHz grade (`signoff/ilvaite_hrc.toml`) and a 1.1 GHz grade
-(`signoff/ilvaite_hrc_1100.toml`). The head's layout is trial T2, built
-once by `make flow` in a working build folder, not yet by a release build
-from an empty folder, so it is not signed off.
+of the function that is closed against 1.1 GHz constraints and signed off
+on one final database in two grades: the specification's 1.0 GHz grade
+(`signoff/ilvaite_hrc.toml`) and a 1.1 GHz grade
+(`signoff/ilvaite_hrc_1100.toml`). The head's layout is trial T3, built
+once by `make flow` from an empty working folder, not by a release build,
+so it is not signed off.
 
 What the head holds:
 
-* `CLIPS` is part of the RTL, the testbench, the model and the documents,
-  and the ECO stage of release 1.1 is retired. The testbench equals release
-  1.1's, and sign-off's lock, design, bench, coverage and mutant checks pass
-  on the RTL.
+* The register file answers `SLVERR` to a transfer accepted in the
+  `clk_cfg` cycle in which a core reset begins, or still on its way to the
+  core domain during one, and gives it no effect, on every register. A
+  configuration reset that drops a `BAND` command before the core has
+  started it leaves `BAND` at its old value, so a band change is done whole
+  or not at all. Bench runs `reset_core_transfer` and `reset_cfg_band`
+  (`tb/hrc_tb_added.svh`) fail on the RTL from before and pass after
+  (`runs/reset_faults.rst`).
+* Each detailed route stops the flow on violations left after its last
+  iteration, and the final report counts the last route that ran.
+* Trial T3, the layout at 1.1 GHz with these changes. In sign-off's own
+  timing it meets setup at SS by +88.1 ps at 1.0 ns and misses by 2.9 ps at
+  0.909 ns on seven LMS accumulate endpoints, and it meets hold by +8.0 ps.
+  Every detailed route ended with 0 violations. T2's slew misses and its
+  clock insertion miss are gone: sign-off's electrical check and
+  `make checks` pass (7 of 7). Its record of both grades is in
+  `runs/signoff.csv`.
 * The constraints of both grades come from one file,
   `constraints/ilvaite_hrc_grades.tcl`, selected by `GRADE` (1000 or 1100).
   The flow closes against 1100 unless told otherwise.
-* Trial T2, the layout at 1.1 GHz (`runs/grade_1100.rst`). It meets setup
-  at SS by +15.3 ps at 0.909 ns and +106.3 ps at 1.0 ns, and hold by
-  +7.5 ps, in sign-off's own timing, with no RTL change. Three scan enable
-  pins reach 330 ps of slew against 320 ps, which fails sign-off's
-  electrical check in both grades, and `scan_clk` reaches a reference
-  bank's clock pin 366.2 ps after its port against 350 ps, which fails
-  `make checks` (Open, below). In full sign-off runs of both grades on T2,
-  which wrote the record of both (`runs/signoff.csv`), no other design
-  check failed.
-* The second repair on the routes runs to its end. It loads the router's
-  guides first, the cause of its RSZ-0074 stop that the release 1.1 ECO
-  found, and in T2 it repaired setup and hold with no stop.
-* The FIFO macro has a macro grid of its own, with M5 straps at 1.08 um,
-  since release 1.1's layout read 3.11% of IR drop at that macro at 1.1 GHz.
-* The timing models are written as a late and an early model of each mode
-  and corner, with the block's OCV derates in their arcs, so hold at the top
-  is not optimistic against flat timing. The port SDCs are written for each
-  grade. `handoff/` holds T2's views.
+* The FIFO macro has a macro grid of its own, with M5 straps at 1.08 um.
+  The timing models are a late and an early model of each mode and corner,
+  with the block's OCV derates in their arcs. `handoff/` holds T3's views.
 
 You rebuild release 1.0 and release 1.1 from their commits (7677232 and
 c249ba4) with `make signoff NUM_CORES=8`. Their sign-off records are R21
-and R25 in `runs/release_runs.rst`.
+and R25 in `runs/release_runs.rst`. The scripts and patches of release
+1.1's CLIPS ECO (`eco/`, `mk/clips.mk` and
+`signoff/ilvaite_hrc_clips.toml`) stay in the tree, outside the build and
+CI. They run at commit 42f0534, where the Makefile includes them.
 
 ## Targets and results
 
 The release 1.1 column is run R25 at commit 42f0534, from
 `signoff/ilvaite_hrc_clips.toml` and `make clips_checks` on the ECO's
-database, as that commit named them. The head's column is trial T2 at the
-sources of commit 477f6ac, from `signoff run --record` of both
+database, as that commit named them. The head's column is trial T3 at the
+sources of the commit that records it, from `signoff run --record` of both
 configurations and `make checks` on its final database. Where one figure
 serves both grades it is given once. SS is 0.63 V, 100 C.
 
-| Target | Specification | Release 1.1, 1.0 GHz | Head (T2), 1.0 and 1.1 GHz | Check |
+| Target | Specification | Release 1.1, 1.0 GHz | Head (T3), 1.0 and 1.1 GHz | Check |
 |---|---|---|---|---|
 | Throughput, samples per core cycle | 1 | 1.0 | 1.0 | sign-off `bench`, run `workload` |
 | Observation words per observation cycle | 1 | 1.0 | 1.0 | sign-off `bench`, run `workload` |
 | Chain latency | fixed, at most 12 cycles | 10, fixed | 10, fixed | sign-off `bench` |
 | Adaptation latency | at most 7 core cycles | 5 | 5 | `make checks` |
-| Placed standard cells | about 50,000 | 49,981 routed, 45,665 synthesized | 50,970 routed, 47,886 placed | sign-off `size` |
-| Utilization | 54% | 55.8% with the ECO's cells placed | 53.59% placed (own check 54.11% with taps), 55.84% routed | `make checks`, sign-off |
+| Placed standard cells | about 50,000 | 49,981 routed, 45,665 synthesized | 50,814 routed, 47,661 placed | sign-off `size` |
+| Utilization | 54% | 55.8% with the ECO's cells placed | 53.47% placed (own check 54.00% with taps), 55.74% routed | `make checks`, sign-off |
 | Die area (outline goal) | at most 18,215 um2 | 18,214.5 um2 (263.52 x 69.12 um) | same outline | sign-off `goals` |
-| Setup at SS, func | met | +20.8 ps | +106.3 ps at 1.0 GHz, +15.3 ps at 1.1 GHz | sign-off `slack` |
-| Hold at SS, TT and FF, both modes | met | +1.9 ps worst (FF, func), +2.8 ps (FF, shift) | +7.5 ps worst | sign-off `slack` |
-| TT hold on the final database | met | +12.4 ps func, +12.4 ps shift | +12.5 ps func, +12.5 ps shift | `make checks` |
-| SLVT share of cells | at most 32% | 4.55% | 6.24% | `make checks` |
-| Hold buffers on the final database | under 8% of cell area | 1.70% | 1.55% | `make checks` |
-| Skew within each domain at SS, macro clock pins counted | 80 ps | clk_core 37.2, clk_cfg 5.3, clk_obs 14.8, scan_clk 45.6 | clk_core 42.6, clk_cfg 3.3, clk_obs 11.9, scan_clk 50.1 | `make checks` |
-| Insertion delay at SS, macro clock pins counted | 350 ps | clk_core 324.5, clk_cfg 295.4, clk_obs 293.5, scan_clk 346.3 | clk_core 344.7, clk_cfg 313.3, clk_obs 306.3, **scan_clk 366.2, open** | `make checks` |
+| Setup at SS, func | met | +20.8 ps | +88.1 ps at 1.0 GHz, **-2.9 ps at 1.1 GHz, open** | sign-off `slack` |
+| Hold at SS, TT and FF, both modes | met | +1.9 ps worst (FF, func), +2.8 ps (FF, shift) | +8.0 ps worst | sign-off `slack` |
+| TT hold on the final database | met | +12.4 ps func, +12.4 ps shift | +10.2 ps func, +10.2 ps shift | `make checks` |
+| SLVT share of cells | at most 32% | 4.55% | 7.44% | `make checks` |
+| Hold buffers on the final database | under 8% of cell area | 1.70% | 1.66% | `make checks` |
+| Skew within each domain at SS, macro clock pins counted | 80 ps | clk_core 37.2, clk_cfg 5.3, clk_obs 14.8, scan_clk 45.6 | clk_core 40.7, clk_cfg 6.6, clk_obs 13.8, scan_clk 43.1 | `make checks` |
+| Insertion delay at SS, macro clock pins counted | 350 ps | clk_core 324.5, clk_cfg 295.4, clk_obs 293.5, scan_clk 346.3 | clk_core 319.1, clk_cfg 293.8, clk_obs 289.5, scan_clk 340.5 | `make checks` |
 | Static IR drop | 3% per rail | 2.83% (19.8 mV) | 1.80% at 1.0 GHz, 1.97% (13.8 mV) at 1.1 GHz | sign-off `ir` |
 | Power, workload at TT | reported | 68.9 mW | 69.3 mW at 1.0 GHz, 76.1 mW at 1.1 GHz | sign-off `power` |
-| Slew, capacitance | within limits | worst slew 304.9 ps (320), worst load 8.6 fF (23.0) | **worst slew 330.2 ps at SS, 344.1 ps at FF (320), open**; worst load 11.3 fF (23.0) | sign-off `electrical` |
+| Slew, capacitance | within limits | worst slew 304.9 ps (320), worst load 8.6 fF (23.0) | worst slew 300.2 ps at FF (320), worst load 14.7 fF (23.0) | sign-off `electrical` |
 | Scan shift through every chain | 12 chains | 12 of 12 | 12 of 12 | `make checks` |
 | No unknown control output after reset | 0 | 0 of 54 | 0 of 54 | `make checks` |
-| DRC, LVS, routing | clean | 0 DRC markers, LVS clean, no overflow | 0 router violations, DRC and LVS passed, no overflow | sign-off |
+| DRC, LVS, routing | clean | 0 DRC markers, LVS clean, no overflow | 0 violations after each of the four detailed routes, DRC and LVS passed, no overflow | sign-off |
 
 ## RTL freeze and die outline
 
 The RTL was frozen at commit c676a62 and changed since only by the `CLIPS`
-fold at commit 477f6ac, the last commit that changed `rtl/`. An RTL change
-needs a reason from a report, a review or a failing test, and the 1.1 GHz
-grade has needed none so far. The die that 54% utilization gives is
+fold at commit 477f6ac and by the register file's reset mends, each for a
+failing test. An RTL change needs a reason from a report, a review or a
+failing test, and the 1.1 GHz grade has needed none so far. The die that 54% utilization gives is
 263.52 x 69.12 um (18,214.5 um2), around a core of 259.2 x 64.8 um
 (16,796.2 um2) with a 2.16 um margin on every side. Sign-off holds it to the
 outline goal of at most 18,215 um2 in both grades.
@@ -109,9 +110,10 @@ Closed:
 * The bit-exact reference model and its 78 tests (`model/`).
 * The full RTL at `TAPS` = 2 (`rtl/`), with every unit, all eight macros
   behind wrappers, clock gates, clock muxes and synchronizers, and `CLIPS`.
-* The self-checking testbench (`tb/`), written from the specification, equal
-  to release 1.1's. On the head's RTL, coverage reached 98.7% of lines and
-  99.2% of branches, and the mutant check passed with two known survivors (below).
+* The self-checking testbench (`tb/`), written from the specification:
+  release 1.1's twelve runs and two runs for the register file's reset
+  faults in `tb/hrc_tb_added.svh`. On the head's RTL all fourteen pass,
+  coverage and the mutant check pass, with two known survivors (below).
   The bench makes all its stimulus in code (`tests/README.md`).
 * A k-induction proof of the tap store's request flags (`make prove`,
   SymbiYosys with Yices, in CI), which fails on the mutant that clears the
@@ -130,8 +132,9 @@ Closed:
   `handoff/`): the abstract, a late and an early Liberty model for `func`
   and `shift` at SS, TT and FF with the block's OCV derates in their arcs,
   the port SDCs of both grades, and in the build folder the netlist, SPEF
-  and GDS. `make views_arcs` found no arc of T2's models on the optimistic
-  side of the block's flat timing (`runs/grade_1100.rst`).
+  and GDS. The arcs of T2's and of T3's models (`flow/views_arcs.tcl`, the
+  recipe of `make views_arcs`) lie within 0.1 ps of the block's flat timing
+  or on its pessimistic side (`runs/grade_1100.rst`).
 * The project's own checks (`make checks`): scan shift, unknown outputs
   after reset, clock skew and insertion with the macro clock pins counted,
   SLVT share, hold buffers with TT hold, utilization and adaptation latency.
@@ -142,24 +145,25 @@ Closed:
 
 Open:
 
-* Clock insertion at SS on T2, macro clock pins counted: `scan_clk` reaches
-  reference bank 0's write clock at 366.2 ps against the specification's
-  350 ps, and `clk_core` 344.7 ps, so `make checks` fails `clock_tree`
-  (`signoff/pending`). Release 1.0 reached 343.1 ps. T2's local trees were
-  balanced later than release 1.0's (skew 25.5 against 37.5 ps in the
-  flow's report, with the earliest registers 17 ps later), and the bank's
-  clock pin is 18.4 ps after the latest register, through its own
-  `BUFx16f` macro buffer on 25 fF of wire. The plan's 330 ps (design
-  review, finding 2.2) is missed by 36 ps.
-* Slew on T2: three pins of the scan enable tree reach 330.2 ps at SS and
-  344.1 ps at FF against 320 ps (`load_slew496/A`,
-  `lms.accumulator[504]/SE`), which fails sign-off's electrical check in
-  both grades (`signoff/pending`). The second repair saw three slew misses
-  and repaired them on its estimate, and the routes took them back over.
+* Setup at 1.1 GHz on T3: seven LMS accumulate endpoints
+  (`lms_tap.minus_b` to `lms.accumulator`) miss by up to 2.9 ps at SS,
+  which fails sign-off's slack check in that grade (`signoff/pending`).
+  After the first repair on the routes the design met by +4.8 ps. The
+  second repair, started for three slew misses, also repaired setup on nets
+  that it timed with no wire (EST-0027), and lost 7.7 ps once its changes
+  were routed (`runs/reset_faults.rst`).
+* Sign-off's design check allows twelve bench runs, and the bench now has
+  fourteen. The item stands in `signoff/pending` as a fault of the command
+  for this design; its bench check runs and passes all fourteen.
+* Clock insertion: T3's `scan_clk` reaches 340.5 ps against the
+  specification's 350 ps, and the plan's 330 ps (design review, finding
+  2.2) is still missed. Reference bank 0's write clock is the latest sink,
+  behind the refline writer's clock gate, two balancing delay buffers and
+  its own `BUFx16f` macro buffer. The routed trunk is not symmetric: its
+  west half reached its buffer 9 ps after the east half, and the balancing
+  then delays every other group to the latest one.
 * Release 2.0 itself: `make signoff` from an empty folder at one commit,
-  both grades with `--release`, and its record. `make flow` took 219
-  minutes for T2, so the release build is near the four hours that it
-  should take with the views, both sign-off runs and the checks.
+  both grades with `--release`, and its record.
 * Release 1.1's path comparison: its ECO took up to 10.8 ps of setup slack
   from paths that it did not touch, against a tolerance of 0.5 ps
   (`runs/clips_eco.rst`). The head has no ECO, so the check is retired with
@@ -212,7 +216,7 @@ placed database, the project's own checks that need only the RTL or the
 placed design (no unknown control output after reset, adaptation latency,
 utilization) and the tap store proof. `.ci/run` runs it with an empty
 `HOME`. At commit 477f6ac it passed in 29 minutes on 4 threads, beside trial
-T2.
+T2, and at 7e29186 in 26 minutes on 8 threads.
 
 Other targets:
 
@@ -225,7 +229,7 @@ Other targets:
 | `make signoff` | the flow, the views, both grades' sign-off runs on the one final database and the project's own checks |
 | `make prove` | the tap store proof |
 | `make place TAPS=3` | placement at another `TAPS`, in `build/flow/taps3/` |
-| `make bench` | every bench run, through `tb/run_bench.sh` |
+| `make bench` | every bench run that `design.json` lists, through `tb/run_bench.sh` |
 | `make test_early` | sign-off's early run of both grades on the placed database |
 | `make checks` | the project's own checks, each printing `PASS` or `FAIL` with its figure |
 | `make timing_classes STAGE=4_cts` | the failing setup endpoints of one stage's database at SS by domain and class, in `reports/timing_classes_STAGE.txt` |
@@ -243,9 +247,10 @@ Other targets:
 | `formal/` | the tap store proof |
 | `constraints/` | the SDCs for the `func` and `shift` modes and the flow's own, and the figures of both grades |
 | `flow/` | the flow's stages, in OpenROAD Tcl and Python on OpenDB |
-| `handoff/` | the committed abstract, timing models and port constraints, for now those of release 1.1 |
+| `handoff/` | the committed abstract, timing models and port constraints, for now those of trial T3 |
 | `signoff/` | the sign-off configurations of both grades, their shared settings and the limits of each grade |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `scripts/` | the NCO table generator, the clock group report, and the project's own checks in `scripts/checks/` |
 | `tests/` | test inputs that the project writes (`cases/`) |
-| `mk/` | the make fragments for tests, checks and proofs |
+| `mk/` | the make fragments for tests, checks and proofs, and release 1.1's ECO fragment, which the Makefile no longer includes |
+| `eco/` | release 1.1's CLIPS ECO, scripts and patches, run at commit 42f0534 |

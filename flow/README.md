@@ -34,8 +34,10 @@ error without it.
 
 Each stage writes its figures to `build/flow/reports/STAGE.txt`: cell count and area, utilization,
 SLVT share, hold buffers, setup WNS and TNS at SS, hold WNS at FF and SS, and the insertion delay and
-skew of each functional clock. The routing stages add the overflow, the router's DRC markers and the
-antenna count. `reports/6_final.png` is a picture of the routed block.
+skew of each functional clock. The routing stages add the overflow and the antenna count. Each
+detailed route writes the violation count of its last iteration to `reports/STAGE_route.txt`, and
+stops the flow when it is not zero, with the database kept as `STAGE_violations.odb`. The final report
+gives the count of the last detailed route that ran. `reports/6_final.png` is a picture of the routed block.
 
 The committed hand-off views are compared with those of a fresh build, so the flow must give the
 same databases from the same inputs at a fixed thread count. When `optimize_mirroring` ran in the
