@@ -96,9 +96,19 @@ if {$step eq "balance"} {
   puts [format "eco: clk_core skew %.1f ps before balancing" [core_skew]]
   balance_trees 1 {} 1
 } else {
-  repair_design -slew_margin $eco_slew_margin
-  repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  # Take up in the second repair only the kinds of miss that the first left. Trial T3's second
+  # repair, started for three slew misses, also repaired setup to its 30 ps margin on nets that it
+  # timed with no wire (EST-0027), and took setup from +4.8 to -2.9 ps once they were routed.
+  set all [expr {![info exists misses]}]
+  if {$all || [dict get $misses slew] || [dict get $misses capacitance]} {
+    repair_design -slew_margin $eco_slew_margin
+  }
+  if {$all || [dict get $misses setup]} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  if {$all || [dict get $misses hold]} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  }
 }
 
 # Legalize the new and resized cells alone

@@ -122,7 +122,9 @@ detailed route, each on parasitics extracted from the routes in a session of its
 2. `5_4_repair` and `5_5_repair`: setup is repaired at SS with a margin of 30 ps, which covers what a
    repair lost once its changes were routed and extracted (up to 26 ps), and hold at SS and FF as
    after the tree. The electrical repair keeps a slew margin of 15%. The second repair runs only
-   where the first left a setup, hold, slew or capacitance miss. After `global_route
+   where the first left a setup, hold, slew or capacitance miss, and takes up only those kinds. The
+   repairs time the nets that they change with no wire (EST-0027), so a setup repair started for a
+   slew miss took 7.7 ps of setup once its changes were routed (`runs/reset_faults.rst`). After `global_route
    -start_incremental` on a routed database, the router holds no route for an old net until it is
    asked for one, and a repair that rebuffered such a net stopped with RSZ-0074 in the second repair
    of every build of release 1.0. Each step therefore loads the guides into the router
