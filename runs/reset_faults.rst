@@ -200,3 +200,44 @@ parasitics from placement and then reads the SPEF again, so that only the
 changed nets are estimated, ran on T3's ``5_4_repair`` without the warning.
 Estimated from the global routes instead, it stopped with RSZ-0074 on a
 scan enable net whose guides reached 25 of its 26 pins.
+
+Trial T4: the second repair by kind of miss
+-------------------------------------------
+
+The second repair now takes up only the kinds of miss that the first one
+left. Run on T3's ``5_4_repair`` on 4 threads in a folder of its own, it
+inserted one buffer on the three slew nets and routed two nets again, and
+the final database read +4.8 ps of setup and +7.8 ps of hold at FF in the
+flow's own view. T4 is then ``make flow NUM_CORES=12`` in T3's folder with
+that change, which redid the balancing step and both repairs from T3's
+``5_2_route``. The balancing step and the first repair gave T3's figures
+again (skew 54.7 ps before balancing, 20 and 1,093 nets routed again), and
+T4's ``6_final.odb`` has the same md5 as the 4-thread run's
+(f6c5ce5a957fcb67c66297cd599a7f92).
+
+=======================================  ==============  ==============
+Figure on the final database             T3              T4
+=======================================  ==============  ==============
+Cells                                    50,814          50,807
+Cell area (um2)                          7,052.7         7,052.2
+Setup at SS, 1.1 GHz (ps)                -2.9            +4.8
+Setup at SS, 1.0 GHz (ps)                +88.1           +95.8
+Hold, worst (ps)                         +8.0            +7.8
+Worst slew, FF (ps, at most 320)         300.2           300.4
+Static IR drop, 1.0 / 1.1 GHz            1.80% / 1.97%   1.80% / 1.97%
+=======================================  ==============  ==============
+
+``make views`` and ``make handoff`` wrote T4's views, and ``signoff run
+--record`` of both configurations wrote T4's figures to
+``runs/signoff.csv``::
+
+    SIGNOFF OPEN ilvaite_hrc (not signed off): 29 passed; open: design
+    SIGNOFF FAIL ilvaite_hrc_1100 (not signed off): 28 passed; failed: slack; open: design
+      fail pending/*: nothing fails under the pending row ilvaite_hrc_1100:slack: remove the row
+      setup/func/SS 0.004759 ns (at least 0), align.lag[0]$_SDFF_PP0_/QN to align.lag[26]$_SDFF_PP0_/D
+
+``flow/views_arcs.tcl``, run directly as for T3, found all 28 port arcs of
+T4's models within 0.1 ps of the routed block or on its pessimistic side.
+The row has since been removed, so both grades now stand open only on the
+bench count. ``make checks`` passed 7 of 7 with T3's figures, since the
+clock trees are the same.

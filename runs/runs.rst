@@ -384,6 +384,16 @@ clocks before the clock tree. Cells exclude taps, fill and decap.
      - 0
      - 50,814
      - 7,052.7
+   * - T4
+     - T3 with the second repair by kind of miss, ``make flow NUM_CORES=12`` from T3's ``5_2_route``
+     - GDS, views, sign-off of both grades with ``--record``
+     - +4.8 (1.1 GHz) / +95.8 (1.0 GHz)
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 50,807
+     - 7,052.2
 
 Figures of R2 to R8 are on extracted routes unless marked. R3 reused R2's
 stages through scan stitching, R4 reused R3's through the balancing step, and
@@ -424,5 +434,6 @@ The records:
   with the FIFO macro's grid, and the timing models with the derates.
 * ``reset_faults.rst``: the register file's two faults at resets and their
   bench runs before and after the mends, the route count that now stops
-  the flow, and T3, the layout at 1.1 GHz with the mends, and the second
-  repair's setup loss on nets that it timed with no wire.
+  the flow, T3, the layout at 1.1 GHz with the mends, the second repair's
+  setup loss on nets that it timed with no wire, and T4 with the second
+  repair limited to the kinds of miss left.

@@ -20,9 +20,9 @@ check open (below). The head is on its way to release 2.0, one new layout
 of the function that is closed against 1.1 GHz constraints and signed off
 on one final database in two grades: the specification's 1.0 GHz grade
 (`signoff/ilvaite_hrc.toml`) and a 1.1 GHz grade
-(`signoff/ilvaite_hrc_1100.toml`). The head's layout is trial T3, built
-once by `make flow` from an empty working folder, not by a release build,
-so it is not signed off.
+(`signoff/ilvaite_hrc_1100.toml`). The head's layout is trial T4, T3's
+layout with the second repair on the routes changed, built by `make flow`
+in a working folder and not by a release build, so it is not signed off.
 
 What the head holds:
 
@@ -36,19 +36,22 @@ What the head holds:
   (`runs/reset_faults.rst`).
 * Each detailed route stops the flow on violations left after its last
   iteration, and the final report counts the last route that ran.
-* Trial T3, the layout at 1.1 GHz with these changes. In sign-off's own
-  timing it meets setup at SS by +88.1 ps at 1.0 ns and misses by 2.9 ps at
-  0.909 ns on seven LMS accumulate endpoints, and it meets hold by +8.0 ps.
-  Every detailed route ended with 0 violations. T2's slew misses and its
-  clock insertion miss are gone: sign-off's electrical check and
-  `make checks` pass (7 of 7). Its record of both grades is in
-  `runs/signoff.csv`.
+* Trial T3, the layout at 1.1 GHz with these changes, and T4, the same
+  layout with the second repair on the routes limited to the kinds of miss
+  that the first left. In sign-off's own timing T4 meets setup at SS by
+  +4.8 ps at 0.909 ns and +95.8 ps at 1.0 ns, and hold by +7.8 ps. T3 had
+  missed by 2.9 ps at 0.909 ns, because its second repair also repaired
+  setup on nets that it timed with no wire. Every detailed route ended with
+  0 violations. T2's slew misses and its clock insertion miss are gone:
+  sign-off's electrical check and `make checks` pass (7 of 7). Both grades
+  stand open only on the bench count (below). T4's record of both grades
+  is in `runs/signoff.csv`.
 * The constraints of both grades come from one file,
   `constraints/ilvaite_hrc_grades.tcl`, selected by `GRADE` (1000 or 1100).
   The flow closes against 1100 unless told otherwise.
 * The FIFO macro has a macro grid of its own, with M5 straps at 1.08 um.
   The timing models are a late and an early model of each mode and corner,
-  with the block's OCV derates in their arcs. `handoff/` holds T3's views.
+  with the block's OCV derates in their arcs. `handoff/` holds T4's views.
 
 You rebuild release 1.0 and release 1.1 from their commits (7677232 and
 c249ba4) with `make signoff NUM_CORES=8`. Their sign-off records are R21
@@ -61,22 +64,22 @@ CI. They run at commit 42f0534, where the Makefile includes them.
 
 The release 1.1 column is run R25 at commit 42f0534, from
 `signoff/ilvaite_hrc_clips.toml` and `make clips_checks` on the ECO's
-database, as that commit named them. The head's column is trial T3 at the
+database, as that commit named them. The head's column is trial T4 at the
 sources of the commit that records it, from `signoff run --record` of both
 configurations and `make checks` on its final database. Where one figure
 serves both grades it is given once. SS is 0.63 V, 100 C.
 
-| Target | Specification | Release 1.1, 1.0 GHz | Head (T3), 1.0 and 1.1 GHz | Check |
+| Target | Specification | Release 1.1, 1.0 GHz | Head (T4), 1.0 and 1.1 GHz | Check |
 |---|---|---|---|---|
 | Throughput, samples per core cycle | 1 | 1.0 | 1.0 | sign-off `bench`, run `workload` |
 | Observation words per observation cycle | 1 | 1.0 | 1.0 | sign-off `bench`, run `workload` |
 | Chain latency | fixed, at most 12 cycles | 10, fixed | 10, fixed | sign-off `bench` |
 | Adaptation latency | at most 7 core cycles | 5 | 5 | `make checks` |
-| Placed standard cells | about 50,000 | 49,981 routed, 45,665 synthesized | 50,814 routed, 47,661 placed | sign-off `size` |
+| Placed standard cells | about 50,000 | 49,981 routed, 45,665 synthesized | 50,807 routed, 47,661 placed | sign-off `size` |
 | Utilization | 54% | 55.8% with the ECO's cells placed | 53.47% placed (own check 54.00% with taps), 55.74% routed | `make checks`, sign-off |
 | Die area (outline goal) | at most 18,215 um2 | 18,214.5 um2 (263.52 x 69.12 um) | same outline | sign-off `goals` |
-| Setup at SS, func | met | +20.8 ps | +88.1 ps at 1.0 GHz, **-2.9 ps at 1.1 GHz, open** | sign-off `slack` |
-| Hold at SS, TT and FF, both modes | met | +1.9 ps worst (FF, func), +2.8 ps (FF, shift) | +8.0 ps worst | sign-off `slack` |
+| Setup at SS, func | met | +20.8 ps | +95.8 ps at 1.0 GHz, +4.8 ps at 1.1 GHz | sign-off `slack` |
+| Hold at SS, TT and FF, both modes | met | +1.9 ps worst (FF, func), +2.8 ps (FF, shift) | +7.8 ps worst | sign-off `slack` |
 | TT hold on the final database | met | +12.4 ps func, +12.4 ps shift | +10.2 ps func, +10.2 ps shift | `make checks` |
 | SLVT share of cells | at most 32% | 4.55% | 7.44% | `make checks` |
 | Hold buffers on the final database | under 8% of cell area | 1.70% | 1.66% | `make checks` |
@@ -84,7 +87,7 @@ serves both grades it is given once. SS is 0.63 V, 100 C.
 | Insertion delay at SS, macro clock pins counted | 350 ps | clk_core 324.5, clk_cfg 295.4, clk_obs 293.5, scan_clk 346.3 | clk_core 319.1, clk_cfg 293.8, clk_obs 289.5, scan_clk 340.5 | `make checks` |
 | Static IR drop | 3% per rail | 2.83% (19.8 mV) | 1.80% at 1.0 GHz, 1.97% (13.8 mV) at 1.1 GHz | sign-off `ir` |
 | Power, workload at TT | reported | 68.9 mW | 69.3 mW at 1.0 GHz, 76.1 mW at 1.1 GHz | sign-off `power` |
-| Slew, capacitance | within limits | worst slew 304.9 ps (320), worst load 8.6 fF (23.0) | worst slew 300.2 ps at FF (320), worst load 14.7 fF (23.0) | sign-off `electrical` |
+| Slew, capacitance | within limits | worst slew 304.9 ps (320), worst load 8.6 fF (23.0) | worst slew 300.4 ps at FF (320), worst load 14.7 fF (23.0) | sign-off `electrical` |
 | Scan shift through every chain | 12 chains | 12 of 12 | 12 of 12 | `make checks` |
 | No unknown control output after reset | 0 | 0 of 54 | 0 of 54 | `make checks` |
 | DRC, LVS, routing | clean | 0 DRC markers, LVS clean, no overflow | 0 violations after each of the four detailed routes, DRC and LVS passed, no overflow | sign-off |
@@ -132,9 +135,10 @@ Closed:
   `handoff/`): the abstract, a late and an early Liberty model for `func`
   and `shift` at SS, TT and FF with the block's OCV derates in their arcs,
   the port SDCs of both grades, and in the build folder the netlist, SPEF
-  and GDS. The arcs of T2's and of T3's models (`flow/views_arcs.tcl`, the
-  recipe of `make views_arcs`) lie within 0.1 ps of the block's flat timing
-  or on its pessimistic side (`runs/grade_1100.rst`).
+  and GDS. The arcs of T2's, T3's and T4's models (`flow/views_arcs.tcl`,
+  the recipe of `make views_arcs`) lie within 0.1 ps of the block's flat
+  timing or on its pessimistic side (`runs/grade_1100.rst`,
+  `runs/reset_faults.rst`).
 * The project's own checks (`make checks`): scan shift, unknown outputs
   after reset, clock skew and insertion with the macro clock pins counted,
   SLVT share, hold buffers with TT hold, utilization and adaptation latency.
@@ -145,17 +149,10 @@ Closed:
 
 Open:
 
-* Setup at 1.1 GHz on T3: seven LMS accumulate endpoints
-  (`lms_tap.minus_b` to `lms.accumulator`) miss by up to 2.9 ps at SS,
-  which fails sign-off's slack check in that grade (`signoff/pending`).
-  After the first repair on the routes the design met by +4.8 ps. The
-  second repair, started for three slew misses, also repaired setup on nets
-  that it timed with no wire (EST-0027), and lost 7.7 ps once its changes
-  were routed (`runs/reset_faults.rst`).
 * Sign-off's design check allows twelve bench runs, and the bench now has
   fourteen. The item stands in `signoff/pending` as a fault of the command
   for this design; its bench check runs and passes all fourteen.
-* Clock insertion: T3's `scan_clk` reaches 340.5 ps against the
+* Clock insertion: T4's `scan_clk` reaches 340.5 ps against the
   specification's 350 ps, and the plan's 330 ps (design review, finding
   2.2) is still missed. Reference bank 0's write clock is the latest sink,
   behind the refline writer's clock gate, two balancing delay buffers and
@@ -247,7 +244,7 @@ Other targets:
 | `formal/` | the tap store proof |
 | `constraints/` | the SDCs for the `func` and `shift` modes and the flow's own, and the figures of both grades |
 | `flow/` | the flow's stages, in OpenROAD Tcl and Python on OpenDB |
-| `handoff/` | the committed abstract, timing models and port constraints, for now those of trial T3 |
+| `handoff/` | the committed abstract, timing models and port constraints, for now those of trial T4 |
 | `signoff/` | the sign-off configurations of both grades, their shared settings and the limits of each grade |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `scripts/` | the NCO table generator, the clock group report, and the project's own checks in `scripts/checks/` |
