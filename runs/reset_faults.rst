@@ -241,3 +241,29 @@ T4's models within 0.1 ps of the routed block or on its pessimistic side.
 The row has since been removed, so both grades now stand open only on the
 bench count. ``make checks`` passed 7 of 7 with T3's figures, since the
 clock trees are the same.
+
+T4 rebuilt from a clean checkout
+--------------------------------
+
+``make signoff NUM_CORES=12`` ran from a clean checkout of commit 4dd3e45
+with an empty build folder, from 00:43 to 02:24, alone on the machine apart
+from a few minutes of model tests. The flow reached ``6_final.odb`` after 73
+minutes and the views after 77. Every database that was compared had T4's
+md5: ``1_synth.v``, ``3_place.odb``, ``3_3_scan.odb``, ``4_cts.odb``,
+``5_1_grt.odb``, ``5_2_route.odb``, ``5_3_balance.odb``, ``5_4_repair.odb``,
+``5_5_repair.odb``, ``6_final.odb`` (f6c5ce5a957fcb67c66297cd599a7f92) and
+``6_final.v``. The GDS differs in 1,134 bytes, all of them inside the
+BGNLIB and BGNSTR records, which hold the dates of writing. All 17 views
+equal the committed ``handoff/``. The sign-off runs and checks of ``make
+signoff``::
+
+    SIGNOFF OPEN ilvaite_hrc (not signed off): 30 passed; open: design
+    SIGNOFF OPEN ilvaite_hrc_1100 (not signed off): 30 passed; open: design
+      PASS rebuilt 15 of 15, PASS record 19 of 19 in each
+      setup +95.8 ps (1.0 ns) and +4.8 ps (0.909 ns), hold +7.8 ps, 69.3 and 76.1 mW
+    checks: 0 of 7 failed
+
+The one open item is the bench count. This run is the procedure of a
+release build, but no ``--release`` run was made, and it is not a release.
+The flow has now repeated exactly at 12 threads. Only the 8-thread
+repeats of release 1.0 were known before.

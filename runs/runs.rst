@@ -394,6 +394,16 @@ clocks before the clock tree. Cells exclude taps, fill and decap.
      - 0
      - 50,807
      - 7,052.2
+   * - T4 rebuilt
+     - 4dd3e45, ``make signoff NUM_CORES=12`` from a clean checkout and an empty folder
+     - GDS, views, sign-off of both grades, ``make checks``; every database equal to T4's
+     - +4.8 (1.1 GHz) / +95.8 (1.0 GHz)
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 50,807
+     - 7,052.2
 
 Figures of R2 to R8 are on extracted routes unless marked. R3 reused R2's
 stages through scan stitching, R4 reused R3's through the balancing step, and
@@ -436,4 +446,5 @@ The records:
   bench runs before and after the mends, the route count that now stops
   the flow, T3, the layout at 1.1 GHz with the mends, the second repair's
   setup loss on nets that it timed with no wire, and T4 with the second
-  repair limited to the kinds of miss left.
+  repair limited to the kinds of miss left, and T4 rebuilt byte for byte
+  from a clean checkout.

@@ -21,8 +21,11 @@ of the function that is closed against 1.1 GHz constraints and signed off
 on one final database in two grades: the specification's 1.0 GHz grade
 (`signoff/ilvaite_hrc.toml`) and a 1.1 GHz grade
 (`signoff/ilvaite_hrc_1100.toml`). The head's layout is trial T4, T3's
-layout with the second repair on the routes changed, built by `make flow`
-in a working folder and not by a release build, so it is not signed off.
+layout with the second repair on the routes changed. `make signoff
+NUM_CORES=12` from a clean checkout of commit 4dd3e45 and an empty folder
+rebuilt it byte for byte, and both grades stand open there on one item of
+sign-off's design check alone (below). It is not a release, and it is not
+signed off.
 
 What the head holds:
 
@@ -159,8 +162,8 @@ Open:
   its own `BUFx16f` macro buffer. The routed trunk is not symmetric: its
   west half reached its buffer 9 ps after the east half, and the balancing
   then delays every other group to the latest one.
-* Release 2.0 itself: `make signoff` from an empty folder at one commit,
-  both grades with `--release`, and its record.
+* Release 2.0 itself: both grades with `--release`, its record and its
+  tag. No `SIGNOFF PASS` is possible while the bench count stands open.
 * Release 1.1's path comparison: its ECO took up to 10.8 ps of setup slack
   from paths that it did not touch, against a tolerance of 0.5 ps
   (`runs/clips_eco.rst`). The head has no ECO, so the check is retired with
