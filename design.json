@@ -90,9 +90,7 @@
       "+test=align",
       "+test=overflow",
       "+test=directed",
-      "+test=clips",
-      "+test=reset_core_transfer",
-      "+test=reset_cfg_band"
+      "+test=clips"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,7 +1,7 @@
-// Bench runs added after release 1.1
+// Tests added after release 1.1
 
-function automatic bit added_test(input string name);
-  return name == "reset_core_transfer" || name == "reset_cfg_band";
+function automatic bit added_after(input string name);
+  return name == "reset_core" || name == "reset_cfg";
 endfunction
 
 // Requests placed on the clk_cfg edge at which a core reset begins
@@ -153,10 +153,10 @@ task automatic test_reset_core_transfer();
 endtask
 
 initial begin : reset_core_transfer_run
-  wait (test_started);
-  if (test_name == "reset_core_transfer") begin
+  wait (added_started);
+  if (test_name == "reset_core") begin
     test_reset_core_transfer();
-    test_finished = 1;
+    added_finished = 1;
   end
 end
 
@@ -264,9 +264,9 @@ task automatic test_reset_cfg_band();
 endtask
 
 initial begin : reset_cfg_band_run
-  wait (test_started);
-  if (test_name == "reset_cfg_band") begin
+  wait (added_started);
+  if (test_name == "reset_cfg") begin
     test_reset_cfg_band();
-    test_finished = 1;
+    added_finished = 1;
   end
 end

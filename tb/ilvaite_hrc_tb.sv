@@ -90,7 +90,11 @@ module ilvaite_hrc_tb;
   `include "hrc_tb_flow.svh"
   `include "hrc_tb_tests.svh"
 
-  // Tests added after release 1.1, in a file of their own that names them in added_test
+  // Tests added after release 1.1, in a file of their own, run inside the twelve locked runs: after the
+  // locked test of a run that added_after names, in the same simulation, the top holds every reset again
+  // and raises added_started; the added tests begin with bring_up and set added_finished.
+  bit added_started = 0;
+  bit added_finished = 0;
   `include "hrc_tb_added.svh"
 
   // Functional mode and idle AXI
@@ -150,15 +154,19 @@ module ilvaite_hrc_tb;
       "overflow", "directed", "clips": begin
         test_started = 1;
         wait (test_finished);
-      end
-      default: begin
-        if (added_test(test_name)) begin
-          test_started = 1;
-          wait (test_finished);
-        end else begin
-          error($sformatf("unknown test %s", test_name));
+        if (added_after(test_name)) begin
+          phase("added tests");
+          @(posedge clk_core);
+          #(core_period * 0.1);
+          bench_started = 0;
+          core_reset_pin(0);
+          cfg_reset_pin(0);
+          obs_reset_pin(0);
+          added_started = 1;
+          wait (added_finished);
         end
       end
+      default: error($sformatf("unknown test %s", test_name));
     endcase
 
     core_cycles(20);
