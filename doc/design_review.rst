@@ -260,7 +260,7 @@ a finding whose run has not been made is marked open.
      - serious
      - Insertion reached 343.1 ps (release 1.0) and 346.3 ps (release 1.1) at the macro clock pins in shift, against 350 ps. One more buffer level of about 15 ps fails both grades.
      - Plan 330 ps at SS with the macro clock pins counted. New registers hang on existing leaf buffers, and insertion is measured at tree synthesis of the trial before an RTL fix lands.
-     - ``make checks`` (``clock_tree``) on T2's routed layout failed at 366.2 ps (``scan_clk`` at a reference bank's clock pin), and T1's estimate at the tree (333.8 ps) did not foresee it. Open, in ``signoff/pending`` with its cause (``runs/grade_1100.rst``).
+     - ``make checks`` (``clock_tree``) on T4's routed layout passes at 340.5 ps (``scan_clk`` at reference bank 0's write clock), so the 350 ps limit is met and the plan's 330 ps is still missed, an open item (``runs/reset_faults.rst``). T2 had failed at 366.2 ps (``runs/grade_1100.rst``).
    * - 2.3
      - minor
      - Late derate on launch and early derate on capture together cost about 10% of the clock path that the two do not share, about 29 ps on release 1.0's worst accumulate path, not 5%.

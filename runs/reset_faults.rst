@@ -267,3 +267,57 @@ The one open item is the bench count. This run is the procedure of a
 release build, but no ``--release`` run was made, and it is not a release.
 The flow has now repeated exactly at 12 threads. Only the 8-thread
 repeats of release 1.0 were known before.
+
+The added tests inside the twelve locked runs
+---------------------------------------------
+
+Sign-off's design check allows twelve bench runs, and T4's bench had
+fourteen. The locked top now runs the added tests in the same simulation
+as a locked test. Once ``reset_core`` or ``reset_cfg`` has finished, the
+top asks ``added_after`` whether that run is joined, holds every reset
+again and raises ``added_started``. ``tb/hrc_tb_added.svh`` names both
+runs there, and each added test starts on ``added_started`` with
+``bring_up`` and ends by setting ``added_finished``. The test bodies did not
+change. ``design.json`` lists the twelve locked runs again, and both rows
+for ``design:bench/runs`` left ``signoff/pending``, which then held no row
+and was removed.
+
+``tb/run_bench.sh`` at each ``TAPS``, on ``hrc_regs.sv`` from 722037c
+(before the mends) and on the head. Every error on the old RTL comes after
+the run's ``added tests`` phase. The script prints 41 ``ERROR`` lines on
+the old RTL's ``reset_core``, because the bench prints 40 and counts the
+rest.
+
+========================  ===============================  ===============
+Run (added test)          Before the mends (TAPS 1, 2, 3)  Head
+========================  ===============================  ===============
+``reset_core``            FAIL, 255, 256 and 260 errors    PASS at each
+(core reset transfers)
+``reset_cfg``             FAIL, 8 errors at each           PASS at each
+(configuration reset)
+other ten runs            not run                          PASS at TAPS 2
+========================  ===============================  ===============
+
+``signoff run --record`` of both configurations on T4's final database
+(md5 f6c5ce5a957fcb67c66297cd599a7f92), side by side on 6 threads each,
+took 13 minutes::
+
+    PASS  design       14 of 14 items passed
+    PASS  bench        18 of 18 items passed
+    SIGNOFF PASS ilvaite_hrc: 30 passed; not applicable: frozen, antenna, levels, record
+    SIGNOFF PASS ilvaite_hrc_1100: 30 passed; not applicable: frozen, antenna, levels, record
+
+The figures that it wrote to ``runs/signoff.csv`` equal T4's record, so the
+file did not change. The mutant check passed with three survivors, the two
+known ones and mutant 1 of the ``all`` draw, which reads::
+
+    note: survivor 1 (all): rtl/hrc_regs.sv:306: regs.read_core_reset_accepted inverted
+
+It has survived since the register file's mends (T3's sign-off and the
+clean rebuild at 4dd3e45 show it too) and had not been listed. Its proof
+stopped undecided after 8 time frames. Run by hand with the mutant on, ``axi``, ``reset_core`` and
+``reset_cfg`` pass as well as ``clips``. Which part of the flag's logic the
+mutant inverts was not read out, and no test yet catches it.
+
+No ``--release`` run was made and ``make checks`` was not run again, since
+the layout did not change.

@@ -404,6 +404,16 @@ clocks before the clock tree. Cells exclude taps, fill and decap.
      - 0
      - 50,807
      - 7,052.2
+   * - T4 signed off
+     - 3f1a9a9, T4's final database, the bench's added tests inside its twelve runs
+     - ``signoff run --record`` of both grades: ``SIGNOFF PASS`` in each
+     - +4.8 (1.1 GHz) / +95.8 (1.0 GHz)
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 50,807
+     - 7,052.2
 
 Figures of R2 to R8 are on extracted routes unless marked. R3 reused R2's
 stages through scan stitching, R4 reused R3's through the balancing step, and
@@ -446,5 +456,6 @@ The records:
   bench runs before and after the mends, the route count that now stops
   the flow, T3, the layout at 1.1 GHz with the mends, the second repair's
   setup loss on nets that it timed with no wire, and T4 with the second
-  repair limited to the kinds of miss left, and T4 rebuilt byte for byte
-  from a clean checkout.
+  repair limited to the kinds of miss left, T4 rebuilt byte for byte
+  from a clean checkout, and T4 signed off in both grades once the added
+  tests ran inside the twelve locked runs.
