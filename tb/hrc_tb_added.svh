@@ -1,7 +1,7 @@
 // Tests added after release 1.1
 
 function automatic bit added_after(input string name);
-  return name == "reset_core" || name == "reset_cfg";
+  return name == "reset_core" || name == "reset_cfg" || name == "align";
 endfunction
 
 // Requests placed on the clk_cfg edge at which a core reset begins
@@ -267,6 +267,173 @@ initial begin : reset_cfg_band_run
   wait (added_started);
   if (test_name == "reset_cfg") begin
     test_reset_cfg_band();
+    added_finished = 1;
+  end
+end
+
+// Put the sampled origin one sample below or above the prediction, just after a marker has been read
+task automatic offset_sampled_origin(input int direction);
+  @(marker_sent);
+  core_cycles(20);
+  if (direction < 0) begin
+    stop_core_clocks(1);
+  end else begin
+    obs_half_next = 1.5 * core_period;
+    @(posedge clk_obs);
+    obs_half_next = core_period;
+  end
+endtask
+
+// Step the origin onto a chosen value mod 8 with a frame's marker, and compare every accumulator
+// The three markers before the frame disagree with the prediction on the same side, so the frame's own
+// marker is the fourth and steps. The stepped word reads its window at offset 0 or 2, and the chosen
+// value decides which banks read the word before the window top.
+task automatic perform_step_frame(input int direction, input int mu, inout bit [7:0] used, output int target);
+  string name = (direction < 0) ? "down" : "up";
+  string label;
+  int unsigned data;
+  int origin_before;
+  int steps_before;
+  int count_before;
+  int parity;
+  int wanted;
+  int first_count;
+  int position = 0;
+  int marker_position = -1;
+  int marker_count;
+  int origin_expected;
+  int updates = 0;
+  int paired = 0;
+
+  offset_sampled_origin(direction);
+  repeat (3) @(marker_sent);
+  obs_mode = OBS_IDLE;
+  core_cycles(60);
+
+  // Read the origin left by the third marker
+  reg_read(ADDR_ORIGIN, data);
+  if (!data[31]) error($sformatf("step %0s: no origin before the frame", name));
+  origin_before = int'(data & 1023);
+  reg_read(ADDR_STEPS, data);
+  steps_before = int'(data & 16'hFFFF);
+  count_before = last_marker_count;
+
+  // Pick an unused landing value of the parity that a step gives
+  parity = (origin_before + direction) & 1;
+  target = -1;
+  for (int r = 7; r >= 0; r--) if ((r & 1) == parity && !used[r]) target = r;
+  if (target < 0) target = parity;
+  used[target] = 1;
+  wanted = (count_before + (((target - direction - origin_before) & 7) >> 1)) & 3;
+  label = $sformatf("step %0s onto ORIGIN mod 8 = %0d", name, target);
+
+  for (int c = 0; c < components; c++) reg_write(ADDR_LIVE + 4 * c, start_value(1, c));
+  reg_write(ADDR_MU, mu);
+
+  // Build the frame at a clk_obs edge, so that the marker lands on a count of the wanted value mod 4
+  @(posedge clk_obs);
+  #(core_period * 0.05);
+  first_count = obs_edge + 1 - obs_zero_edge;
+  for (int w = 0; w < 12; w++) begin
+    if (w == 6) begin
+      repeat (2 + ((wanted - first_count - position - 2) & 3)) begin
+        script_valid[position] = 0;
+        script_frame[position] = 0;
+        script_loop[position] = 0;
+        position++;
+      end
+      marker_position = position;
+    end else if (random_range(test_seed, 0, 99) < 25) begin
+      script_valid[position] = 0;
+      script_frame[position] = 0;
+      script_loop[position] = 0;
+      position++;
+    end
+    script_valid[position] = 1;
+    script_frame[position] = (position == marker_position);
+    script_loop[position] = 0;
+    script_i[position] = random_range(test_seed, -4000, 4000);
+    script_q[position] = random_range(test_seed, -4000, 4000);
+    position++;
+  end
+  script_length = position;
+  script_position = 0;
+  obs_mode = OBS_SCRIPT;
+  wait (obs_mode == OBS_IDLE);
+  core_cycles(60);
+
+  // Check that the marker stepped the origin where planned
+  marker_count = script_count[marker_position];
+  if (marker_count != first_count + marker_position || (marker_count & 3) != wanted) begin
+    error($sformatf("bench: %s: marker sent at count %0d, planned %0d", label, marker_count,
+                    first_count + marker_position));
+  end
+  origin_expected = (origin_before + 2 * (marker_count - count_before) + direction) & 1023;
+  reg_read(ADDR_ORIGIN, data);
+  if (int'(data & 1023) != origin_expected) begin
+    error($sformatf("%s: ORIGIN %0d, expected %0d + 2 * (%0d - %0d) %0s 1 mod 1024", label, data & 1023,
+                    origin_before, marker_count, count_before, (direction < 0) ? "-" : "+"));
+  end
+  reg_read(ADDR_STEPS, data);
+  if (int'(data & 16'hFFFF) != ((steps_before + 1) & 16'hFFFF)) begin
+    error($sformatf("%s: ORIGIN_STEPS %0d after %0d", label, data & 16'hFFFF, steps_before));
+  end
+
+  // Apply the update table word by word
+  for (int p = 0; p < script_length; p++) begin
+    int count = script_count[p];
+    int low;
+    int positions;
+    if (!script_valid[p] || count < 0) continue;
+    if (count < marker_count) low = (origin_before + 2 * (count - count_before)) & 1023;
+    else low = (origin_expected + 2 * (count - marker_count)) & 1023;
+    model_lms_word(full_index(low, log_edge[slot_of(count)] - sample_zero_edge + 20), log_i[slot_of(count)],
+                   log_q[slot_of(count)], mu, 0, positions);
+    updates += positions;
+    paired++;
+  end
+  phase($sformatf("%s: %0d words, %0d tap positions updated, MU %0d", label, paired, updates, mu));
+  check_all_live(label);
+  obs_mode = OBS_RANDOM;
+endtask
+
+// LMS words at tracking steps, with the origin landing on each value mod 8 in both directions
+task automatic test_align_steps();
+  bit [7:0] landed [2];
+  bit [7:0] used;
+  int target;
+
+  bring_up();
+  tx_mode = TX_RANDOM;
+  tx_gap_percent = 10;
+  reg_write(ADDR_NCO3, 32'h1e2d3c4b);
+  reg_write(ADDR_NCO5, 32'h6a5b4c3d);
+  obs_mode = OBS_RANDOM;
+  obs_gap_percent = 0;
+  obs_amplitude = 6000;
+  marker_every = 32;
+  reg_write(ADDR_CTRL, CTRL_ADAPT);
+  wait_origin(2000, "tracking steps");
+
+  landed[0] = 0;
+  landed[1] = 0;
+  for (int round = 0; round < 2; round++) begin
+    for (int side = 0; side < 2; side++) begin
+      used = 0;
+      for (int k = 0; k < 8; k++) begin
+        perform_step_frame(side ? 1 : -1, 1 + (k + round) % 5, used, target);
+        landed[side][target] = 1;
+      end
+    end
+  end
+  phase($sformatf("steps down landed on ORIGIN mod 8 values 0x%02h, steps up on 0x%02h", landed[0], landed[1]));
+  if (landed[0] != 8'hff || landed[1] != 8'hff) error("a step never landed on some value of ORIGIN mod 8");
+endtask
+
+initial begin : align_steps_run
+  wait (added_started);
+  if (test_name == "align") begin
+    test_align_steps();
     added_finished = 1;
   end
 end
