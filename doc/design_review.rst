@@ -25,7 +25,7 @@ First review
      - serious
      - The origin was taken again at every frame marker. A synchronizer that resolves one cycle later pairs a whole frame with x(n+1), and with a 125 MHz tone the error is only 2 dB below the signal.
      - The origin is predicted from the previous one and the count since the last marker, and moves by one sample only after four markers in a row disagree the same way. Steps are counted in ``ORIGIN_STEPS``.
-     - Bench run ``align``, with ``clk_obs`` 0.2% slow and then 0.2% fast so that the origin steps both ways. Model test of the four-marker tracking.
+     - Bench run ``align``, with ``clk_obs`` 0.2% slow and then 0.2% fast so that the origin steps both ways, and its added test, which steps the origin down and up onto every value mod 8 and compares every tap after each stepped word (``runs/step_pairing.rst``). Model test of the four-marker tracking.
    * - 2
      - serious
      - Band 0 is trained and band 1 selected. The restore reads words that nothing wrote, so the taps take arbitrary values.

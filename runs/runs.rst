@@ -414,6 +414,16 @@ clocks before the clock tree. Cells exclude taps, fill and decap.
      - 0
      - 50,807
      - 7,052.2
+   * - T4 rebuilt with the step test
+     - 647e07e, ``make signoff NUM_CORES=12`` from a clean checkout and an empty folder
+     - GDS, views, sign-off of both grades (``SIGNOFF PASS`` in each), ``make checks``; views equal T4's, final database md5 differs
+     - +4.8 (1.1 GHz) / +95.8 (1.0 GHz)
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 50,807
+     - 7,052.2
 
 Figures of R2 to R8 are on extracted routes unless marked. R3 reused R2's
 stages through scan stitching, R4 reused R3's through the balancing step, and
@@ -459,3 +469,7 @@ The records:
   repair limited to the kinds of miss left, T4 rebuilt byte for byte
   from a clean checkout, and T4 signed off in both grades once the added
   tests ran inside the twelve locked runs.
+* ``step_pairing.rst``: the tap updates of stepped marker words, which no
+  run compared, the added test of run ``align`` that does, on the head
+  and on a reference line that reads bank 3 from the wrong word, and the
+  head rebuilt and signed off with it.

@@ -23,10 +23,11 @@ on one final database in two grades: the specification's 1.0 GHz grade
 (`signoff/ilvaite_hrc_1100.toml`). The head's layout is trial T4, T3's
 layout with the second repair on the routes changed. `make signoff
 NUM_CORES=12` from a clean checkout of commit 4dd3e45 and an empty folder
-rebuilt it byte for byte. On its final database both grades give `SIGNOFF
-PASS` at commit 3f1a9a9, where the bench's added tests run inside its
-twelve runs. T4 is not a release: no `--release` run has been made and
-release 2.0 has no tag (below).
+rebuilt it byte for byte. The same from a clean checkout of commit
+647e07e, whose bench has the added test of run `align`, gave `SIGNOFF
+PASS` in both grades and passed `make checks` (7 of 7), with T4's figures
+and hand-off views (`runs/step_pairing.rst`). T4 is not a release: no
+`--release` run has been made and release 2.0 has no tag (below).
 
 What the head holds:
 
@@ -38,6 +39,11 @@ What the head holds:
   or not at all. The added tests of bench runs `reset_core` and
   `reset_cfg` (`tb/hrc_tb_added.svh`) fail on the RTL from before and pass
   after (`runs/reset_faults.rst`).
+* The added test of bench run `align` steps the origin down and up onto
+  every value of `ORIGIN` mod 8 and compares every live tap after each
+  stepped word, which no run did before. It fails on a reference line that
+  reads bank 3 from the wrong word for a window top of 2 mod 8
+  (`runs/step_pairing.rst`).
 * Each detailed route stops the flow on violations left after its last
   iteration, and the final report counts the last route that ran.
 * Trial T3, the layout at 1.1 GHz with these changes, and T4, the same
@@ -69,7 +75,8 @@ The release 1.1 column is run R25 at commit 42f0534, from
 `signoff/ilvaite_hrc_clips.toml` and `make clips_checks` on the ECO's
 database, as that commit named them. The head's column is trial T4 at the
 sources of commit 3f1a9a9, from `signoff run --record` of both
-configurations, and `make checks` on its final database at 4dd3e45. Where one figure
+configurations, and `make checks` on its final database at 4dd3e45. `make
+signoff` from a clean checkout of 647e07e gave the same figures. Where one figure
 serves both grades it is given once. SS is 0.63 V, 100 C.
 
 | Target | Specification | Release 1.1, 1.0 GHz | Head (T4), 1.0 and 1.1 GHz | Check |
@@ -119,7 +126,8 @@ Closed:
 * The self-checking testbench (`tb/`), written from the specification:
   release 1.1's twelve runs, of which `reset_core` and `reset_cfg` go on
   after their locked test to the tests for the register file's reset
-  faults in `tb/hrc_tb_added.svh`. On the head's RTL all twelve pass, and
+  faults, and `align` to the tap updates at tracking steps, all in
+  `tb/hrc_tb_added.svh`. On the head's RTL all twelve pass, and
   coverage and the mutant check pass, with three known survivors (below).
   The bench makes all its stimulus in code (`tests/README.md`).
 * A k-induction proof of the tap store's request flags (`make prove`,
