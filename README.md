@@ -225,8 +225,9 @@ placed database, the project's own checks that need only the RTL or the
 placed design (no unknown control output after reset, adaptation latency,
 utilization) and the tap store proof. `.ci/run` runs it with an empty
 `HOME`. At commit 477f6ac it passed in 29 minutes on 4 threads, beside trial
-T2, at 7e29186 in 26 minutes on 8 threads, and at b5fb09e in 13 minutes on
-8 threads from a clean clone.
+T2, at 7e29186 in 26 minutes on 8 threads, at b5fb09e in 13 minutes on
+8 threads from a clean clone, and at 515f860, with the added test of run
+`align`, in 20 minutes on 8 threads from a clean clone.
 
 Other targets:
 
